@@ -73,7 +73,19 @@
     "instance": "dut.u_bank0",
     "data": [
       "tests/cases/mapping_vectors.txt",
-      "tests/cases/cases.txt"
+      "tests/cases/cases.txt",
+      "tests/cases/pending_tables.txt",
+      "tests/cases/fence_count.txt",
+      "tests/cases/model_echo_to_exit.txt",
+      "tests/cases/model_fenced_merge.txt",
+      "tests/cases/model_fenced_miss_way.txt",
+      "tests/cases/model_hold_open_deadlock.txt",
+      "tests/cases/model_merge_frame_deadlock.txt",
+      "tests/cases/model_merge_unmasked.txt",
+      "tests/cases/model_open_before_walk.txt",
+      "tests/cases/model_read_write_order.txt",
+      "tests/cases/model_unfence_race.txt",
+      "tests/cases/model_write_miss_fill.txt"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,185 +1,333 @@
-Mutants in the landing run
-==========================
+Mutants
+=======
 
-Each level's mutants were drawn and run by ``signoff run --only mutants`` on the
-committed RTL and testbench (the same commands as ``.ci/run``). Every mutant
-below survived all ten testbench runs, so each is a weakness of the
-testbench that a better test must answer. None is answered yet.
+Each level draws its mutants with ``signoff run signoff/LEVEL.toml --only
+mutants -j 3``: 30 over all modules and 20 more in control logic. The draw
+follows from the RTL alone, so every run below sees the same mutants, and a
+mutant counts as caught when one of the ten testbench runs fails or hangs.
+The bank and the walk engine are tested where they stand, by ``rme_tb``
+through the ports of the top. The specification's bars are 26 of 30 and 14
+of 20 at each level.
 
-- top (all modules), all: 25 of 30 caught
-- top (all modules), control: 14 of 20 caught
+The first run used the testbench as it then stood in the checkout. The tests
+in the next section were written against its survivors, and the last run
+used the testbench with all of them.
 
-- bank partition, all: 20 of 30 caught
-- bank partition, control: 12 of 20 caught
+.. list-table:: Mutants caught
+   :header-rows: 1
 
-- walk engine partition, all: 20 of 30 caught
-- walk engine partition, control: 13 of 20 caught
+   * - level
+     - draw
+     - landing run
+     - first run
+     - last run
+   * - ``rme``
+     - all
+     - 25 of 30
+     - 27 of 30
+     - 27 of 30
+   * - ``rme``
+     - control
+     - 14 of 20
+     - 16 of 20
+     - 19 of 20
+   * - ``rme_bank``
+     - all
+     - 20 of 30
+     - 22 of 30
+     - 25 of 30
+   * - ``rme_bank``
+     - control
+     - 12 of 20
+     - 16 of 20
+     - 17 of 20
+   * - ``rme_walk``
+     - all
+     - 20 of 30
+     - 23 of 30
+     - 23 of 30
+   * - ``rme_walk``
+     - control
+     - 13 of 20
+     - 15 of 20
+     - 15 of 20
 
-Top survivors
--------------
+The top meets both bars. The bank and the walk engine meet the control bar
+and miss the bar over all modules. Every survivor that is left is argued
+below to be equivalent at the ports of the top, or to move only the cycle
+of an event whose cycle the specification leaves free, and it stays a miss
+against the bar. At the top, mutant 17 (an enable of a way macro held on)
+was set aside by signoff as a change of a RAM's idle pins and replaced by
+mutant 30.
+
+Survivors answered by a test
+----------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - number
-     - draw
+   * - level, number
      - change
-   * - 4
-     - all
-     - ``rtl/rme_walk_ctx.sv:669: u_walk.g_ctx[7].u_ctx.seq[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 4)``
-   * - 10
-     - all
-     - ``rtl/rme_secded_dec.sv:41: bit 3 of a constant inverted in 'syndrome == HAMMING_W'(POSITION)', in the logic of u_bank3.u_line_map_decode.flip (Yosys's $eq, pin B, bit 3 of 7)``
-   * - 15
-     - all
-     - ``rtl/rme_admission.sv:85: bit 2 of a constant inverted in 'if (!core_rst_n) begin', in the logic of u_admission.slot_taken (Yosys's $mux, pin A, bit 2 of 7)``
-   * - 22
-     - all
-     - ``rtl/rme_bank_lru.sv:31: bit 0 of a constant inverted in 'lru[pending_set] <= pending_value', in the logic of u_bank0.u_lru.lru``
-   * - 30
-     - all
-     - ``rtl/rme_walk.sv:917: u_walk.g_mopen inverted in 'g_open | g_mopen', in the logic of u_walk.up_take``
-   * - 90
-     - control
-     - ``rtl/rme_bank_entry.sv:116: u_bank1.u_table.g_entry[6].u_entry.wait_count[1] stuck at 0 in 'wait_count + 1'b1', in the logic of u_bank1.u_table.g_entry[6].u_entry.count_next (Yosys's $add, pin A, bit 1 of 8)``
-   * - 92
-     - control
-     - ``rtl/rme_bank_entry.sv:163: u_bank3.u_table.g_entry[14].u_entry.wait_count[5] stuck at 1 (Yosys's $dff, pin Q, bit 5 of 8)``
-   * - 94
-     - control
-     - ``rtl/rme_walk_ctx.sv:342: u_walk.g_ctx[4].u_ctx.lm_changed stuck at 1``
-   * - 96
-     - control
-     - ``rtl/rme_bank_entry.sv:132: u_bank0.u_table.g_entry[11].u_entry.new_state[0] stuck at 0 in 'state_next = new_state;', in the logic of u_bank0.u_table.g_entry[11].u_entry.state_next (Yosys's $mux, pin A, bit 0 of 2)``
-   * - 97
-     - control
-     - ``rtl/rme_bank_entry.sv:105: u_bank2.u_table.g_entry[14].u_entry.valid stuck at 1 in '~valid', in the logic of u_bank2.u_table.g_entry[14].u_entry.full_mask``
-   * - 101
-     - control
-     - ``rtl/rme_bank_entry.sv:106: '~valid' stuck at 1, in the logic of u_bank3.u_table.g_entry[5].u_entry.mark_line``
+     - test that now fails
+   * - bank 9
+     - entry 0 may retire on a lookup (``update`` stuck at 1 in
+       ``retiring``)
+     - case ``lookup_after_retire``
+   * - bank 13
+     - bit 2 of ``up_seq`` lost at the bank's input register
+     - case ``quiet_retire_keeps_cache``
+   * - bank 25
+     - bit 62 of entry 4's wait mask stuck at 0
+     - ``+test=splits``, every line of a cold page written and read back
+   * - bank 106
+     - an open of an existing entry 14 leaves its state alone
+     - the merge in cases ``pending_table_bank0`` to ``3``
+   * - top 4
+     - bit 3 of walk context 7's sequence number stuck at 0
+     - case ``quiet_retire_keeps_cache``
+   * - top 92
+     - bit 5 of entry 14's wait count stuck at 1 in bank 3
+     - cases ``last_entry_fill_bank0`` to ``3``
+   * - top 94
+     - walk context 4 marks the line-map record changed after every commit
+     - the DRAM model's check that a table write changes its record
+   * - top 97
+     - a new split entry 14 in bank 2 starts with an empty wait mask
+     - the reads across the open in cases ``last_entry_bank0`` to ``3``
 
-Bank partition survivors
-------------------------
+Bank 9 uses a property of the crossbar. It loads a bank's update fields only
+with an update, so a lookup reaches the pending table with the operation,
+sequence number and wait count of the last update to its bank. In
+``lookup_after_retire`` page q takes hold entry 0 with one wait and then
+waits in its walk for a frame, while the failed table read of page p retires
+p's hold entry with sequence number 0 and wait count 1. The next lookup of q
+matches those fields, the mutant frees q's entry, and a read of the line
+that q wrote returns the old data::
 
-.. list-table::
+    ERROR cycle 9546: read tag 1b7 (page 91a604f line 5, bank 0) returned stale
+    data, the line's value before its newest write
+
+Bank 13 and top 4 make a retire fail on a quiet page, which the
+specification rules out, since a retire fails only while new accesses keep
+waiting. The walk engine then commits again, and the commit writes the
+cache. In ``quiet_retire_keeps_cache`` page p, served by walk context 7,
+commits 13 batches, so its sequence number is 13 (bits 2 and 3 set). While
+its last write-back is held, page y of the same set loads its own line-map
+word, and after p retires a read of y must resolve. With either mutant the
+extra commit writes p's line-map word back over y's::
+
+    ERROR cycle 13586: case file tests/cases/cases.txt: read of page y line
+    frame did not leave resolved
+
+Bank 25 needs its page in entry 4. Changes to pages of one bank, with their
+table writes held, take entries 0 to ``used - 1`` in order, so the walk of a
+cold page opens entry ``used``. Every line of that page is written and read
+two requests later, so each read waits on its own mask bit. The run now
+does this for entries 0 to 10::
+
+    ERROR cycle 19222: read tag 522 (page 6ddea61 line 62, bank 0) returned
+    stale data, the line's value before its newest write
+
+Bank 106 is reached only by ``PT_OPEN_MERGE``. Entry 14 is never a hold
+entry, because a hold needs three free entries, so an open finds it taken
+only when the merge context opens its page the second time. The
+pending-table cases hold entries 0 to 13 and then merge a split page of the
+bank, and a write to a frame line during the merge must wait.
+The merge's frame line is picked before the merge starts, since ``frame``
+gives line 0 once a merge is in progress.
+
+Top 92 fails only when no access waits between a walk's open of entry 14 and
+its commit, because the commit then carries the open's wait count of zero
+against a register that reads 32. The new ``last_entry_fill`` cases open
+entry 14 for a cold read that meets no other access and then read the page,
+which must hit. Top 97 needs a read of a line whose write is still pending
+after the open of entry 14, so the ``last_entry`` cases read the written line
+every other cycle across the open.
+
+Top 94 writes a line-map record back that did not change. The DRAM model now
+fails a table write that leaves a record in use exactly as it was (a page
+entry, or the line-map record of a page whose entry says split)::
+
+    ERROR cycle 973: table write at 306dddf010 leaves the record as it was
+
+Survivors that remain
+---------------------
+
+The arguments rest on three facts of the design. ``ECC_INJECT`` flips only
+codeword bit 21, or bits 21 and 22, and nothing else writes a cache word
+with wrong check bits, so the only syndromes a decoder sees are 0, 27 with
+odd parity and 7 with even parity. One walk context owns a page from its
+first record to its retire, and it alone pushes updates for the page. An
+update enters E1 only in a cycle with no request at E0.
+
+.. list-table:: Bank
    :header-rows: 1
 
    * - number
-     - draw
      - change
+     - why no test sees it
    * - 2
-     - all
-     - ``rtl/rme_secded_dec.sv:41: u_line_map_decode.odd inverted in 'odd & (syndrome == HAMMING_W'(POSITION))', in the logic of u_line_map_decode.flip``
+     - the line-map decoder flips data bit 87 on ``~odd`` and syndrome 95
+     - Equivalent. Syndrome 95 is never reached, so the flip stays 0 as in
+       the original.
    * - 8
-     - all
-     - ``rtl/rme_bank_entry.sv:98: u_table.g_entry[8].u_entry.sequence_equal stuck at 1 in 'update & found & (op == PT_RETIRE) & sequence_equal', in the logic of u_table.g_entry[8].u_entry.retiring``
-   * - 9
-     - all
-     - ``rtl/rme_bank_entry.sv:98: u_table.g_entry[0].u_entry.update stuck at 1 in 'update & found', in the logic of u_table.g_entry[0].u_entry.retiring``
-   * - 12
-     - all
-     - ``rtl/rme_secded_dec.sv:35: u_way1_decode.odd stuck at 0``
-   * - 13
-     - all
-     - ``rtl/rme_bank.sv:100: up_seq_q[2] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 4)``
+     - entry 8 retires without comparing the sequence number (the echo's
+       ``rs_ok`` still compares it)
+     - Equivalent under the walk engine. The owning context copies
+       ``rs_seq`` from the echo of each open and commit of its page and
+       sends it back in ``up_seq``, so a retire always names the entry's own
+       number.
    * - 16
-     - all
-     - ``rtl/rme_bank.sv:630: bit 0 of a constant inverted in 'end else if (e4_update) begin', in the logic of rs_target``
+     - an echo carries ``rs_target`` set
+     - Not visible at the top. The exit uses ``result_target`` only with
+       ``e6_valid``, which is low in an update's slot, and the miss record
+       carries no target.
    * - 18
-     - all
-     - ``rtl/rme_bank_entry.sv:89: u_table.g_entry[5].u_entry.line_masked stuck at 0 in '~line_masked', in the logic of u_table.g_entry[5].u_entry.is_change``
-   * - 22
-     - all
-     - ``rtl/rme_bank_entry.sv:89: u_table.g_entry[14].u_entry.committed inverted in 'write & committed', in the logic of u_table.g_entry[14].u_entry.is_change``
+     - entry 5 reports a change on a masked line
+     - Equivalent. The lookup waits either way (``REC_WAIT``), and only its
+       ``rs_alloc`` differs. A waiting record is counted anyway, is never
+       exposed, and reaches the context that opened the entry, whose
+       ``has_entry`` is already set.
    * - 23
-     - all
-     - ``rtl/rme_bank.sv:326: bit 4 of the value after 'map_position = (LM_CHECK_W - 1)'(rme_secded_pkg::data_position(LM_MAP_LSB + l));' stuck at 1, in the logic of map_position (Yosys's $mux, pin Y, bit 4 of 6)``
-   * - 25
-     - all
-     - ``rtl/rme_bank_entry.sv:163: u_table.g_entry[4].u_entry.wait_mask[62] stuck at 0 (Yosys's $dff, pin Q, bit 62 of 64)``
-   * - 90
-     - control
-     - ``rtl/rme_bank_entry.sv:94: u_table.g_entry[0].u_entry.update stuck at 0 in 'update & found', in the logic of u_table.g_entry[5].u_entry.committing``
-   * - 92
-     - control
-     - ``rtl/rme_bank_entry.sv:102: 'op == PT_OPEN_MERGE' stuck at 1 as the condition of '(op == PT_OPEN_MERGE) ? PS_MERGE : PS_SPLIT', in the logic of u_table.g_entry[8].u_entry.open_state``
-   * - 93
-     - control
-     - ``rtl/rme_bank_entry.sv:89: u_table.g_entry[14].u_entry.committed stuck at 0 in 'write & committed', in the logic of u_table.g_entry[14].u_entry.is_change``
-   * - 96
-     - control
-     - ``rtl/rme_bank_entry.sv:89: u_table.g_entry[0].u_entry.write stuck at 1 in 'write & committed', in the logic of u_table.g_entry[7].u_entry.is_change``
-   * - 99
-     - control
-     - ``rtl/rme_bank_entry.sv:125: u_table.g_entry[7].u_entry.sequence_number[2] stuck at 1 in 'sequence_next = sequence_number + 1'b1;', in the logic of u_table.g_entry[7].u_entry.sequence_next (Yosys's $mux, pin A, bit 2 of 4)``
-   * - 100
-     - control
-     - ``rtl/rme_bank_entry.sv:96: u_table.g_entry[14].u_entry.sequence_equal stuck at 1``
-   * - 104
-     - control
-     - ``rtl/rme_bank_entry.sv:88: u_table.g_entry[1].u_entry.committed stuck at 0 in '~committed', in the logic of u_table.g_entry[1].u_entry.must_wait``
-   * - 106
-     - control
-     - ``rtl/rme_bank_entry.sv:93: u_table.g_entry[14].u_entry.found stuck at 0 in 'update & found', in the logic of u_table.g_entry[14].u_entry.opened``
+     - bit 4 of the position compared for the lookup's own map bit held at 1
+     - Equivalent. The only odd syndrome is 27, the position of line 0's
+       map bit, which has bit 4 set already. No other line has position 11
+       or 27.
+   * - 92 (control)
+     - entry 8 opens every entry in the merge state
+     - Equivalent. The entry reads its state only as hold (00) or
+       committed (11), and split (01) and merge (10) behave alike.
+   * - 99 (control)
+     - entry 7 counts its sequence number from ``number | 4``
+     - Equivalent under the walk engine. The same value goes to the
+       register and to ``rs_seq``, and the context returns it unchanged.
+   * - 100 (control)
+     - entry 14 never compares the sequence number
+     - As 8.
 
-Walk engine partition survivors
--------------------------------
-
-.. list-table::
+.. list-table:: Walk engine
    :header-rows: 1
 
    * - number
-     - draw
      - change
-   * - 0
-     - all
-     - ``rtl/rme_walk_ctx.sv:454: the value after 'if (read_done) begin' stuck at 1 in 'else if (retries == 2'(TABLE_RETRIES)) begin', in the logic of g_ctx[10].u_ctx.error``
+     - why no test sees it
    * - 3
-     - all
-     - ``rtl/rme_walk_frames.sv:69: u_frames.u_list.write stuck at 0 in '2'b10: {two_next, one_next} = {count != '0, 1'b1};', in the logic of u_frames.one_next (Yosys's $eq, pin A, bit 1 of 2)``
+     - after a write without a pop the free-frame flags come from the old
+       count
+     - Timing only. The flags read one frame low for one cycle, so a
+       context waiting for a frame pops it one cycle later. No frame is
+       taken that the original would not take.
    * - 5
-     - all
-     - ``rtl/rme_regfile_64x64.sv:15: in_page[6] stuck at 1 at pin wdata_in of u_queue.u_records.u_macro``
-   * - 8
-     - all
-     - ``rtl/rme_walk_ctx.sv:495: the value after 'if (write_done) begin' stuck at 0 in 'if (echo_ok) begin', in the logic of g_ctx[6].u_ctx.pe_stale``
+     - page bit 6 of every miss-queue record stuck at 1 in the regfile
+     - Equivalent. Only record bits 31:0 are read back. The page, bank and
+       hit travel in the waiting-page and context registers.
    * - 9
-     - all
-     - ``rtl/rme_walk.sv:605: ctx_frame_held[7] stuck at 0 in 'frames_outside += 5'(ctx_frame_held[c])', in the logic of frames_outside``
-   * - 14
-     - all
-     - ``rtl/rme_walk.sv:713: scrub_pop stuck at 1 as the condition of 'scrub_valid <= {1'b0, scrub_valid[1]} | (scrub_push ? (scrub_valid[1] ? 2'b10 : 2'b01) : 2'b00);', in the logic of scrub_valid``
+     - walk context 7's held frame is not counted against firmware pushes
+     - Not reached. A walk context holds a frame only from its pop to the
+       examine that uses it, a few cycles, so only a push decided in that
+       window with 31 frames in the list would be answered ``OKAY`` instead
+       of ``SLVERR``. The frame is used right after, and nothing is lost or
+       counted twice. The ports give no way to place the push in that window.
    * - 16
-     - all
-     - ``rtl/rme_walk_ctx.sv:278: '~failed' stuck at 1 in 'assign quiet = valid & ~reading & ~listed & ~has_entry & ~dirty & ~lm_stale & ~pe_stale & ~up_wait &', in the logic of g_ctx[0].u_ctx.quiet``
+     - context 0 may close with ``failed`` set
+     - Equivalent. A table write fails only between a commit and its
+       retire, while ``has_entry`` is set, and a failed context never
+       retires, so ``quiet`` is already low.
    * - 18
-     - all
-     - ``rtl/rme_walk_ctx.sv:280: g_ctx[4].u_ctx.link inverted in 'listed | link', in the logic of g_ctx[4].u_ctx.keep``
+     - context 4 keeps its frame after a push back
+     - Equivalent. ``keep`` is read only with a push, and contexts 0 to 10
+       never push a frame. A walk context pops a frame only when its head
+       write needs a split, and the next examine of that write uses it.
    * - 22
-     - all
-     - ``rtl/rme_walk_ctx.sv:670: bit 2 of a constant inverted in 'if (start) begin', in the logic of g_ctx[2].u_ctx.last_wseq (Yosys's $mux, pin B, bit 2 of 8)``
+     - context 2 starts with ``last_wseq`` 4
+     - Equivalent under the bank. ``last_wseq`` is read only by a commit or
+       retire. An open that takes a new entry loads it from the echo, and an
+       open of a hold entry is followed by the change that made the entry,
+       whose count is loaded when it is served. The error path serves its
+       records before it retires as well.
    * - 28
-     - all
-     - ``rtl/rme_walk_ctx.sv:337: g_ctx[11].u_ctx.batch_end[5] inverted (Yosys's $dff, pin Q, bit 5 of 6)``
-   * - 92
-     - control
-     - ``rtl/rme_walk.sv:723: the value after 'if (scrub_push && (scrub_pop ? !scrub_valid[1] : !scrub_valid[0])) begin' stuck at 1, in the logic of scrub_bits``
-   * - 94
-     - control
-     - ``rtl/rme_walk_ctx.sv:279: '~link' stuck at 1, in the logic of g_ctx[6].u_ctx.quiet``
-   * - 97
-     - control
-     - ``rtl/rme_walk_ctx.sv:281: 'done & x_push' stuck at 0, in the logic of g_ctx[8].u_ctx.close``
-   * - 99
-     - control
-     - ``rtl/rme_walk.sv:1370: x_update stuck at 1 as the condition of 'else if (x_update) begin', in the logic of up_wr_pe``
-   * - 100
-     - control
-     - ``rtl/rme_walk_ctx.sv:682: in_alloc stuck at 1 as the condition of 'last_wseq <= echo_wseq;', in the logic of g_ctx[0].u_ctx.last_wseq``
-   * - 106
-     - control
-     - ``rtl/rme_walk_ctx.sv:489: the value after 'WAIT_MCOMMIT: begin' inverted, in the logic of g_ctx[5].u_ctx.lm_changed``
-   * - 107
-     - control
-     - ``rtl/rme_walk_queue.sv:319: u_queue.wait_fill[14] stuck at 1``
+     - the output of bit 5 of the merge context's batch end inverted
+     - Timing only. The register holds its value through the inverted
+       output, so the bit toggles in every cycle between loads, and the
+       batch end matches in every other cycle. A batch that misses its end
+       runs on until the list empties or the head reaches the same slot
+       again in a matching cycle, so only the merge's commit comes later.
+   * - 97 (control)
+     - context 8 never closes on a push back
+     - As 18.
+   * - 99 (control)
+     - the update fields load in every cycle
+     - Not visible at the top, which reads them only with ``up_valid``.
+   * - 100 (control)
+     - context 0 loads ``last_wseq`` from every open's echo
+     - Equivalent. The echo of an open of a hold entry returns the count of
+       the records that reached the walk engine before it, and the first
+       batch serves them all before the commit, which leaves the same value.
+   * - 106 (control)
+     - context 5 keeps ``lm_changed`` after a successful commit and clears
+       it on a successful open or retire
+     - Equivalent. After a successful commit the entry masks no line, so
+       every record before the next commit is a change, which sets the flag
+       again.
+   * - 107 (control)
+     - waiting page 14 always counts as having a miss record
+     - Not tested. A commit of such a page writes its new mapping into a
+       stale way even when its open reported no hit, which can evict
+       another page, whose next access then leaves unresolved. No run
+       arranges a set around waiting page 14.
 
+.. list-table:: Top
+   :header-rows: 1
+
+   * - number
+     - change
+     - why no test sees it
+   * - 10
+     - bank 3's line-map decoder flips data bit 98 on syndrome 98 instead
+       of 106
+     - Equivalent. Neither syndrome is reached.
+   * - 15
+     - one stage of the admission's in-flight count resets to 1
+     - Equivalent. The stage shifts out within 7 cycles after ``rst_n``,
+       while ``host_req_ready`` stays low for the 256-cycle sweep.
+   * - 30
+     - the walk engine takes an update credit in every cycle
+     - Timing only. The credit count runs down, wraps and no longer holds
+       updates back, but the top's queue of two never overflows at one push
+       per cycle. Admission lets a request reach E0 only in a cycle that
+       starts with at most one update queued, so a push still fits, and in
+       every cycle without a request at E0 a queued update enters E1 and
+       frees its place. Updates only enter earlier.
+   * - 96 (control)
+     - entry 11 of bank 0 takes the hold state when an open allocates it
+     - Equivalent. A new split entry masks every line until its clean
+       commit, and hold and split differ only for unmasked lines.
+
+Changes to the first run's testbench
+------------------------------------
+
+The pending-table cases checked that a write to a frame line and a read of
+another line of each committed page leave resolved, 100 cycles after eleven
+splits. When the free-frame list ran short, the last splits had not
+committed yet and the check failed. Once the tests above were added, it
+failed on the bank level's signoff build with no mutant switched on and
+passed on the RTL, and in the first run it had counted top 30 as caught for
+that reason alone. The cases now wait until every split is done before the
+check, and top 30 survives as argued above.
+
+The read stream across the open in the ``last_entry`` cases kept the entry
+busy past the writes that follow it, which then waited instead of being
+changes, and bank 22 and 93 (``is_change`` of entry 14) were no longer
+caught in a check against single mutants. The cases now wait for every
+request of the page before those writes.
+
+Unchecked
+---------
+
+No bench drives the bank or the walk engine at its own ports, so a change
+that only those ports show (bank 16, walk 99) is invisible here. The cycle
+of an update's slot, a frame pop or a commit is not checked against a
+model, so timing-only mutants stay out of reach. Each new test was first
+run against its mutant in the mutated netlist that signoff writes, built
+with the changed testbench. The scores above come from the full signoff
+runs only.

@@ -159,6 +159,8 @@ module rme_tb;
   bit                restocking = 0;
   bit                traffic_running = 0;
   logic [PAGE_W-1:0] case_pages [string];
+  int                case_next_line [string];
+  int                case_last_line [string];
   int                cases_read = 0;
 
   // the page tables and the working set
@@ -211,20 +213,22 @@ module rme_tb;
   endfunction
 
   // pages of one bank that share one cache set
+  // A shared group takes the set even if other pages of the bench map to it, and leaves it to them.
   function automatic void make_set_group(int bank, int count, int split_percent, ref logic [PAGE_W-1:0] group[$],
-                                         input int set_index = -1);
+                                         input int set_index = -1, input bit shared = 0);
     logic [PAGE_W-1:0] page;
     logic [7:0]        set;
     logic [LINES-1:0]  map;
     bit                split;
     set = set_index < 0 ? 8'(bench::random64()) : 8'(set_index);
-    for (int tries = 0; tries < 256 && set_taken.exists({2'(bank), set}); tries++)
+    for (int tries = 0; tries < 256 && !shared && set_taken.exists({2'(bank), set}); tries++)
       set = set + 8'd1;
-    if (set_taken.exists({2'(bank), set})) begin
+    if (!shared && set_taken.exists({2'(bank), set})) begin
       bench::error($sformatf("bench: every set of bank %0d is taken", bank));
       return;
     end
-    set_taken[{2'(bank), set}] = 1;
+    if (!shared)
+      set_taken[{2'(bank), set}] = 1;
     while (group.size() < count) begin
       page = {l1_index[bench::random_below(4)], 6'(bench::random64()), set};
       page[9:8] = page[9:8] ^ bench::page_bank(page) ^ 2'(bank);
@@ -885,6 +889,7 @@ module rme_tb;
 
   // one ECC_INJECT case: a fill writes a damaged word, one lookup finds it
   task automatic ecc_case(int bank, bit double_error, bit line_map, bit phase);
+    logic [PAGE_W-1:0] pair [$];
     logic [PAGE_W-1:0] page;
     int                line;
     int                mark;
@@ -892,7 +897,17 @@ module rme_tb;
     what = $sformatf("%s error in the %s word of bank %0d", bench::choice(double_error, "double", "single"),
                      bench::choice(line_map, "line-map", "page-entry"), bank);
     // The line-map injection flips the map bits of lines 0 and 1, so only line 0 shows a failed correction.
-    page = make_page(bank, line_map, -1, 1, bank % 2 == 0 ? int'(double_error) : int'(!double_error));
+    // Half of the page-entry cases cache another page of the set first, so the damaged fill lands in way 1.
+    if (!line_map && (bank + int'(double_error)) % 2 == 1) begin
+      pair.delete();
+      make_set_group(bank, 2, 0, pair);
+      send(pair[1], 0, 1'b0);
+      settle();
+      send(pair[1], 1, 1'b0);
+      page = pair[0];
+    end else begin
+      page = make_page(bank, line_map, -1, 1, bank % 2 == 0 ? int'(double_error) : int'(!double_error));
+    end
     line = line_map ? 0 : bench::random_below(LINES);
     reg_set(REG_ECC_SINGLE, 0);
     reg_set(REG_ECC_DOUBLE, 0);
@@ -927,11 +942,32 @@ module rme_tb;
     for (int i = 0; i < 4; i++)
       send(page, i == 0 ? line : bench::random_below(LINES), 1'b0);
     wait_idle();
+
+    // Only the damaged word is written invalid, so the set's other way still hits, and the refilled word
+    // counts no more errors.
+    wait_cycles(60);
+    reg_set(REG_ECC_SINGLE, 0);
+    reg_set(REG_ECC_DOUBLE, 0);
+    if (pair.size() > 0) begin
+      mark = new_mark();
+      send(pair[1], 1, 1'b0, 0, mark);
+      wait_executed(mark);
+      if (!rme_tb_score::mark_resolved[mark])
+        bench::error({what, ": the other way of the set was lost with the scrub"});
+    end
+    for (int i = 0; i < 3; i++)
+      send(page, line, 1'b0);
+    wait_idle();
+    wait_cycles(60);
+    reg_expect(REG_ECC_SINGLE, 32'hFFFF, 0, {what, ": ECC_SINGLE after the scrub"});
+    reg_expect(REG_ECC_DOUBLE, 32'hFFFF, 0, {what, ": ECC_DOUBLE after the scrub"});
+    reg_set(REG_IRQ_STATUS, 32'hC);
   endtask
 
-  // The victim of a full set is its least recently used way. In a quarter of the free sets of every bank, each
-  // set index in one bank, two pages are filled and one of them read again, so a third page must evict the
-  // other. Odd sets keep the second page.
+  // The victim of a full set is its least recently used way. In half of the sets of every bank, two pages are
+  // filled and one of them read again, so a third page must evict the other. Banks 0 and 2 take the even sets
+  // and banks 1 and 3 the odd ones, and the two banks of a set index keep opposite pages. It runs while the
+  // caches hold nothing else, so it can use sets that other pages map to.
   task automatic lru_sweep();
     logic [PAGE_W-1:0] group [$];
     logic [PAGE_W-1:0] first [$];
@@ -943,16 +979,15 @@ module rme_tb;
     int                misses [$];
     int                mark;
     for (int bank = 0; bank < NUM_BANKS; bank++)
-      for (int set = bank; set < 256; set += NUM_BANKS)
-        if (!set_taken.exists({2'(bank), 8'(set)})) begin
-          group.delete();
-          make_set_group(bank, 3, 0, group, set);
-          first.push_back(group[0]);
-          second.push_back(group[1]);
-          third.push_back(group[2]);
-          kept.push_back(group[set % 2]);
-          evicted.push_back(group[1 - set % 2]);
-        end
+      for (int set = bank % 2; set < 256; set += 2) begin
+        group.delete();
+        make_set_group(bank, 3, 0, group, set, 1);
+        first.push_back(group[0]);
+        second.push_back(group[1]);
+        third.push_back(group[2]);
+        kept.push_back(group[(set / 2 + bank / 2) % 2]);
+        evicted.push_back(group[1 - (set / 2 + bank / 2) % 2]);
+      end
     bench::note($sformatf("%0d sets", first.size()));
 
     foreach (first[i])
@@ -993,10 +1028,6 @@ module rme_tb;
         bench::error($sformatf("LRU sweep: page %07h stayed cached although it was used least recently", evicted[i]));
         break;
       end
-
-    // the pages are never used again, so their sets go back to the other tests
-    foreach (first[i])
-      set_taken.delete({bench::page_bank(first[i]), bench::page_set(first[i])});
   endtask
 
   task automatic run_banks();
@@ -1009,6 +1040,9 @@ module rme_tb;
     build_world(24, 30);
     release_reset();
     bring_up(16);
+
+    phase("the least recently used way of every set, in two banks");
+    lru_sweep();
 
     phase("each bank: misses, then hits back to back, reads and frame writes");
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1032,9 +1066,6 @@ module rme_tb;
         send(unmapped[i], bench::random_below(LINES), 1'b1);
       end
     wait_idle();
-
-    phase("the least recently used way of a quarter of the sets");
-    lru_sweep();
 
     phase("register map");
     reg_expect(REG_ID, '1, ID_VALUE, "ID");
@@ -1065,6 +1096,31 @@ module rme_tb;
     for (int bank = 0; bank < NUM_BANKS; bank++)
       for (int kind = 0; kind < 4; kind++)
         ecc_case(bank, kind[0], kind[1], 1'((bank + kind) % 2));
+
+    // Two damaged words are read back to back, so both scrubs wait in the walk engine's queue of two.
+    phase("two scrubs queued at once");
+    pages.delete();
+    for (int bank = 0; bank < 2; bank++) begin
+      fresh_pages(1, bank, 0, 0, pages);
+      reg_set(REG_ECC_INJECT, {26'b0, 2'(bank), 3'b000, 1'b1});
+      mark = new_mark();
+      send(pages[bank], 3, 1'b0, 0, mark);
+      wait_executed(mark);
+      wait_cycles(20);
+      reg_expect(REG_ECC_INJECT, 32'h1, 32'h0, "ARM after the fill");
+    end
+    reg_set(REG_ECC_SINGLE, 0);
+    send(pages[0], 3, 1'b0);
+    send(pages[1], 3, 1'b0);
+    wait_idle();
+    wait_cycles(60);
+    reg_set(REG_ECC_SINGLE, 0);
+    for (int i = 0; i < 4; i++)
+      send(pages[i % 2], 3, 1'b0);
+    wait_idle();
+    wait_cycles(60);
+    reg_expect(REG_ECC_SINGLE, 32'hFFFF, 0, "ECC_SINGLE once both scrubs are done");
+    reg_set(REG_IRQ_STATUS, 32'hF);
 
     phase("a scrub racing a commit of the same page");
     for (int gap = 0; gap < 12; gap += 3) begin
@@ -1148,6 +1204,19 @@ module rme_tb;
       if (!rme_tb_score::window_hits.exists(10 + held) || rme_tb_score::window_hits[10 + held] == 0)
         bench::error($sformatf("page %07h read at one request per cycle in walk context %0d never resolved from the cache",
                                cold[0], held));
+
+      // A split commits while its table writes are held, then a write to another line and a stream of reads
+      // of that line follow across the release, and the page entry must still reach the table.
+      line = bench::random_below(LINES);
+      send(cold[0], line, 1'b1);
+      for (int i = 0; i < 30; i++)
+        send(cold[0], line, 1'b0);
+      wait_cycles(100);
+      line = (line + 1) % LINES;
+      send(cold[0], line, 1'b1);
+      for (int i = 0; i < 60; i++)
+        send(cold[0], line, 1'b0, 1);
+      wait_cycles(40);
       release_contexts();
     end
     group.delete();
@@ -1310,6 +1379,31 @@ module rme_tb;
     wait_idle();
     restock(24);
 
+    // Changes to pages of one bank, whose table writes are held, take entries 0 to used - 1, so the walk of a
+    // cold page opens entry used. Each line of that page is written, and read two requests later, so every
+    // read must wait on its line's bit in the entry's wait mask, set by the open or by the write.
+    phase("every line of a cold page written and read back, its walk opening each of entries 0 to 10");
+    for (int used = 0; used < NUM_CTX - 1; used++) begin
+      pages.delete();
+      fresh_pages(used, used % NUM_BANKS, 0, 1, pages);
+      dram_hold_writes = 1;
+      foreach (pages[i])
+        send(pages[i], 0, 1'b1);
+      wait_idle();
+      wait_cycles(40);
+      page = make_page(used % NUM_BANKS, 1'b0);
+      for (int i = 0; i < LINES; i++) begin
+        send(page, i, 1'b1, 0, 0, random_be());
+        if (i > 0)
+          send(page, i - 1, 1'b0);
+      end
+      send(page, LINES - 1, 1'b0);
+      wait_idle();
+      dram_hold_writes = 0;
+      settle();
+      restock(24);
+    end
+
     phase("partial writes to lines in flash, read back whole");
     for (int i = 0; i < 8; i++) begin
       pages.delete();
@@ -1391,6 +1485,39 @@ module rme_tb;
         send(page, i, 1'b0);
       wait_idle();
     end
+
+    // A split in the same bank holds entry 0 with its table writes held back, so the merge's entry is the
+    // second one of the bank, and the merge done is late so that the writes meet the merge entry.
+    phase("writes to frame lines during a merge whose pending entry is the second in its bank");
+    mdone_delay_min = 150;
+    mdone_delay_max = 200;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      writers.delete();
+      fresh_pages(1, bank, 0, 1, writers);
+      pages.delete();
+      fresh_pages(1, bank, 100, 1, pages);
+      page = pages[0];
+      dram_hold_writes = 1;
+      send(writers[0], 0, 1'b1);
+      wait_idle();
+      wait_cycles(40);
+      line = frame_line(page);
+      fork
+        request_merge(page, taken);
+        begin
+          wait_merge_command(page);
+          for (int i = 0; i < 6; i++)
+            send(page, line, i % 2 == 0);
+        end
+      join
+      wait_cycles(100);
+      dram_hold_writes = 0;
+      wait_idle();
+      wait_merge(page);
+      settle();
+    end
+    mdone_delay_min = 4;
+    mdone_delay_max = 20;
 
     phase("reads of a page racing the end of its merge");
     merge_ready_percent = 50;
@@ -1525,6 +1652,7 @@ module rme_tb;
 
   task automatic run_errors();
     logic [PAGE_W-1:0] pages [$];
+    logic [PAGE_W-1:0] others [$];
     logic [PAGE_W-1:0] page;
     logic [13:0]       index;
     int                errors_before;
@@ -1612,35 +1740,49 @@ module rme_tb;
     reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.FAILED after one retried table write");
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS.WRITE_FAIL after one retried table write");
 
-    phase("SLVERR on every attempt: the entry keeps forwarding and the block reports the page");
-    pages.delete();
-    fresh_pages(1, 2, 0, 1, pages);
-    page = pages[0];
-    write_error_address = bench::page_entry_address(rme_tb_score::l2_base_of[bench::page_l1_index(page)], page);
-    write_error_count = 1 + TABLE_RETRIES;
-    rme_tb_score::pages[page].failed = 1;
-    send(page, 6, 1'b1);
-    wait_idle();
-    drain();
-    if (write_error_count != 0)
-      bench::error($sformatf("the table write was tried %0d times, expected %0d", 1 + TABLE_RETRIES - write_error_count,
-                      1 + TABLE_RETRIES));
-    write_error_count = 0;
-    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.FAILED");
-    reg_expect(REG_FAILED_PAGE, 32'h0FFF_FFFF, 32'(page), "FAILED_PAGE");
-    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.WRITE_FAIL");
-    expect_irq(1'b1, "table write failure");
-    for (int i = 0; i < 8; i++)
-      send(page, i < 4 ? 6 : bench::random_below(LINES), i == 2);
-    wait_idle();
+    // The failing walk runs in the first walk context, then with ten contexts held in the last one, and the
+    // block is reset after each.
+    for (int round = 0; round < 2; round++) begin
+      phase("SLVERR on every attempt: the entry keeps forwarding and the block reports the page");
+      occupy_contexts(round == 0 ? 0 : NUM_CTX - 2, others);
+      pages.delete();
+      fresh_pages(1, 2, 0, 1, pages);
+      page = pages[0];
+      write_error_address = bench::page_entry_address(rme_tb_score::l2_base_of[bench::page_l1_index(page)], page);
+      write_error_count = 1 + TABLE_RETRIES;
+      rme_tb_score::pages[page].failed = 1;
+      send(page, 6, 1'b1);
+      wait_idle();
+      release_contexts();
+      drain();
+      if (write_error_count != 0)
+        bench::error($sformatf("the table write was tried %0d times, expected %0d", 1 + TABLE_RETRIES - write_error_count,
+                        1 + TABLE_RETRIES));
+      write_error_count = 0;
+      reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.FAILED");
+      reg_expect(REG_FAILED_PAGE, 32'h0FFF_FFFF, 32'(page), "FAILED_PAGE");
+      reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.WRITE_FAIL");
+      expect_irq(1'b1, "table write failure");
+      for (int i = 0; i < 8; i++)
+        send(page, i < 4 ? 6 : bench::random_below(LINES), i == 2);
+      wait_idle();
 
-    phase("firmware resets the block");
-    core_reset(1'b0);
-    wait_block_ready();
-    check_control_defaults("after rst_n");
-    reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.FAILED after rst_n");
-    reg_expect(REG_FAILED_PAGE, '1, '0, "FAILED_PAGE after rst_n");
-    bring_up(16);
+      // a write to a new line of the failed page is a record, and it completes with an error
+      rme_tb_score::pages[page].error_allowed = 1;
+      errors_before = int'(rme_tb_score::error_status_count);
+      send(page, 9, 1'b1);
+      wait_idle();
+      if (int'(rme_tb_score::error_status_count) != errors_before + 1)
+        bench::error("a write to a new line of a page whose table write failed did not complete with STATUS_ERROR");
+
+      phase("firmware resets the block");
+      core_reset(1'b0);
+      wait_block_ready();
+      check_control_defaults("after rst_n");
+      reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.FAILED after rst_n");
+      reg_expect(REG_FAILED_PAGE, '1, '0, "FAILED_PAGE after rst_n");
+      bring_up(16);
+    end
     random_traffic(400, 40, pages, 20, 2);
     wait_idle();
     drain();
@@ -1910,11 +2052,20 @@ module rme_tb;
       bench::error($sformatf("case file names page %s, which no page command made", name));
       return 0;
     end
+    if (text == "same")
+      return case_last_line.exists(name) ? case_last_line[name] : 0;
     if (text == "frame")
-      return frame_line(case_pages[name]) < 0 ? 0 : frame_line(case_pages[name]);
-    if (text == "flash")
-      return flash_line(case_pages[name]) < 0 ? 0 : flash_line(case_pages[name]);
-    return text.atoi();
+      case_last_line[name] = frame_line(case_pages[name]) < 0 ? 0 : frame_line(case_pages[name]);
+    else if (text == "flash")
+      case_last_line[name] = flash_line(case_pages[name]) < 0 ? 0 : flash_line(case_pages[name]);
+    else if (text == "next") begin
+      if (!case_next_line.exists(name))
+        case_next_line[name] = 0;
+      case_last_line[name] = case_next_line[name];
+      case_next_line[name] = (case_next_line[name] + 1) % LINES;
+    end else
+      case_last_line[name] = text.atoi();
+    return case_last_line[name];
   endfunction
 
   function automatic bit read_lines(string path, ref string lines[$]);
@@ -1942,12 +2093,13 @@ module rme_tb;
     int                includes;
     int                count;
     string             text;
-    string             word [8];
+    string             word [16];
     string             rest;
     logic [PAGE_W-1:0] group [$];
     logic [BE_W-1:0]   be;
     bit                taken;
     bit                busy;
+    int                mark;
     logic [31:0]       status;
     if (!read_lines(path, lines))
       return;
@@ -1958,8 +2110,9 @@ module rme_tb;
       index++;
       foreach (word[i])
         word[i] = "";
-      void'($sscanf(text, "%s %s %s %s %s %s %s %s", word[0], word[1], word[2], word[3], word[4], word[5], word[6],
-                    word[7]));
+      void'($sscanf(text, "%s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s", word[0], word[1], word[2], word[3],
+                    word[4], word[5], word[6], word[7], word[8], word[9], word[10], word[11], word[12], word[13],
+                    word[14], word[15]));
       count = 0;
       foreach (word[i])
         if (word[i] != "")
@@ -1981,6 +2134,15 @@ module rme_tb;
           for (int i = 0; i < word[1].atoi(); i++)
             for (int j = included.size() - 1; j >= 0; j--)
               lines.insert(index, included[j]);
+        end
+        "resolves": begin
+          mark = new_mark();
+          send(case_pages[word[2]], case_line(word[2], word[3]), word[1] == "write", 0, mark);
+          for (int i = 0; i < 2000 && !rme_tb_score::mark_resolved.exists(mark); i++)
+            @(posedge clk);
+          if (!rme_tb_score::mark_resolved.exists(mark) || !rme_tb_score::mark_resolved[mark])
+            bench::error($sformatf("case file %s: %s of page %s line %s did not leave resolved", path, word[1], word[2],
+                                   word[3]));
         end
         "check":
           if (word[1] == "waiting") begin
@@ -2015,6 +2177,8 @@ module rme_tb;
           foreach (case_pages[name])
             set_taken.delete({bench::page_bank(case_pages[name]), bench::page_set(case_pages[name])});
           case_pages.delete();
+          case_next_line.delete();
+          case_last_line.delete();
           phase({"case ", word[1]});
           cases_read++;
         end
@@ -2041,6 +2205,8 @@ module rme_tb;
           fork
             request_merge(case_pages[word[1]], taken);
           join_none
+        "from":
+          case_next_line[word[1]] = word[2].atoi() % LINES;
         "frames":
           if (word[1] == "left")
             leave_frames(word[2].atoi());
@@ -2051,6 +2217,15 @@ module rme_tb;
             cpl_stall_until = cycle + longint'(word[2].atoi());
           else
             merge_stall_until = cycle + longint'(word[2].atoi());
+        "fail":
+          if (word[1] == "read") begin
+            read_error_address = bench::page_entry_address(
+                rme_tb_score::l2_base_of[bench::page_l1_index(case_pages[word[2]])], case_pages[word[2]]);
+            read_error_count = 1;
+            rme_tb_score::pages[case_pages[word[2]]].error_allowed = 1;
+          end else begin
+            bench::error($sformatf("case file %s: unknown failure %s", path, word[1]));
+          end
         "hold":
           dram_hold_writes = 1;
         "release":

@@ -164,6 +164,7 @@ module rme_tb_dram
     logic [ADDR_W-1:0] bytes;
     bit                strobe_error;
     bit                region_error;
+    bit                unchanged;
     burst = writes[0];
     address = beat_address(burst, write_beat);
     bytes = ADDR_W'(1) << burst.size;
@@ -207,6 +208,15 @@ module rme_tb_dram
         region_error = 1;
     if (region_error)
       bench::error($sformatf("table write at %010h falls outside every page table and line-map table", burst.address));
+
+    // the walk engine writes a record back only where it changed
+    unchanged = 1;
+    foreach (staged_address[i])
+      if (bench::table_byte(staged_address[i]) != staged_byte[i])
+        unchanged = 0;
+    if (burst.resp == OKAY && unchanged && rme_tb_score::scoreboard::record_in_use(burst.address))
+      bench::error($sformatf("table write at %010h leaves the record as it was", burst.address));
+
     if (burst.resp == OKAY)
       foreach (staged_address[i])
         table_bytes[staged_address[i]] = staged_byte[i];

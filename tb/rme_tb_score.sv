@@ -171,6 +171,21 @@ package rme_tb_score;
       return 0;
     endfunction
 
+    // A page entry, or the line-map record of a page whose entry says split, is in use. The record of an
+    // unsplit page is dead and may be written with the same bytes when the page splits again.
+    static function bit record_in_use(logic [ADDR_W-1:0] address);
+      logic [31:0] entry_word;
+      foreach (l2_base_of[index]) begin
+        if (address >= l2_base_of[index] && address < l2_base_of[index] + 40'h1_0000)
+          return 1;
+        if (address >= lm_base_of[index] && address < lm_base_of[index] + 40'h4_0000) begin
+          entry_word = 32'(bench::table_read(l2_base_of[index] + ((address - lm_base_of[index]) >> 2), 4));
+          return entry_word[29] && entry_word[30];
+        end
+      end
+      return 0;
+    endfunction
+
     static function string describe(page_t entry, logic [LINE_W-1:0] line);
       string text;
       string old_place;
