@@ -189,12 +189,14 @@ foreach inst $macros {
     "$top_layer straps across it: $covered"
 }
 
-# Ports: edge, layer, clear of the straps
+# Ports: edge, layer, clear of the straps that run the core's full height
+# (the short ones over the macros stop well short of the edges)
 set straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $top_layer} {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $top_layer} continue
+      if {[$wire yMin] <= [$core yMin] && [$wire yMax] >= [$core yMax]} {
         lappend straps [list [$wire xMin] [$wire xMax]]
       }
     }

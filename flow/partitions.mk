@@ -26,10 +26,14 @@ partition_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directo
 
 partition_results = $(PARTITION_ROOT)/build/$(1)/results/asap7/$(1)/base
 
-# Key of a stage: a hash of its input files and settings, rewritten only when it changes
+# Key of a stage: a hash of its input files and settings, rewritten only when
+# it changes. Whole-line comments are left out, so that editing one reruns
+# nothing.
+partition_uncommented = $(if $(filter %.sv %.v,$(1)),'/^[[:space:]]*\/\//d','/^[[:space:]]*#/d')
 define partition_key
 	@mkdir -p $(dir $@)
-	@{ $(foreach file,$(2),echo '$(file)'; cat '$(file)';) echo '$(3)'; } | sha256sum > $@.new
+	@{ $(foreach file,$(2),echo '$(file)'; sed -e $(call partition_uncommented,$(file)) '$(file)';) echo '$(3)'; } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -70,11 +74,13 @@ $(1)_BUILD := $(PARTITION_ROOT)/build/$(1)
 $(1)_INPUTS_SYNTH = $(call rme_sources,$(1)) $(PARTITION_ROOT)/flow/sdc/$(1)_func.sdc
 $(1)_INPUTS_FLOORPLAN = $(PARTITION_ROOT)/flow/$(1)/config.mk $(PARTITION_ROOT)/flow/common/settings.mk \
   $(PARTITION_ROOT)/flow/$(1)/floorplan.tcl $(PARTITION_ROOT)/flow/common/floorplan.tcl \
-  $(PARTITION_ROOT)/flow/common/pdn.tcl $(PARTITION_ROOT)/flow/common/scan_swap.tcl
+  $(PARTITION_ROOT)/flow/common/pdn.tcl $(PARTITION_ROOT)/flow/common/macro_straps.tcl \
+  $(PARTITION_ROOT)/flow/common/scan_swap.tcl
 $(1)_INPUTS_PLACE = $(PARTITION_ROOT)/flow/common/scan_stitch.tcl $(PARTITION_ROOT)/flow/common/set_rc.tcl
 $(1)_INPUTS_CTS = $(PARTITION_ROOT)/flow/common/cts_pre.tcl $(PARTITION_ROOT)/flow/common/cts_post.tcl \
   $(PARTITION_ROOT)/flow/common/corner_slack.tcl
 $(1)_INPUTS_GRT = $(PARTITION_ROOT)/flow/common/route.mk
+$(1)_INPUTS_ECO = $(PARTITION_ROOT)/flow/common/eco.tcl $(PARTITION_ROOT)/flow/common/eco_apply.tcl
 $(1)_INPUTS_FINAL = $(PARTITION_ROOT)/flow/common/final_post.tcl
 $(1)_INPUTS_ABSTRACT = $(PARTITION_ROOT)/flow/common/abstract.tcl $(PARTITION_ROOT)/flow/sdc/$(1)_func.sdc
 
@@ -88,6 +94,7 @@ $(2)-cts: $$($(1)_BUILD)/stamps/cts
 $(2)-grt: $$($(1)_BUILD)/stamps/grt
 $(2)-route: $$($(1)_BUILD)/stamps/route
 $(2)-fill: $$($(1)_BUILD)/stamps/fill
+$(2)-eco: $$($(1)_BUILD)/stamps/eco
 $(2)-final: $$($(1)_BUILD)/stamps/final
 $(2)-abstract: $$($(1)_BUILD)/stamps/abstract
 $(2)-abstract-cts: $$($(1)_BUILD)/stamps/abstract_cts
@@ -106,7 +113,9 @@ $$($(1)_BUILD)/keys/route: $$($(1)_BUILD)/keys/grt FORCE
 	$$(call partition_key,$(1),$$<,)
 $$($(1)_BUILD)/keys/fill: $$($(1)_BUILD)/keys/route FORCE
 	$$(call partition_key,$(1),$$<,$(PARTITION_FILL))
-$$($(1)_BUILD)/keys/final: $$($(1)_BUILD)/keys/fill FORCE
+$$($(1)_BUILD)/keys/eco: $$($(1)_BUILD)/keys/fill FORCE
+	$$(call partition_key,$(1),$$< $$($(1)_INPUTS_ECO),)
+$$($(1)_BUILD)/keys/final: $$($(1)_BUILD)/keys/eco FORCE
 	$$(call partition_key,$(1),$$< $$($(1)_INPUTS_FINAL),$$(shell klayout -v))
 $$($(1)_BUILD)/keys/abstract: $$($(1)_BUILD)/keys/final FORCE
 	$$(call partition_key,$(1),$$< $$($(1)_INPUTS_ABSTRACT),)
@@ -155,7 +164,19 @@ $$($(1)_BUILD)/stamps/fill: $$($(1)_BUILD)/keys/fill $$($(1)_BUILD)/stamps/route
 	@touch $$@
 
 # Final database, netlist, parasitics and GDS
-$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/keys/final $$($(1)_BUILD)/stamps/fill
+# ECO on the routed database, which rewrites 6_1_fill.odb from 5_route.odb
+$$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/keys/eco $$($(1)_BUILD)/stamps/fill
+	$$(call partition_orfs,$(1)) vars > /dev/null
+	cd $(PARTITION_FLOW) && . $$($(1)_BUILD)/objects/asap7/$(1)/base/vars.sh && \
+	  openroad -no_splash -threads $(PARTITION_THREADS) -exit $(PARTITION_ROOT)/flow/common/eco.tcl \
+	  > $$($(1)_BUILD)/logs/asap7/$(1)/base/6_0_eco.log
+	grep '^ECO' $$($(1)_BUILD)/logs/asap7/$(1)/base/6_0_eco.log
+	cd $(PARTITION_FLOW) && . $$($(1)_BUILD)/objects/asap7/$(1)/base/vars.sh && \
+	  openroad -no_splash -no_init -exit $(PARTITION_ROOT)/flow/common/eco_apply.tcl \
+	  > $$($(1)_BUILD)/logs/asap7/$(1)/base/6_0_eco_apply.log
+	@touch $$@
+
+$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/keys/final $$($(1)_BUILD)/stamps/eco
 	$$(call partition_orfs,$(1)) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_final.sdc do-6_report do-gds
 	ln -sf $$(call partition_results,$(1))/6_final.odb $$($(1)_BUILD)/final.odb
 	ln -sf $$(call partition_results,$(1))/6_final.gds $$($(1)_BUILD)/final.gds

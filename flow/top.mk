@@ -18,8 +18,9 @@ TOP_ORFS     = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp make --no-pri
                NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
                BANK_VIEWS=$(TOP_BANK_VIEWS) WALK_VIEWS=$(TOP_WALK_VIEWS)
 
-# Filler cells without decap, as in the partitions
-TOP_FILL := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# Filler cells without decap, as in the partitions, of the two thresholds
+# the top uses
+TOP_FILL := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Partition views, GDS and the stamps that build them. The views come from
 # the routed partitions; 'make bank-abstract-cts walk-abstract-cts' puts views
@@ -38,7 +39,8 @@ TOP_INPUTS_FLOORPLAN = $(TOP_ROOT)/flow/rme/config.mk $(TOP_ROOT)/flow/rme/floor
 TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/common/set_rc.tcl
 TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl \
                        $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl
-TOP_INPUTS_FINAL     = $(TOP_ROOT)/flow/rme/layer_rc.tcl $(TOP_ROOT)/flow/common/final_post.tcl $(TOP_GDS)
+TOP_INPUTS_FINAL     = $(TOP_ROOT)/flow/rme/layer_rc.tcl $(TOP_ROOT)/flow/common/final_post.tcl $(TOP_GDS) \
+                       $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/eco_apply.tcl $(TOP_ROOT)/flow/rme/gds_prefix.py
 
 # Synthesis reruns when these settings change as ORFS resolves them
 TOP_SYNTH_VARS := DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_BLACKBOXES SYNTH_SCRIPT SYNTH_HDL_FRONTEND \
@@ -117,20 +119,36 @@ $(TOP_WORK)/stamps/route: $(TOP_WORK)/keys/route $(TOP_WORK)/stamps/grt
 # and the GDS with the partitions' own merged in
 $(TOP_WORK)/stamps/final: $(TOP_WORK)/keys/final $(TOP_WORK)/stamps/route
 	$(TOP_ORFS) FILL_CELLS='$(TOP_FILL)' do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
-	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) vars > /dev/null
+	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/common/eco.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
+	grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
+	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	  openroad -no_splash -no_init -exit $(TOP_ROOT)/flow/common/eco_apply.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_apply.log
+	# The GDS merge adds same-named cells together, and generated via cells of
+	# the top and of a partition share names but not shapes, so the merge
+	# takes copies of the partitions' GDS with their via cells renamed.
+	mkdir -p $(TOP_WORK)/partition_gds
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/rme/gds_prefix.py $(TOP_BANK_VIEWS)/6_final.gds $(TOP_WORK)/partition_gds/rme_bank.gds rme_bank_
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/rme/gds_prefix.py $(TOP_WALK_VIEWS)/6_final.gds $(TOP_WORK)/partition_gds/rme_walk.gds rme_walk_
+	$(TOP_ORFS) ADDITIONAL_GDS='$(TOP_WORK)/partition_gds/rme_bank.gds $(TOP_WORK)/partition_gds/rme_walk.gds' \
+	  do-6_final.sdc do-6_report do-gds
 	ln -sf $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	ln -sf $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	@touch $@
 
-# Figures, slack and a picture of a stage: TOP_STAGE = place, cts, grt or final
+# Figures, slack and a picture of a stage at each corner, one session a
+# corner: TOP_STAGE = place, cts, grt or final
 TOP_STAGE ?= final
 top-report:
 	$(TOP_ORFS) vars > /dev/null
-	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
-	  QT_QPA_PLATFORM=offscreen RME_STAGE=$(TOP_STAGE) RME_REPORTS=$(TOP_WORK)/report_$(TOP_STAGE) \
-	  openroad -threads $(TOP_THREADS) -no_splash -gui -exit $(TOP_ROOT)/flow/rme/report.tcl \
-	  > $(TOP_WORK)/report_$(TOP_STAGE).log 2>&1
-	cat $(TOP_WORK)/report_$(TOP_STAGE)/summary.txt
+	for corner in slow fast; do \
+	  (cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	    QT_QPA_PLATFORM=offscreen RME_STAGE=$(TOP_STAGE) RME_CORNER=$$corner RME_REPORTS=$(TOP_WORK)/report_$(TOP_STAGE) \
+	    openroad -threads $(TOP_THREADS) -no_splash -gui -exit $(TOP_ROOT)/flow/rme/report.tcl \
+	    > $(TOP_WORK)/report_$(TOP_STAGE)_$$corner.log 2>&1) || exit 1; \
+	done
+	cat $(TOP_WORK)/report_$(TOP_STAGE)/summary_*.txt
 
 top-place-report: top-place
 	$(MAKE) --no-print-directory top-report TOP_STAGE=place

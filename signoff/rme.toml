@@ -47,3 +47,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Fixed fields and alignment
+[[allow]]
+what = "constant_output"
+names = ["dram_arburst", "dram_awburst", "dram_arlen", "dram_awlen", "dram_awsize[0]", "dram_wlast"]
+reason = "every table access is a single INCR beat of the 256-bit bus, and awsize is always 4 bytes or 16 bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_awaddr[0]", "dram_awaddr[1]"]
+reason = "table writes are page entries or line maps, both aligned to four bytes at least"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_wdata[95]", "dram_wdata[127]", "dram_wdata[223]", "dram_wdata[255]"]
+reason = "bit 31 of a page entry is reserved and always written as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["media_req_addr[0]", "media_req_addr[1]", "media_req_addr[2]", "media_req_addr[3]", "media_req_addr[4]", "media_req_addr[5]", "media_cpl_addr[0]", "media_cpl_addr[1]", "media_cpl_addr[2]", "media_cpl_addr[3]", "media_cpl_addr[4]", "media_cpl_addr[5]", "media_cpl_fill_addr[0]", "media_cpl_fill_addr[1]", "media_cpl_fill_addr[2]", "media_cpl_fill_addr[3]", "media_cpl_fill_addr[4]", "media_cpl_fill_addr[5]"]
+reason = "media addresses name 64-byte lines, so the six offset bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["media_req_status[1]"]
+reason = "a request leaves with OK or UNMAPPED; ERROR comes only on completions"
+
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR, never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
+reason = "requests are whole 64-byte lines, so the offset within the line is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ctl_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"

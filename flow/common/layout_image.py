@@ -15,12 +15,12 @@ LAYERS = [
     ("50/251", "#e8b030", "#b07000", 2), # M5 pins: ports and power straps
 ]
 
-# Signal and supply wires, drawn under the layers above with --wires
+# Signal and supply wires with --wires, in place of the cell outlines
 WIRES = [
-    ("20/0", "#b8d8b0", "#b8d8b0", 1),    # M2
-    ("30/0", "#9cc4e4", "#9cc4e4", 1),    # M3
-    ("40/0", "#d0a0d0", "#d0a0d0", 1),    # M4
-    ("50/0", "#e8c878", "#e8c878", 1),    # M5
+    ("20/0", "#7fb070", "#7fb070", 0),    # M2
+    ("30/0", "#5f8fc8", "#5f8fc8", 0),    # M3
+    ("40/0", "#b070b0", "#b070b0", 0),    # M4
+    ("50/0", "#e0a040", "#e0a040", 0),    # M5
 ]
 
 
@@ -46,7 +46,7 @@ def main():
     view = lay.LayoutView()
     view.load_layout(args.def_file, options, technology.name, True)
     view.clear_layers()
-    for source, fill, frame, pattern in (WIRES if args.wires else []) + LAYERS:
+    for source, fill, frame, pattern in (WIRES + LAYERS[1:] if args.wires else LAYERS):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.fill_color = int(fill[1:], 16)

@@ -29,12 +29,17 @@ foreach net_name {VDD VSS} {
     error "$net_name has no M5 straps"
   }
   set shift [expr {$net_name eq "VSS" ? $pitch / 2.0 : 0.0}]
+  set lowest [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 1}]]
 
+  # The rows are the same for every strap of the net, the short ones over
+  # the macros included.
   set points {}
   foreach strap [lsort -real -index 0 $straps] {
     lassign $strap x bottom top
-    for {set y [expr {$bottom + $pitch + $shift}]} {$y < $top} {set y [expr {$y + $pitch}]} {
-      lappend points [format {["M5", %.3f, %.3f]} $x $y]
+    for {set y [expr {$lowest + $pitch + $shift}]} {$y < $top} {set y [expr {$y + $pitch}]} {
+      if {$y > $bottom} {
+        lappend points [format {["M5", %.3f, %.3f]} $x $y]
+      }
     }
   }
   puts "sources.$net_name = \["

@@ -19,11 +19,14 @@ export RME_SCAN_FREE      = 1
 
 # Synthesis
 # Mapped at the slow corner, LVT first. With no adder map and -noabc, the
-# only ABC run is ORFS's own, which maps adders for delay too.
+# only ABC run is ORFS's own, which maps adders for delay too. State
+# registers keep their RTL encoding (-nofsm): with Yosys's recoding, the
+# sign-off comparison of the final netlist with the RTL found no partner for
+# the recoded registers and failed on everything they feed.
 export CORNER         = WC
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm
 export ABC_AREA       = 0
 
 # Corners
@@ -41,6 +44,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # finds nothing to move, but its halo must still fit the 84 um SRAM into the
 # core height.
 export PDN_TCL            = $(RME_COMMON)/pdn.tcl
+export POST_PDN_TCL       = $(RME_COMMON)/macro_straps.tcl
 export POST_FLOORPLAN_TCL = $(RME_COMMON)/scan_swap.tcl
 export MACRO_PLACE_HALO   = 0 0
 export RME_MACRO_HALO     = 2.16
@@ -61,14 +65,19 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# Repair runs in POST_CTS_TCL, once the SDC has been read against the tree.
-# Hold is repaired 15 ps past zero, since flat timing across the levels reads
-# a block's hold a few ps worse than the block's own run.
+# Repair runs in POST_CTS_TCL, once the SDC has been read against the tree,
+# and again on global-route parasitics. Detailed routing then took 7 to 9 ps
+# of setup slack and 4 to 10 ps of hold slack, and flat timing across the
+# levels reads a block's hold a few ps worse than the block's own run, so
+# both are repaired past zero. Slew and capacitance keep 10% in hand, since
+# slews of 0.322 ns came out of routing against the 0.32 ns limit.
 export PRE_CTS_TCL            = $(RME_COMMON)/cts_pre.tcl
 export POST_CTS_TCL           = $(RME_COMMON)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 15
+export HOLD_SLACK_MARGIN      = 20
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # Global route and later stages
 include $(RME_COMMON)/route.mk

@@ -27,15 +27,16 @@ proc rme_partition_library {master corner} {
   error "no $corner view of $master in $variable"
 }
 
-# Rising arrival at a pin at one corner, midway between early and late
-proc rme_pin_arrival {pin corner} {
+# Rising arrival of a clock at a pin at one corner, midway between early and
+# late
+proc rme_pin_arrival {pin corner {clock clk}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set found [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $found clk $corner]} {
-    error "no clk arrival at $pin at the $corner corner"
+  if {![dict exists $found $clock $corner]} {
+    error "no $clock arrival at $pin at the $corner corner"
   }
-  return [sta::time_sta_ui [dict get $found clk $corner]]
+  return [sta::time_sta_ui [dict get $found $clock $corner]]
 }
 
 # {corner {mean min max}} of one clock's registers at the top

@@ -33,6 +33,10 @@ export RME_SCAN_FREE      = 1
 # to plain gates.
 export ADDER_MAP_FILE =
 
+# State registers keep their RTL encoding, as in the partitions, so that the
+# final netlist can be compared with the RTL register by register.
+export SYNTH_ARGS = -nofsm
+
 # Partition abstracts
 BANK_VIEWS ?= $(RME_ROOT)/build/rme_bank/results/asap7/rme_bank/base
 WALK_VIEWS ?= $(RME_ROOT)/build/rme_walk/results/asap7/rme_walk/base
@@ -77,8 +81,13 @@ export POST_CTS_TCL           = $(RME_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_DISTANCE       = 50
 export RME_CLOCK_BUFFER       = BUFx24_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+# Margins as in the partitions: the first routed top missed setup by 11 ps
+# (media_cpl_ready into the completion queue) and hold by 17 ps (host inputs
+# into the entry registers) after repair to zero and 15 ps.
+export SETUP_SLACK_MARGIN     = 15
+export HOLD_SLACK_MARGIN      = 20
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(RME_COMMON)/corner_slack.tcl

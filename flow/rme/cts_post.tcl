@@ -97,8 +97,10 @@ proc rme_new_buffer {name input x y} {
 # chain spreads its buffers along the way to the pin, at least one every
 # 40 um, because a long unbuffered wire is as slow at the fast corner as at
 # the slow one while the partitions' and the top's trees are not. A buffer
-# and its wire are taken as 28 ps at the slow corner and 18 ps at the fast
-# one, which each try measures again, for at most three tries.
+# is taken as 25 ps at the slow corner and 16 ps at the fast one, and the
+# chain's wire as a delay per micron that each of three tries measures again.
+# Where the best is still more than 8 ps off, one buffer more and one fewer
+# are tried too, and the best try is kept.
 proc rme_hang {iterm name targets} {
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -108,29 +110,47 @@ proc rme_hang {iterm name targets} {
   rme_unhang $iterm
   set candidates [rme_candidates]
 
-  set stage_delay {slow 28.0 fast 18.0}
+  set intercept {slow 25.0 fast 16.0}
+  set per_micron {slow 0.1 fast 0.1}
+  set tried {}
+  set kept ""
   set previous ""
-  for {set try 0} {$try < 3} {incr try} {
-    set chosen ""
-    foreach candidate $candidates {
-      lassign $candidate feed arrivals
-      lassign [[[$feed getFirstOutput] getInst] getLocation] x y
-      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
-      set fewest [expr {max(1, int(ceil($length / 40.0)))}]
-      for {set stages $fewest} {$stages <= $fewest + 3} {incr stages} {
-        set mismatch 0.0
-        dict for {corner target} $targets {
-          set estimate [expr {[dict get $arrivals $corner] + $stages * [dict get $stage_delay $corner]}]
-          set mismatch [expr {max($mismatch, abs($estimate - $target))}]
-        }
-        if {$chosen eq "" || $mismatch < $best} {
-          set chosen [list $feed $arrivals $x $y $length $stages]
-          set best $mismatch
+  for {set try 0} {$try < 6} {incr try} {
+    if {$try < 3} {
+      set chosen ""
+      foreach candidate $candidates {
+        lassign $candidate feed arrivals
+        lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+        set fewest [expr {max(1, int(ceil($length / 40.0)))}]
+        for {set stages $fewest} {$stages <= $fewest + 3} {incr stages} {
+          set mismatch 0.0
+          dict for {corner target} $targets {
+            set estimate [expr {[dict get $arrivals $corner] + $stages * [dict get $intercept $corner] \
+              + [dict get $per_micron $corner] * $length}]
+            set mismatch [expr {max($mismatch, abs($estimate - $target))}]
+          }
+          if {$chosen eq "" || $mismatch < $best} {
+            set chosen [list $feed $arrivals $x $y $length $stages]
+            set best $mismatch
+          }
         }
       }
+      if {$chosen in $tried} {
+        set chosen $kept
+      }
+    } elseif {$try < 5 && $kept_error > 8.0} {
+      # one buffer more or fewer than the best so far, where the model is off
+      lassign $kept feed arrivals x y length stages
+      incr stages [expr {$try == 3 ? 1 : -1}]
+      set chosen [list $feed $arrivals $x $y $length $stages]
+      if {$stages < max(1, int(ceil($length / 40.0))) || $chosen in $tried} continue
+    } else {
+      set chosen $kept
     }
-    lassign $chosen feed arrivals x y length stages
     if {$chosen eq $previous} break
+    lappend tried $chosen
+    lassign $chosen feed arrivals x y length stages
 
     rme_unhang $iterm
     $iterm disconnect
@@ -142,18 +162,27 @@ proc rme_hang {iterm name targets} {
     }
     $iterm connect $net
     estimate_parasitics -placement
+    set previous $chosen
 
     set offsets {}
+    set error 0.0
     set reached [rme_arrivals $pin_name]
     dict for {corner target} $targets {
       set arrival [dict get $reached $corner]
-      dict set stage_delay $corner [expr {($arrival - [dict get $arrivals $corner]) / $stages}]
+      set wire [expr {$arrival - [dict get $arrivals $corner] - $stages * [dict get $intercept $corner]}]
+      dict set per_micron $corner [expr {max(0.0, $wire / max($length, 1.0))}]
       lappend offsets [format "%s %+.1f" $corner [expr {$arrival - $target}]]
+      set error [expr {max($error, abs($arrival - $target))}]
     }
-    set previous $chosen
+    if {$kept eq "" || $error < $kept_error} {
+      set kept $chosen
+      set kept_error $error
+      set kept_offsets $offsets
+    }
   }
+  lassign $kept feed arrivals x y length stages
   utl::info FLW 943 "clock tree: $pin_name fed from [$feed getName] through $stages buffers,\
-    [format %.0f $length] um away, off its target by [join $offsets {, }] ps"
+    [format %.0f $length] um away, off its target by [join $kept_offsets {, }] ps"
 }
 
 # Undo a hang: the chain of hang buffers ahead of a pin goes, and the pin is
@@ -314,9 +343,21 @@ rme_hang_partitions
 # clk_lite gate
 # The tree builder gives the gate a branch of its own from the root, which
 # leaves the clk_lite registers off the clk registers' mean by the gate's
-# subtree. The gate moves to the arrival that puts them at the same mean at
-# the slow corner. With both corners loaded, the fast corner's clk_lite
-# latency up to the gate is the slow one's, so it is no guide here.
+# subtree. The gate moves to the arrival that puts them at the same mean.
+# With both corners loaded, clk_lite's latency up to the gate mixes the
+# corners, so the registers' arrival is rebuilt from the gate's clk arrival,
+# its own delay and the subtree below it.
+proc rme_gate_delay {pin corner} {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $pin/CLK] -to [get_pins $pin/GCLK] -corner $corner -max
+  set text [sta::redirect_string_end]
+  set rising [string range $text [string first "CLK ^ -> GCLK ^" $text] end]
+  if {![regexp {Delay = ([-0-9.]+)} $rising -> delay]} {
+    error "no rising CLK to GCLK delay of $pin at the $corner corner"
+  }
+  return $delay
+}
+
 set gate {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -326,11 +367,15 @@ foreach inst [$block getInsts] {
 if {[llength $gate] != 1} {
   utl::error FLW 944 "expected one clock gate, found [llength $gate]"
 }
+set gate [$gate getName]
 set core [rme_means clk]
 set lite [rme_means clk_lite]
-set arrival [dict get [rme_arrivals [$gate getName]/CLK] slow]
-set targets [dict create slow [expr {$arrival - ([dict get $lite slow] - [dict get $core slow])}]]
-rme_hang [$gate findITerm CLK] lite_gate $targets
+set targets {}
+foreach corner $::env(CORNERS) {
+  set subtree [expr {[dict get $lite $corner] - [rme_pin_arrival $gate/GCLK $corner clk_lite]}]
+  dict set targets $corner [expr {[dict get $core $corner] - [rme_gate_delay $gate $corner] - $subtree}]
+}
+rme_hang [[$block findInst $gate] findITerm CLK] lite_gate $targets
 
 # Clock buffers left driving nothing once their sinks have moved
 set removed 0
@@ -354,10 +399,23 @@ estimate_parasitics -placement
 rme_report_clock_balance
 
 # Repair against the tree
+# With both corners in one session, OpenSTA gives clk_lite the slow corner's
+# latency up to its gate at the fast corner too. Every path from clk to
+# clk_lite then reads about 110 ps short of hold at the fast corner, which
+# sign-off, one corner a session, does not see, and the first run with the
+# gate balanced at both corners ran out of hold buffers on it (RSZ-0060).
+# The flow's own repair leaves hold between the two clocks out; the SDC that
+# sign-off and the flat timing read keeps it.
 set ::clock_tree_built 1
 source $::env(RME_SDC)
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_lite]
+set_false_path -hold -from [get_clocks clk_lite] -to [get_clocks clk]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Every scan input is a hold path from its neighbour in the chain, and about
+# 9,000 of them needed buffers, more than the stock cap of a fifth of the
+# instances (RSZ-0060).
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

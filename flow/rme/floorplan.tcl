@@ -41,7 +41,9 @@ set walk_height [microns [$walk_master getHeight]]
 # between them, and the walk engine is centred on the north edge. Every block
 # origin sits on the M5 track grid in x, where the partitions' pins are.
 set track 0.048
-set channel 8.0
+# The walk engine's channels are a little over 8 um so that the entry and exit
+# columns beside the banks, plain channels too, stay under 12 um.
+set channel 8.16
 set north_channel 5.0
 set band_min 20.0
 set channel_max 12.0

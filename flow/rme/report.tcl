@@ -1,6 +1,9 @@
-# Figures of one stage of the top: own cells, utilization, slack, clock
-# arrival and a picture
+# Figures of one stage of the top at one corner: own cells, utilization,
+# slack, clock arrival and a picture
 
+# One corner a session. With both loaded, clk_lite takes the slow corner's
+# latency up to its gate at the fast corner too, which sign-off does not.
+set ::env(CORNERS) $::env(RME_CORNER)
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(RME_STAGE)
 switch $stage {
@@ -13,13 +16,11 @@ switch $stage {
 load_design $database.odb $database.sdc
 
 # Parasitics
-# The final database is read with its extracted parasitics at each corner.
+# The final database is read with its extracted parasitics.
 # Earlier stages are estimated from placement, which also stands in for the
 # global route, whose guides the database does not keep.
 if {$stage eq "final"} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
 }
@@ -27,10 +28,11 @@ if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 
+set corner $::env(RME_CORNER)
 set report_dir $::env(RME_REPORTS)
 file mkdir $report_dir
-set out [open $report_dir/summary.txt w]
-puts $out "rme at $stage"
+set out [open $report_dir/summary_$corner.txt w]
+puts $out "rme at $stage, $corner corner"
 
 # Own cells
 # Taps, end caps and fillers are left out. Area is over the core less the
@@ -75,40 +77,31 @@ puts $out [format "own utilization  %.1f%% of the core outside the partitions" \
 puts $out [format "utilization      %.1f%% of the core, partitions included" \
   [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
 
-# Slack at each corner
-foreach corner $::env(CORNERS) {
-  puts $out [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
+# Slack
+puts $out [format "setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
 # Clock arrival
 if {$stage ne "place"} {
   source /opt/signoff/sdc.tcl
   source $::env(RME_FLOW)/clock_balance.tcl
   foreach clock {clk clk_lite} {
-    dict for {corner values} [rme_register_spread $clock] {
-      lassign $values mean low high
-      puts $out [format "%s at %s: top registers mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
-        $clock $corner $mean $low $high [expr {$high - $low}]]
-    }
+    lassign [dict get [rme_register_spread $clock] $corner] mean low high
+    puts $out [format "%-8s top registers mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+      $clock $mean $low $high [expr {$high - $low}]]
   }
   dict for {inst corners} [rme_partition_offsets] {
-    dict for {corner values} $corners {
-      lassign $values arrival insertion offset
-      puts $out [format "clk at %s: %s pin %.1f ps, insertion %.1f ps, registers %+.1f ps from the top's mean" \
-        $corner $inst $arrival $insertion $offset]
-    }
+    lassign [dict get $corners $corner] arrival insertion offset
+    puts $out [format "%-8s pin %.1f ps, insertion %.1f ps, registers %+.1f ps from the top's mean" \
+      $inst $arrival $insertion $offset]
   }
 }
 close $out
 
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report_dir/setup_slow.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -digits 1 > $report_dir/hold_fast.txt
-report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -digits 1 > $report_dir/hold_slow.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report_dir/setup_$corner.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $report_dir/hold_$corner.txt
 
 # Picture
 gui::fit

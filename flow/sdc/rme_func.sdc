@@ -34,7 +34,11 @@ if {![info exists ::env(RME_SCAN_FREE)]} {
 set_false_path -through [get_pins {u_bank0/scan_in u_bank1/scan_in u_bank2/scan_in u_bank3/scan_in u_walk/scan_in}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with RME_ABSTRACT set and no driver,
+# because write_timing_model would add the driver's delay to every arc.
+if {![info exists ::env(RME_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation
