@@ -7,8 +7,11 @@ LEVELS  := rme_bank rme_walk rme
 
 include flow/partitions.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/checks_timing.mk
 
-.PHONY: all model bench early place top-netlist ci clean
+.PHONY: all model bench early place top-netlist ci clean signoff own-checks layout-figures \
+  layout-figures-selftest handoff
 
 all: place
 
@@ -30,6 +33,75 @@ place: bank-place walk-place top-place
 # check of its constraints
 top-netlist:
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+# Sign-off of every level, from the final databases that the flow builds, and
+# our own checks of what the command does not measure. Every level runs even
+# when one fails; the target fails if any did.
+SIGNOFF_THREADS ?= 8
+signoff: bank-abstract walk-abstract top-final
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift reset-x flat-timing clock-report layout-figures
+
+# SLVT share, partition utilization and plain channels on the final layouts.
+# LAYOUT_STAMPS= checks the databases already there without building them.
+LAYOUT_STAMPS ?= build/rme_bank/stamps/final build/rme_walk/stamps/final build/rme/stamps/final
+LAYOUT_FIGURES = RME_DESIGN=$(1) RME_ODB=build/$(1)/results/asap7/$(1)/base/6_final.odb \
+  openroad -no_splash -no_init -exit flow/checks/layout_figures.tcl
+layout-figures: $(LAYOUT_STAMPS)
+	status=0; \
+	for level in $(LEVELS); do \
+	  out=$$($(call LAYOUT_FIGURES,$$level) 2>&1); \
+	  echo "$$out" | grep -E '^(PASS|FAIL|INFO|layout)'; \
+	  echo "$$out" | grep -q "^layout figures $$level: PASS" || status=1; \
+	done; \
+	exit $$status
+
+# The same on a spoiled copy of each database, which must fail
+layout-figures-selftest: $(LAYOUT_STAMPS)
+	for level in $(LEVELS); do \
+	  out=$$(RME_BREAK=1 $(call LAYOUT_FIGURES,$$level) 2>&1); \
+	  echo "$$out" | grep -E '^(FAIL|layout)'; \
+	  if ! echo "$$out" | grep -q "^layout figures $$level: [0-9]* failed"; then \
+	    echo "layout-figures-selftest $$level: the spoiled database was not caught"; exit 1; \
+	  fi; \
+	done
+	@echo "layout-figures-selftest: every spoiled database failed, as it must"
+
+# Hand-off views for chip integration: GDS, LEF, Liberty per corner,
+# netlists, parasitics, constraints and the pin orders of both neighbours
+HANDOFF = build/handoff
+handoff: bank-abstract walk-abstract top-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
+	  $(HANDOFF)/sdc $(HANDOFF)/pin_order
+	$(TOP_ORFS) vars > /dev/null
+	for corner in slow fast typical; do \
+	  (cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	    RME_VARS=$(TOP_WORK)/objects/asap7/rme/base/vars.tcl RME_CORNER=$$corner RME_VIEWS=$(ROOT)/$(HANDOFF)/lib \
+	    openroad -no_splash -no_init -threads $(TOP_THREADS) -exit $(ROOT)/flow/rme/views.tcl \
+	    > $(ROOT)/$(HANDOFF)/views_$$corner.log 2>&1) || exit 1; \
+	done
+	mv $(HANDOFF)/lib/rme.lef $(HANDOFF)/lef/
+	for level in $(LEVELS); do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc $(HANDOFF)/sdc/; \
+	done
+	for level in rme_bank rme_walk; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/$$level.lef $(HANDOFF)/lef/; \
+	  cp $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/lib/; \
+	done
+	cp $(TOP_RESULTS)/pin_order/*.pins $(HANDOFF)/pin_order/
+	ls -R $(HANDOFF)
 
 # Constraints and taps of every level before routing
 early:

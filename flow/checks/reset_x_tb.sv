@@ -1,0 +1,398 @@
+// Four-state reset simulation of the RTL from an unknown start
+`timescale 1ns/10ps
+module reset_x_tb;
+  import rme_pkg::*;
+
+  // Minimum lengths of the resets, the clk edges from rst_n to a ready's
+  // register through the reset stages, and the cycles watched afterwards
+  localparam int RST_CYCLES = 8;
+  localparam int LITE_EDGES = 2;
+  localparam int RST_REACH  = 4;
+  localparam int AFTER      = 400;
+  localparam int CONTROLS   = 17;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ctl_aresetn = 1'b1;
+
+  // The first accesses after a reset
+  logic               host_req_valid = 1'b0;
+  logic [ADDR_W-1:0]  host_req_addr = '0;
+  logic [TAG_W-1:0]   host_req_tag = '0;
+  logic               ctl_arvalid = 1'b0;
+  logic [11:0]        ctl_araddr = REG_STATUS;
+  logic               ctl_rready = 1'b0;
+
+  always #0.5 clk = ~clk;
+
+  // Control outputs: every valid and ready, ctl_irq and lite_phase
+  wire lite_phase;
+  wire host_req_ready;
+  wire media_req_valid;
+  wire media_cpl_valid;
+  wire media_merge_valid;
+  wire media_mdone_ready;
+  wire dram_awvalid;
+  wire dram_wvalid;
+  wire dram_bready;
+  wire dram_arvalid;
+  wire dram_rready;
+  wire ctl_awready;
+  wire ctl_wready;
+  wire ctl_bvalid;
+  wire ctl_arready;
+  wire ctl_rvalid;
+  wire ctl_irq;
+
+  // Fields that must be known while their valid is high
+  wire              media_req_resolved;
+  wire [1:0]        media_req_status;
+  wire              media_req_target;
+  wire [TAG_W-1:0]  media_req_tag;
+  wire [31:0]       ctl_rdata;
+  wire [1:0]        ctl_rresp;
+
+  // Every other input is held low: nothing else is offered, and nothing is
+  // taken from the block.
+  rme dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .lite_phase             (lite_phase),
+    .scan_en                (1'b0),
+    .scan_in                (2'b00),
+    .scan_out               (),
+    .host_req_valid         (host_req_valid),
+    .host_req_ready         (host_req_ready),
+    .host_req_addr          (host_req_addr),
+    .host_req_tag           (host_req_tag),
+    .host_req_opcode        ('0),
+    .host_req_data          ('0),
+    .host_req_be            ('0),
+    .media_req_valid        (media_req_valid),
+    .media_req_resolved     (media_req_resolved),
+    .media_req_status       (media_req_status),
+    .media_req_target       (media_req_target),
+    .media_req_addr         (),
+    .media_req_tag          (media_req_tag),
+    .media_req_opcode       (),
+    .media_req_data         (),
+    .media_req_be           (),
+    .media_req_credit       (1'b0),
+    .media_cpl_valid        (media_cpl_valid),
+    .media_cpl_ready        (1'b0),
+    .media_cpl_tag          (),
+    .media_cpl_status       (),
+    .media_cpl_target       (),
+    .media_cpl_addr         (),
+    .media_cpl_fill         (),
+    .media_cpl_fill_addr    (),
+    .media_merge_valid      (media_merge_valid),
+    .media_merge_ready      (1'b0),
+    .media_merge_release    (),
+    .media_merge_id         (),
+    .media_merge_flash_page (),
+    .media_merge_frame      (),
+    .media_merge_map        (),
+    .media_mdone_valid      (1'b0),
+    .media_mdone_ready      (media_mdone_ready),
+    .media_mdone_id         ('0),
+    .media_mdone_flash_page ('0),
+    .media_mdone_error      (1'b0),
+    .dram_awvalid           (dram_awvalid),
+    .dram_awready           (1'b0),
+    .dram_awid              (),
+    .dram_awaddr            (),
+    .dram_awlen             (),
+    .dram_awsize            (),
+    .dram_awburst           (),
+    .dram_wvalid            (dram_wvalid),
+    .dram_wready            (1'b0),
+    .dram_wdata             (),
+    .dram_wstrb             (),
+    .dram_wlast             (),
+    .dram_bvalid            (1'b0),
+    .dram_bready            (dram_bready),
+    .dram_bid               ('0),
+    .dram_bresp             ('0),
+    .dram_arvalid           (dram_arvalid),
+    .dram_arready           (1'b0),
+    .dram_arid              (),
+    .dram_araddr            (),
+    .dram_arlen             (),
+    .dram_arsize            (),
+    .dram_arburst           (),
+    .dram_rvalid            (1'b0),
+    .dram_rready            (dram_rready),
+    .dram_rid               ('0),
+    .dram_rdata             ('0),
+    .dram_rresp             ('0),
+    .dram_rlast             (1'b0),
+    .ctl_aresetn            (ctl_aresetn),
+    .ctl_awvalid            (1'b0),
+    .ctl_awready            (ctl_awready),
+    .ctl_awaddr             ('0),
+    .ctl_wvalid             (1'b0),
+    .ctl_wready             (ctl_wready),
+    .ctl_wdata              ('0),
+    .ctl_wstrb              ('0),
+    .ctl_bvalid             (ctl_bvalid),
+    .ctl_bready             (1'b0),
+    .ctl_bresp              (),
+    .ctl_arvalid            (ctl_arvalid),
+    .ctl_arready            (ctl_arready),
+    .ctl_araddr             (ctl_araddr),
+    .ctl_rvalid             (ctl_rvalid),
+    .ctl_rready             (ctl_rready),
+    .ctl_rdata              (ctl_rdata),
+    .ctl_rresp              (ctl_rresp),
+    .ctl_irq                (ctl_irq)
+  );
+
+  // Counted outputs. The masks mark the readies and the outputs that each
+  // reset holds low. lite_phase is held high by rst_n and checked apart.
+  localparam logic [CONTROLS-1:0] READIES     = 17'h02E91;
+  localparam logic [CONTROLS-1:0] HELD_BY_RST = 17'h0FFFF;
+  localparam logic [CONTROLS-1:0] HELD_BY_CTL = 17'h0FC00;
+
+  wire [CONTROLS-1:0] controls = {lite_phase, ctl_irq, ctl_rvalid, ctl_arready, ctl_bvalid, ctl_wready,
+                                  ctl_awready, dram_rready, dram_arvalid, dram_bready, dram_wvalid,
+                                  dram_awvalid, media_mdone_ready, media_merge_valid, media_cpl_valid,
+                                  media_req_valid, host_req_ready};
+
+  function automatic string name(input int index);
+    case (index)
+      0:       return "host_req_ready";
+      1:       return "media_req_valid";
+      2:       return "media_cpl_valid";
+      3:       return "media_merge_valid";
+      4:       return "media_mdone_ready";
+      5:       return "dram_awvalid";
+      6:       return "dram_wvalid";
+      7:       return "dram_bready";
+      8:       return "dram_arvalid";
+      9:       return "dram_rready";
+      10:      return "ctl_awready";
+      11:      return "ctl_wready";
+      12:      return "ctl_bvalid";
+      13:      return "ctl_arready";
+      14:      return "ctl_rvalid";
+      15:      return "ctl_irq";
+      default: return "lite_phase";
+    endcase
+  endfunction
+
+  int failures = 0;
+  int unknown = 0;
+  int ready_cycle = -1;
+  int rst_edges = 0;
+  int lite_reset_edges = 0;
+  int requests_out = 0;
+  int reads_done = 0;
+  logic after_lite_edge = 1'b0;
+  string scenario;
+
+  // Edges so far of each reset. A clk_lite edge is a clk edge that ends a
+  // cycle with lite_phase high.
+  always @(posedge clk) begin
+    after_lite_edge <= lite_phase === 1'b1;
+    rst_edges <= rst_n ? 0 : rst_edges + 1;
+    if (ctl_aresetn)
+      lite_reset_edges <= 0;
+    else if (lite_phase === 1'b1)
+      lite_reset_edges <= lite_reset_edges + 1;
+  end
+
+  // No ready in a reset's reach is high once the reset has reached it: at
+  // once for ctl_aresetn, which resets the control domain directly, and
+  // through the reset stages and the ready's own register for rst_n
+  always @(negedge clk) begin
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (READIES[i] && controls[i] === 1'b1 &&
+          ((rst_edges >= RST_REACH && HELD_BY_RST[i]) || (lite_reset_edges >= 1 && HELD_BY_CTL[i]))) begin
+        $display("RESET FAIL %s high in reset, %0d edges after rst_n fell", name(i), rst_edges);
+        failures++;
+      end
+    end
+  end
+
+  // The first accesses leave with known fields
+  always @(negedge clk) begin
+    if (media_req_valid === 1'b1) begin
+      requests_out++;
+      if (^{media_req_resolved, media_req_status, media_req_target, media_req_tag} === 1'bx) begin
+        $display("RESET FAIL media_req_ fields unknown: resolved %b, status %b, target %b, tag %h",
+                 media_req_resolved, media_req_status, media_req_target, media_req_tag);
+        failures++;
+      end
+    end
+    if (ctl_rvalid === 1'b1 && ctl_rready && lite_phase === 1'b1) begin
+      reads_done++;
+      if (^{ctl_rdata, ctl_rresp} === 1'bx) begin
+        $display("RESET FAIL STATUS read unknown: rdata %h, rresp %b", ctl_rdata, ctl_rresp);
+        failures++;
+      end
+    end
+  end
+
+  // Levels in the last cycle of a reset
+  task automatic check_held(input string reset, input logic [CONTROLS-1:0] held, input logic lite_level);
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (held[i] && controls[i] !== 1'b0) begin
+        $display("RESET FAIL %s is %b at the end of %s, not low", name(i), controls[i], reset);
+        failures++;
+      end
+    end
+    if (lite_level !== 1'bx && lite_phase !== lite_level) begin
+      $display("RESET FAIL lite_phase is %b at the end of %s, not %b", lite_phase, reset, lite_level);
+      failures++;
+    end
+  endtask
+
+  // Every counted output known in every cycle after the reset
+  task automatic check_known(input string reset, input int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      for (int i = 0; i < CONTROLS; i++) begin
+        if (controls[i] !== 1'b0 && controls[i] !== 1'b1) begin
+          if (unknown < 10)
+            $display("RESET FAIL %s is %b %0d cycles after %s", name(i), controls[i], n, reset);
+          unknown++;
+        end
+      end
+      if (ready_cycle < 0 && host_req_ready === 1'b1)
+        ready_cycle = n;
+      @(negedge clk);
+    end
+  endtask
+
+  // One read to each bank, offered from the first cycle after the reset and
+  // held until taken. Page p is in bank p.
+  task automatic host_requests();
+    for (int page = 0; page < NUM_BANKS; page++) begin
+      host_req_valid = 1'b1;
+      host_req_addr = ADDR_W'(page) << 12;
+      host_req_tag = TAG_W'(page);
+      while (host_req_ready !== 1'b1)
+        @(negedge clk);
+      @(negedge clk);
+    end
+    host_req_valid = 1'b0;
+  endtask
+
+  // A STATUS read, whose AXI4-Lite signals change only after clk_lite edges
+  task automatic status_read();
+    while (!after_lite_edge)
+      @(negedge clk);
+    ctl_arvalid = 1'b1;
+    ctl_rready = 1'b1;
+    while (!(ctl_arready === 1'b1 && lite_phase === 1'b1))
+      @(negedge clk);
+    @(negedge clk);
+    ctl_arvalid = 1'b0;
+  endtask
+
+  // After a reset: the outputs watched while the first accesses go through
+  task automatic after_reset(input string reset);
+    requests_out = 0;
+    reads_done = 0;
+    fork
+      host_requests();
+      status_read();
+    join_none
+    check_known(reset, AFTER);
+    disable fork;
+    if (requests_out != NUM_BANKS || reads_done != 1) begin
+      $display("RESET FAIL after %s, %0d of %0d requests left and %0d of 1 STATUS reads ended",
+               reset, requests_out, NUM_BANKS, reads_done);
+      failures++;
+    end
+  endtask
+
+  task automatic lite_edges(input int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      if (lite_phase !== 1'b0 && lite_phase !== 1'b1) begin
+        $display("RESET FAIL lite_phase is %b while ctl_aresetn is applied", lite_phase);
+        failures++;
+        return;
+      end
+      if (lite_phase)
+        seen++;
+      @(negedge clk);
+    end
+  endtask
+
+  // The control domain in an unknown state
+  task automatic lite_unknown();
+`include "reset_x_lite.svh"
+  endtask
+
+  // Each reset starts and ends at a clk negedge, and is applied for exactly
+  // its minimum length.
+  initial begin
+    if (!$value$plusargs("reset=%s", scenario))
+      scenario = "";
+    @(negedge clk);
+
+    // rst_n alone, from every register unknown
+    if (scenario == "rst_n") begin
+      rst_n = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      check_held("rst_n", HELD_BY_RST, 1'b1);
+      rst_n = 1'b1;
+      after_reset("rst_n");
+
+    // Both, released on one edge, from every register unknown
+    end else if (scenario == "both") begin
+      rst_n = 1'b0;
+      ctl_aresetn = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      check_held("both resets", HELD_BY_RST, 1'b1);
+      rst_n = 1'b1;
+      ctl_aresetn = 1'b1;
+      after_reset("both resets");
+
+    // Both, with ctl_aresetn ending two clk_lite edges after rst_n
+    end else if (scenario == "both_lite_later") begin
+      rst_n = 1'b0;
+      ctl_aresetn = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      check_held("rst_n", HELD_BY_RST, 1'b1);
+      rst_n = 1'b1;
+      lite_edges(LITE_EDGES);
+      check_held("the later ctl_aresetn", HELD_BY_CTL, 1'bx);
+      ctl_aresetn = 1'b1;
+      after_reset("the later ctl_aresetn");
+
+    // ctl_aresetn alone. Nothing clocks the control domain before rst_n, so
+    // rst_n starts the block, and then every clk_lite register is made
+    // unknown in the cycle before the first clk_lite edge of ctl_aresetn.
+    end else if (scenario == "ctl_aresetn") begin
+      rst_n = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (AFTER) @(negedge clk);
+      while (lite_phase !== 1'b1)
+        @(negedge clk);
+      lite_unknown();
+      ctl_aresetn = 1'b0;
+      lite_edges(LITE_EDGES);
+      check_held("ctl_aresetn", HELD_BY_CTL, 1'bx);
+      ctl_aresetn = 1'b1;
+      after_reset("ctl_aresetn");
+
+    end else begin
+      $display("RESET FAIL no such reset: %s", scenario);
+      failures++;
+    end
+
+    failures += unknown;
+    $display("RESET READY host_req_ready high %0d cycles after the release", ready_cycle);
+    if (failures == 0)
+      $display("RESET PASS %s", scenario);
+    else
+      $display("RESET FAIL %s, %0d findings", scenario, failures);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Scan shift simulation of one level's final netlist: scan_shift.sh LEVEL
+set -uo pipefail
+
+level=${1:?usage: scan_shift.sh LEVEL}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+checks=$root/flow/checks
+build=${CHECKS_BUILD:-$root/build/checks}/scan_shift/$level${SCAN_BREAK:+_broken}
+threads=${CHECKS_THREADS:-2}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+export TMPDIR=/tmp
+
+fail() {
+  echo "scan-shift $level: $*, FAIL"
+  exit 2
+}
+
+case $level in
+  rme) parts="rme rme_bank rme_walk" ;;
+  rme_bank | rme_walk) parts=$level ;;
+  *) fail "no such level" ;;
+esac
+
+rm -rf "$build"
+mkdir -p "$build"
+
+# Netlists of the final databases
+netlists=()
+for part in $parts; do
+  odb=$root/build/$part/results/asap7/$part/base/6_final.odb
+  [ -f "$odb" ] || fail "no final database $odb"
+  RME_ODB=$odb RME_NETLIST=$build/$part.v openroad -no_splash -no_init -threads 1 -exit "$checks/scan_shift_netlist.tcl" \
+    > "$build/$part.netlist.log" 2>&1 || fail "no netlist from $odb (see $build/$part.netlist.log)"
+  [ -s "$build/$part.v" ] || fail "empty netlist from $odb"
+  netlists+=("$build/$part.v")
+done
+
+# The self-test runs on a copy with one stage taken out of a chain
+if [ -n "${SCAN_BREAK:-}" ]; then
+  python3 "$checks/scan_shift_break.py" "$level" "$build/$level.v" "$build/$level.broken.v" || fail "no broken copy"
+  netlists[0]=$build/$level.broken.v
+fi
+
+# Scan flops per chain, as the netlists hold them
+lengths=$(python3 "$checks/scan_shift_count.py" "$level" "${netlists[@]}" 2> "$build/flops.txt") \
+  || fail "flops not counted: $(cat "$build/flops.txt")"
+cat "$build/flops.txt"
+
+# Cell models from the kit's Liberty at every threshold
+libraries=()
+for vt in L R SL; do
+  for family in SEQ INVBUF SIMPLE AO OA; do
+    found=("$platform"/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_TT_nldm_*.lib*)
+    [ -f "${found[0]}" ] || fail "no Liberty for $family $vt"
+    libraries+=("${found[@]}")
+  done
+done
+script=""
+for library in "${libraries[@]}"; do
+  script+="read_liberty -ignore_miss_func $library; "
+done
+yosys -q -p "$script write_verilog -noattr $build/cells.v" > "$build/cells.log" 2>&1 || fail "no cell models (see $build/cells.log)"
+
+# read_liberty leaves the clock gates out, since their function is a state
+# table. Each gets a latch that is open while CLK is low.
+for library in "${libraries[@]}"; do
+  zcat -f "$library" | sed -n 's/^ *cell *( *"\{0,1\}\(ICG[A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p'
+done | sort -u | while read -r gate; do
+  cat <<EOF
+module $gate (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+done > "$build/clock_gates.v"
+grep -q '^module' "$build/clock_gates.v" || fail "no clock gate cells in the Liberty"
+
+# Memory models
+memories=("$platform/verilog/fakeram_256x64.v" "$platform/verilog/fakeram_256x128.v"
+  "$root/rtl/macros/fakeregfile_64x64.sv" "$root/rtl/macros/fakeregfile_32x46.sv")
+for memory in "${memories[@]}"; do
+  [ -f "$memory" ] || fail "no memory model $memory"
+done
+
+# Build. Open inputs and the first state of every register and memory are
+# random, so the two runs below start differently.
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+  --x-initial unique --x-assign unique -O1 -j "$threads" \
+  --top-module scan_shift_tb -GLEVEL="\"$level\"" --Mdir "$build/obj" -o sim \
+  "$checks/scan_shift_tb.sv" "${netlists[@]}" "$build/cells.v" "$build/clock_gates.v" "${memories[@]}" \
+  > "$build/verilator.log" 2>&1 || fail "no simulation build (see $build/verilator.log)"
+
+# Two runs with different patterns and random starts. Verilator has no X,
+# so a bit that would be unknown takes a random value instead, and a chain
+# that depends on anything but its own input shows mismatches.
+read -r -a plusargs <<< "$(sed 's/\(length[0-9]*=\)/+\1/g' <<< "$lengths")"
+result=PASS
+for run in 1 2; do
+  "$build/obj/sim" "${plusargs[@]}" +seed=$run +verilator+rand+reset+2 +verilator+seed+$run > "$build/run_$run.log" 2>&1
+  status=$?
+  grep '^SCAN' "$build/run_$run.log" | sed "s/^/run $run: /"
+  if ! grep -q '^SCAN PASS$' "$build/run_$run.log"; then
+    grep -q '^SCAN FAIL$' "$build/run_$run.log" || fail "run $run did not finish (see $build/run_$run.log)"
+    result=FAIL
+  elif [ $status -ne 0 ]; then
+    fail "run $run ended with status $status"
+  fi
+done
+
+# Summary
+read -r -a counts <<< "$(sed 's/length[0-9]*=//g' <<< "$lengths")"
+chains=${#counts[@]}
+shortest=$(printf '%s\n' "${counts[@]}" | sort -n | head -1)
+longest=$(printf '%s\n' "${counts[@]}" | sort -n | tail -1)
+span=$shortest
+[ "$shortest" = "$longest" ] || span=$shortest..$longest
+echo "scan-shift $level${SCAN_BREAK:+ (one stage skipped)}: $chains chain$([ "$chains" -gt 1 ] && echo s), $span flops, $result"
+[ $result = PASS ]
