@@ -121,7 +121,9 @@ case. A run marked planned does not exist yet.
        every level through the same number of stages, and
        ``host_req_ready`` waits for all partitions.
      - ``+test=resets``: an access in the first cycle after each reset.
-       The four-state reset simulation is planned.
+       ``make reset-x``: from every register unknown, each reset alone and
+       both together, no valid, ready or interrupt output is unknown after
+       the release, and the first accesses leave with known fields.
    * - DR-11
      - No reset of the divided clock works. An unreset divider leaves
        ``clk_lite`` unknown, a stopped ``clk_lite`` leaves control unreset
@@ -133,7 +135,9 @@ case. A run marked planned does not exist yet.
        ``ctl_aresetn`` resets the control domain alone. The specification
        gives each reset's minimum length.
      - ``+test=resets``: each reset alone in mid-traffic, both released on
-       one edge, a register access in the first cycle after each
+       one edge, a register access in the first cycle after each.
+       ``make reset-x``: the divider and the control domain leave every
+       reset with known outputs, ``ctl_aresetn`` alone included.
    * - DR-12
      - A split's table write returns ``SLVERR`` and its entry retires.
        After eviction a walk reads the old unsplit entry. Holding entries

@@ -12,8 +12,8 @@ resets and power are derived in Elbert-RME specification.
 Views
 -----
 
-The Makefile builds all views from a clean checkout with the installed
-tools.
+``make handoff`` builds all views from a clean checkout with the installed
+tools and collects them in ``build/handoff/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -25,13 +25,19 @@ tools.
    * - LEF
      - the block's abstract: outline, pins, obstructions and power pins
    * - Liberty
-     - timing of the block's ports at the slow and the fast corner
+     - timing of the block's ports at the slow, typical and fast corner,
+       each written in a session of its own from the SDC without a driving
+       cell
    * - netlist
      - the final Verilog netlist of every level
    * - SPEF
-     - extracted parasitics of every level, per corner
+     - extracted parasitics of every level (one set of RC rules serves
+       every corner)
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes of every level; the
+       port budgets are set with ``at_mean_arrival`` from the sign-off
+       tool's SDC helpers (``/opt/signoff/sdc.tcl``), which the reading
+       tool must source
    * - pin orders
      - the order of the west pins for the host link controller and of the
        east pins for the media front end
@@ -86,6 +92,14 @@ Scan
 There are two chains: ``scan_in[0]`` to ``scan_out[0]`` through the
 registers on ``clk``, and ``scan_in[1]`` to ``scan_out[1]`` through those on
 ``clk_lite``. ``scan_en`` must be low in function. Shift runs at 100 MHz.
+
+Chain 0 runs through the top's own ``clk`` registers and then through each
+partition's chain (four banks and the walk engine). Chain 1 shifts only on
+the ``clk`` edges that end a cycle with ``lite_phase`` high, because the
+``clk_lite`` divider stays outside the chains and keeps running while
+``scan_en`` is high. ASAP7's scan flip-flop has only an inverted output, so
+every stage inverts. The lengths of both chains are read from the final
+netlists by ``make scan-shift``, which also shifts a pattern through them.
 
 Neighbours
 ----------

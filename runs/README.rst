@@ -81,6 +81,51 @@ and the fix.
      - 0
      - 
      - 
+   * - ``route-2``
+     - bank
+     - final (GDS), RTL of this freeze, ``-nofsm``
+     - +34.0 (flow), +121.0 (sign-off)
+     - 0
+     - +12.3 (flow, FF), +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 4,080 (28,226 cells, 55.1%)
+   * - ``route-2``
+     - walk engine
+     - final (GDS), with ``eco-1``
+     - +16.0 (flow), +16.0 (sign-off)
+     - 0
+     - +13.8 (flow, FF), +13.8 (sign-off, FF)
+     - 0
+     - 0
+     - 5,693 (40,486 cells, 60.3%)
+   * - ``top-cts-a``, ``top-cts-b``
+     - top
+     - clock tree, failed (RSZ-0060)
+     - 
+     - 
+     - -126.1, then -35.3
+     - 
+     - 
+     - 
+   * - ``top-route-2``
+     - top, partitions as routed views
+     - final (GDS, partitions merged)
+     - +49.7 (flow, SS)
+     - 0
+     - -0.9 (flow, FF; 2 host inputs)
+     - 0
+     - 
+     - 5,447 own (35,320 own cells)
+   * - ``flat-1``
+     - all levels, flat
+     - final netlists and SPEF
+     - +16.0 (func SS)
+     - 0
+     - +3.0 (func FF)
+     - 
+     - 
+     - 
 
 ``place-1`` and ``top-place-1`` were read in OpenROAD sessions on the
 placed and clock-tree databases, after the flow's own repair, at the commits
@@ -88,8 +133,52 @@ that added the partition flow (2bf6bb0) and the top flow (d4a17fd). ``grt-1`` is
 stock global-route report and the router's overflow table
 (``5_1_grt.log``) on the RTL of commit 491f6f7. Top-level slack at
 placement rests on abstracts written from the partitions' clock-tree
-databases, and every slack here uses the kit's typical-only SRAM views, so
+databases.
+
+``route-2``, ``top-route-2`` and ``flat-1`` are the builds of the RTL freeze,
+from synthesis with ``-nofsm`` (``rtl_compare.rst``). The flow's figures are
+the final report's corner lines (both corners in one session for the
+partitions, one corner a session for the top, ``make top-report``), and the
+sign-off figures come from the runs below. ``flat-1`` is ``make
+flat-timing`` on the three final netlists with each level's extracted
+parasitics. Every slack here uses the kit's typical-only SRAM views, so
 these figures are estimates.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - run
+     - level
+     - verdict
+     - what failed or stays open
+   * - ``walk-signoff-0``
+     - walk engine, previous build
+     - FAIL
+     - rtl, structure, ir, slack, electrical, mutants (``partition_signoff_1.rst``)
+   * - ``bank-signoff-1``
+     - bank, ``route-2`` before the ECO stage
+     - FAIL
+     - mutants (22 of 30), record
+   * - ``walk-signoff-1``
+     - walk engine, ``route-2`` before the ECO stage
+     - FAIL
+     - electrical (FF slew), ir (0.815%), and the testbench, which was
+       being edited during the run
+   * - ``bank-signoff-3``
+     - bank, final
+     - OPEN
+     - mutants 25 of 30
+   * - ``walk-signoff-4``
+     - walk engine, final
+     - OPEN
+     - mutants 23 of 30, ir 0.815% (VDD), slew 0.3217 ns at FF on 4 pins
+   * - ``top-signoff-1``
+     - top, final
+     - FAIL (stopped before drc)
+     - lvs (one short from the GDS merge), electrical (slews), slack (hold -1.5 ps at FF), macros (walk engine LEF), clocks (one clock pin slew at TT); run ``top-signoff-2`` follows the ECO
+
+The console lines of the last run at each level are in
+``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and ``signoff_rme.txt``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -102,21 +191,32 @@ these figures are estimates.
        partition as the design)
      - 13 of 13 items
    * - coverage at every level
-     - passes (90% of lines and branches)
+     - bank 100% of lines and branches, walk engine and top above 90%
    * - mutants at every level
-     - below the bars, see ``mutants.rst``
+     - top 27 of 30 and 19 of 20, bank 25 and 17, walk engine 23 and 15
+       (``mutants.rst``)
 
 Records
 -------
 
 - ``depth_11.rst``: the pending-table depth kept at 16.
 - ``busy_page.rst``: the drain that lets a walk on a busy page finish.
-- ``mutants.rst``: surviving mutants at every level.
+- ``mutants.rst``: surviving mutants at every level and the tests that
+  answer them.
+- ``rtl_compare.rst``: state registers kept in their RTL encoding, so that
+  the final netlist compares with the RTL.
+- ``partition_signoff_1.rst``: the first complete sign-off of the walk
+  engine, and the fixes for IR drop, slack and slews.
+- ``partition_eco.rst``: the ECO stage on the routed partitions.
+- ``top_cts_hold.rst``: hold repair after the top's clock tree.
+- ``own_checks.rst``: our own checks on the final layouts.
 
 Pictures
 --------
 
-- ``img/rme_place.png``: the top after global route, with the partitions'
-  M5 straps.
+- ``img/rme_final.png``: the top after routing.
+- ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions
+  after routing, M2 to M5.
+- ``img/rme_place.png``: the top after global route of the previous build.
 - ``img/rme_bank_grt.png``, ``img/rme_walk_grt.png``: the partitions after
-  global route.
+  global route of the previous build.

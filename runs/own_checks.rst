@@ -1,0 +1,75 @@
+Own checks on the final layouts
+===============================
+
+``own-1`` ran our own checks on the final databases of ``route-2`` (bank and
+walk engine, after their ECO stage) and ``top-route-2`` (the top before its
+ECO stage): ``make scan-shift reset-x flat-timing clock-report
+layout-figures`` with the databases already built. Each check's self-test,
+which feeds it a spoiled input, was run once and failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``scan-shift``
+     - pass
+     - bank 1 chain of 4,809 flops, walk engine 1 chain of 6,330, top 2
+       chains of 33,172 (``clk``, partitions included) and 230
+       (``clk_lite``); every bit matched in two runs from different random
+       starts
+   * - ``reset-x``
+     - pass
+     - 17 control outputs known after ``rst_n``, ``ctl_aresetn``, both, and
+       both with ``ctl_aresetn`` released later; ``host_req_ready`` 262
+       cycles after ``rst_n``
+   * - ``flat-timing``
+     - pass
+     - func SS setup +16.0 ps (inside the walk engine), hold +17.8 ps; func
+       FF setup +216.0 ps, hold +3.0 ps (host inputs into the entry
+       registers); shift SS and FF pass
+   * - ``clock-report``
+     - fail
+     - flat at SS, the crossbar's registers into ``u_bank2`` and
+       ``u_bank3`` are 53.8 and 52.0 ps apart from the banks' port
+       registers against a 50 ps bar; every other boundary, both
+       partitions alone and the FF corner pass
+   * - ``layout-figures``
+     - fail
+     - SLVT 0.4% (bank), 0.7% (walk engine), 0% (top); widest plain
+       channel 11.93 um; utilization bank 55.1%, walk engine 60.3% against
+       55% within three points
+
+Flat timing across the boundaries, func mode, SS (ps):
+
+.. code-block:: text
+
+   paths                  setup (ps)  hold (ps)
+   top to u_bank0              404.2       64.7
+   u_bank0 to top              407.7       87.9
+   inside u_bank0              121.1       45.5
+   top to u_walk                97.4       88.6
+   u_walk to top               194.2       91.5
+   inside u_walk                16.0       43.8
+   own logic of rme             34.3       17.8
+
+Clock insertion at SS, flat (ps):
+
+.. code-block:: text
+
+   clock, owner       sinks       min      mean       max      skew
+   clk_lite, top        230     443.9     455.2     467.1      23.1
+   clk, top            7607     424.6     444.6     503.7      79.1
+   clk, u_bank0        4815     443.6     469.3     474.4      30.7
+   clk, u_bank2        4815     453.2     478.8     483.9      30.7
+   clk, u_walk         6336     407.5     425.9     446.3      38.8
+
+The banks' registers arrive 25 to 34 ps after the top's mean at SS, because
+the top hangs each bank's clock pin for the bank's own insertion delay at
+both corners and the two corners do not scale alike; the crossbar's
+registers that feed bank 2 and bank 3 sit early in the top's spread. Flat
+timing passes across those ports (top to ``u_bank2`` hold +55.5 ps), so the
+miss is against our own skew bar only. The walk engine's utilization grew
+from 52.6% placed to 60.3% with the tree, repair and hold buffers; its
+outline is the next change.

@@ -1,0 +1,33 @@
+name,figure,value
+rme_bank,bench_hit_gbytes_per_s,64
+rme_bank,bench_hit_window_end_ns,6842.5
+rme_bank,bench_hit_window_start_ns,2834.5
+rme_bank,bench_latency_cycles,8
+rme_bank,cell_area_um2,4080.37
+rme_bank,core_area_um2,12578.5
+rme_bank,die_area_um2,12969.4
+rme_bank,excepted_endpoints,0
+rme_bank,exceptions,2
+rme_bank,hold_slack_ns,0.01008
+rme_bank,period_ns,1
+rme_bank,power_mw,25.2987
+rme_bank,setup_slack_ns,0.121028
+rme_bank,synth_cells,24412
+rme_bank,timed_endpoints,19900
+rme_bank,wire_length_um,149227
+rme_walk,bench_hit_gbytes_per_s,64
+rme_walk,bench_hit_window_end_ns,6842.5
+rme_walk,bench_hit_window_start_ns,2834.5
+rme_walk,bench_latency_cycles,8
+rme_walk,cell_area_um2,5692.7
+rme_walk,core_area_um2,10062.8
+rme_walk,die_area_um2,10438.8
+rme_walk,excepted_endpoints,0
+rme_walk,exceptions,2
+rme_walk,hold_slack_ns,0.013784
+rme_walk,period_ns,1
+rme_walk,power_mw,26.3857
+rme_walk,setup_slack_ns,0.01595
+rme_walk,synth_cells,33936
+rme_walk,timed_endpoints,27192
+rme_walk,wire_length_um,262564

@@ -10,66 +10,98 @@ from device DRAM. Writes to lines of a flash page split the page into a DRAM
 frame, and merges fold split pages back into new flash pages.
 
 The block is SystemVerilog, built in ASAP7 at 1.0 GHz with
-OpenROAD-flow-scripts and our own floorplan, power-grid, scan and clock
+OpenROAD-flow-scripts and our own floorplan, power-grid, scan, clock and ECO
 scripts. It has three levels: the top `rme`, the bank partition `rme_bank`
 placed four times, and the walk engine partition `rme_walk`, with 14 SRAM
 macros.
 
-![Top level at placement](runs/img/rme_place.png)
+![Top level after routing](runs/img/rme_final.png)
 
-**Status: not signed off.** Every level is synthesized at full size and
-placed on a designed floorplan; the partitions and the top have been routed
-globally with no overflow. No level has been through a complete `signoff run`
-yet, and the testbench's mutant scores are below the bars (see
-`signoff/pending`). What is open is listed at the end.
+**Status: not signed off.** Every level has been built from synthesis to GDS
+and run through a complete `signoff run` in both modes at SS and FF with
+extracted parasitics. What is still open stands in `signoff/pending` and in
+the list at the end; the RTL is frozen (see below).
 
 ## Targets and results
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | bank +4.2 ps and walk engine +0.4 ps worst setup slack at global route; top -0.3 ps at placement against the partitions' clock-tree views (estimate) | runs `grt-1`, `top-place-1` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +16.0 ps, top passes; hold at FF: bank +10.1 ps, walk engine +13.8 ps, top -1.5 ps on 5 host inputs (missed) | `bank-signoff-3`, `walk-signoff-4`, `top-signoff-2` |
+| flat timing across the levels with extracted parasitics | func SS setup +16.0 ps, hold +17.8 ps; func FF hold +3.0 ps; shift passes | `make flat-timing`, run `own-1` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 9.6 ps, top within the bar | sign-off runs above |
 | one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload` |
 | fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all ten runs |
-| SLVT at most 25% of cells | bank 0.2%, walk engine 0.6% after the clock tree | run `place-1` |
-| utilization 54% per bank, 55% walk engine | 52.6% and 52.6% placed | run `place-1` |
-| plain channels at most 12 um | 8.02 um beside the walk engine | run `top-place-1` |
-| outline 2:1 | 480 x 240 um | run `top-place-1` |
-| static IR drop at most 2% per rail | not measured yet | |
-| coverage 90% of lines and branches | met at every level | coverage runs, `runs/README.rst` |
-| mutants 26 of 30 and 14 of 20 | top 25 and 14, bank 20 and 12, walk engine 20 and 13 | `runs/mutants.rst` |
-| cells (estimate 109,000) | 151,345 at first synthesis | `doc/spec.rst`, Size |
+| SLVT at most 25% of cells | bank 0.4%, walk engine 0.7%, top 0% | `make layout-figures`, run `own-1` |
+| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 60.3% (missed) | `make layout-figures`, run `own-1` |
+| plain channels at most 12 um | 11.93 um (entry column), 8.16 um beside the walk engine | `make layout-figures`, run `own-1` |
+| outline 2:1 | 480 x 240 um | `top-route-2` |
+| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.815% / 0.62% (VDD missed), top passes | sign-off runs above |
+| clock slew at most 60 ps (TT) | bank 20.3 ps, walk engine 21.9 ps, top 80.3 ps at one crossbar flop (missed) | sign-off runs above |
+| DRC and LVS (no class beyond a stock block's) | bank and walk engine pass; top LVS found one short (fixed by the GDS merge change, being run again) | sign-off runs above |
+| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.1% and 98.1%, top passes | sign-off runs above |
+| mutants 26 of 30 and 14 of 20 | top 27 and 19, bank 25 and 17, walk engine 23 and 15 | sign-off runs above, `runs/mutants.rst` |
+| scan shift through every chain, four-state reset | pass at every level (3 levels, 4 chains); 17 control outputs known after every reset | `make scan-shift reset-x`, run `own-1` |
+| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, see `runs/signoff_rme_1.txt` top at synthesis | sign-off `size` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
-on `host_req_` to the edge that drives it on `media_req_`.
+on `host_req_` to the edge that drives it on `media_req_`. Every figure that
+touches an SRAM or regfile rests on the kit's typical-only macro views and is
+an estimate.
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
+
+| outline | size (um) | origin in the top (um), orientation | utilization |
+|---|---|---|---|
+| die `rme` | 480 x 240 (2:1) | | 59.1% of the core, partitions included |
+| core `rme` | 0.216 to 479.784 by 0.27 to 239.49 | | |
+| `rme_bank` (4) | 146.448 x 88.56 | (12.144, 150.93) R0, (321.384, 150.93) MY, (12.144, 0.27) MX, (321.384, 0.27) R180 | 55.1% |
+| `rme_walk` | 146.448 x 71.28 | (166.752, 163.21) R0 | 60.3% |
+
+Utilization counts cells, taps and macros over the core on the final
+layouts (`make layout-figures`, run `own-1`); the top's figure is from
+`make top-report`.
 
 ## Floorplan
 
-The die is 480 x 240 um. Two rows of banks lie about a 66 um request band
+The die is 480 x 240 um. Two rows of banks lie about a 62 um request band
 through the centre, mirrored (R0, MY, MX, R180) so that every bank's ports
 face the band and the centre. The walk engine sits on the north edge between
-the two upper banks, under the AXI4 pins. Host pins are on the west edge,
-media pins on the east edge, and clock, reset and scan pins on the south
-edge. Each bank is 146.448 x 86.4 um: the 84 um `fakeram_256x128` stands on
-its west edge (mirrored) and the two `fakeram_256x64` are stacked on its east
-edge, with their pin edges facing each other across the logic and all ports
-on the band edge. The walk engine is 146.448 x 71.28 um with its two register
+the two upper banks, under the AXI4 pins, with 8.16 um channels to the banks
+beside it. Host pins are on the west edge, media pins on the east edge, and
+clock, reset and scan pins on the south edge. Each bank holds its 84 um
+`fakeram_256x128` on its west edge (mirrored) and the two `fakeram_256x64`
+stacked on its east edge, with their pin edges facing each other across the
+logic and all ports on the band edge. The walk engine has its two register
 files on opposite side edges. Partitions route M1 to M5 with M5 straps as
-their supply pins; the top routes to M7 and carries power on an M8 and M9
-mesh. The specification derives the sizes.
+their supply pins, and a strap of each net runs over every macro's centre
+line. The top routes to M7 and carries power on an M8 and M9 mesh with via
+stacks onto the partitions' straps. The specification derives the sizes.
 
 ## Using it
 
 The machine's `signoff` command is the project's sign-off, and the flow needs
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, KLayout and
-Verilator as installed on the `chip` machine image.
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, KLayout, Verilator
+and Icarus Verilog as installed on the `chip` machine image.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: lock, design rules and testbench of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
+| `.ci/run` | the landing checks: lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
+| `make signoff` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks |
+| `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of every level, and the neighbours' pin orders, in `build/handoff/` |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make model` | the Murphi protocol models (rumur), outside CI |
-| `signoff run signoff/rme.toml` | sign-off of the top |
+
+Each stage keeps its database and runs again only when the content of its
+inputs changes. Every own check has a self-test target (`scan-shift-selftest`,
+`reset-x-selftest`, `flat-timing-selftest`, `clock-report-selftest`,
+`layout-figures-selftest`) that feeds it a spoiled input and passes only if
+the check fails on it.
 
 ## Documents
 
@@ -85,22 +117,4 @@ Verilator as installed on the `chip` machine image.
 
 ## Open items
 
-- Mutant scores at every level are below the bars; each survivor is listed
-  in `runs/mutants.rst` and stands in `signoff/pending`.
-- Detailed routing, the partitions' final abstracts, the top's clock tree
-  balanced to the partitions, GDS and a complete `signoff run` at every level
-  in both modes are not done yet, so timing with extracted parasitics, IR
-  drop, DRC and LVS are not measured.
-- Our own scripts for the scan shift simulation through every chain, the
-  four-state reset simulation, flat timing across the levels, clock skew and
-  insertion delay are not written yet. The floorplan check
-  (`make bank-check`, `make walk-check`) covers utilization, pin sides,
-  macro orientation, scan chains, routing layers and the SLVT share.
-- Every level is above its cell estimate (bank 24,211, walk engine 32,930,
-  top 21,571 cells); the pending table stays at 16 entries for the reason in
-  `runs/depth_11.rst`.
-- A burst of changes to more pages of one bank than its pending table holds
-  fences that bank, and its hits leave unresolved until the walk engine
-  catches up.
-- Merges stall when firmware keeps the free-frame list full and nothing
-  splits.
+Being updated with the top's second sign-off run.
