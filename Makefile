@@ -75,8 +75,10 @@ layout-figures-selftest: $(LAYOUT_STAMPS)
 
 # Hand-off views for chip integration: GDS, LEF, Liberty per corner,
 # netlists, parasitics, constraints and the pin orders of both neighbours
+# HANDOFF_STAMPS= collects the views already built.
 HANDOFF = build/handoff
-handoff: bank-abstract walk-abstract top-final
+HANDOFF_STAMPS ?= bank-abstract walk-abstract top-final
+handoff: $(HANDOFF_STAMPS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
 	  $(HANDOFF)/sdc $(HANDOFF)/pin_order

@@ -111,11 +111,11 @@ and the fix.
    * - ``top-route-2``
      - top, partitions as routed views
      - final (GDS, partitions merged)
-     - +49.7 (flow, SS)
+     - +49.7 (flow, SS), +49.3 (sign-off)
      - 0
-     - -0.9 (flow, FF; 2 host inputs)
+     - -0.9 (flow, FF; 2 host inputs), -1.5 (sign-off, FF)
      - 0
-     - 
+     - 0
      - 5,447 own (35,320 own cells)
    * - ``flat-1``
      - all levels, flat
@@ -173,12 +173,22 @@ these figures are estimates.
      - OPEN
      - mutants 23 of 30, ir 0.815% (VDD), slew 0.3217 ns at FF on 4 pins
    * - ``top-signoff-1``
-     - top, final
+     - top, ``top-route-2`` before its ECO stage
      - FAIL (stopped before drc)
-     - lvs (one short from the GDS merge), electrical (slews), slack (hold -1.5 ps at FF), macros (walk engine LEF), clocks (one clock pin slew at TT); run ``top-signoff-2`` follows the ECO
+     - lvs (a VDD-VSS short from same-named via cells in the GDS merge),
+       electrical (57 slew pins at SS, 0.454 ns), slack (hold -1.5 ps at
+       FF), macros (walk engine LEF), clocks (one clock pin at 80.3 ps)
+   * - ``top-signoff-2``
+     - top, final, with its ECO stage and the renamed via cells
+     - FAIL
+     - electrical (24 slew pins at SS, 0.411 ns), slack (hold -1.5 ps at
+       FF on 5 host inputs), macros (walk engine LEF), clocks (80.3 ps);
+       LVS and DRC pass, setup +49.3 ps, IR 1.00%; these rows were added
+       to ``signoff/pending`` after the run started
 
 The console lines of the last run at each level are in
-``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and ``signoff_rme.txt``.
+``signoff_rme_bank.txt`` (``bank-signoff-3``), ``signoff_rme_walk.txt``
+(``walk-signoff-4``) and ``signoff_rme.txt`` (``top-signoff-2``).
 
 .. list-table:: Testbench runs
    :header-rows: 1

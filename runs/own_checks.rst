@@ -6,6 +6,9 @@ walk engine, after their ECO stage) and ``top-route-2`` (the top before its
 ECO stage): ``make scan-shift reset-x flat-timing clock-report
 layout-figures`` with the databases already built. Each check's self-test,
 which feeds it a spoiled input, was run once and failed as it must.
+``own-2`` ran ``flat-timing`` and ``clock-report`` again on the top after its
+ECO stage (321 drivers from RVT to LVT), with the same figures as below; the
+ECO changes no connection, so the scan shift was not run again.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,21 @@
 name,figure,value
+rme,bench_hit_gbytes_per_s,64
+rme,bench_hit_window_end_ns,6842.5
+rme,bench_hit_window_start_ns,2834.5
+rme,bench_latency_cycles,8
+rme,cell_area_um2,5449.62
+rme,core_area_um2,114711
+rme,die_area_um2,115200
+rme,excepted_endpoints,5
+rme,exceptions,3
+rme,hold_slack_ns,-0.001475
+rme,latency_spread_cycles,0
+rme,period_ns,1
+rme,power_mw,152.203
+rme,setup_slack_ns,0.049281
+rme,synth_cells,20992
+rme,timed_endpoints,36555
+rme,wire_length_um,639043
 rme_bank,bench_hit_gbytes_per_s,64
 rme_bank,bench_hit_window_end_ns,6842.5
 rme_bank,bench_hit_window_start_ns,2834.5

@@ -26,22 +26,22 @@ the list at the end; the RTL is frozen (see below).
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +16.0 ps, top passes; hold at FF: bank +10.1 ps, walk engine +13.8 ps, top -1.5 ps on 5 host inputs (missed) | `bank-signoff-3`, `walk-signoff-4`, `top-signoff-2` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +16.0 ps, top +49.3 ps; hold at FF: bank +10.1 ps, walk engine +13.8 ps, top -1.5 ps on 5 host inputs (missed) | `bank-signoff-3`, `walk-signoff-4`, `top-signoff-2` |
 | flat timing across the levels with extracted parasitics | func SS setup +16.0 ps, hold +17.8 ps; func FF hold +3.0 ps; shift passes | `make flat-timing`, run `own-1` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 9.6 ps, top within the bar | sign-off runs above |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 9.6 ps, top 21.4 ps | sign-off runs above |
 | one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload` |
 | fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all ten runs |
 | SLVT at most 25% of cells | bank 0.4%, walk engine 0.7%, top 0% | `make layout-figures`, run `own-1` |
 | utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 60.3% (missed) | `make layout-figures`, run `own-1` |
 | plain channels at most 12 um | 11.93 um (entry column), 8.16 um beside the walk engine | `make layout-figures`, run `own-1` |
 | outline 2:1 | 480 x 240 um | `top-route-2` |
-| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.815% / 0.62% (VDD missed), top passes | sign-off runs above |
+| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.815% / 0.62% (VDD missed), top 1.00% / 0.81% against its 1.2% share | sign-off runs above |
 | clock slew at most 60 ps (TT) | bank 20.3 ps, walk engine 21.9 ps, top 80.3 ps at one crossbar flop (missed) | sign-off runs above |
-| DRC and LVS (no class beyond a stock block's) | bank and walk engine pass; top LVS found one short (fixed by the GDS merge change, being run again) | sign-off runs above |
-| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.1% and 98.1%, top passes | sign-off runs above |
+| DRC and LVS (no class beyond a stock block's) | bank and walk engine pass; top passes (markers only in the classes a stock block breaks too) | sign-off runs above |
+| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.1% and 98.1%, top 99.5% and 98.7% | sign-off runs above |
 | mutants 26 of 30 and 14 of 20 | top 27 and 19, bank 25 and 17, walk engine 23 and 15 | sign-off runs above, `runs/mutants.rst` |
 | scan shift through every chain, four-state reset | pass at every level (3 levels, 4 chains); 17 control outputs known after every reset | `make scan-shift reset-x`, run `own-1` |
-| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, see `runs/signoff_rme_1.txt` top at synthesis | sign-off `size` |
+| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,992 top at synthesis | sign-off `size` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
 on `host_req_` to the edge that drives it on `media_req_`. Every figure that
@@ -117,4 +117,24 @@ the check fails on it.
 
 ## Open items
 
-Being updated with the top's second sign-off run.
+Every row of `signoff/pending` names its figure and run; in short:
+
+- Mutants over all modules: bank 25 of 30 and walk engine 23 of 30 against
+  26. Each survivor is argued in `runs/mutants.rst` to change nothing the
+  top's ports show, or only the cycle of an event whose cycle the
+  specification leaves free.
+- Walk engine: VDD drop 0.815% against its 0.8% share at 16 rail points
+  beside the frame list's regfile; one 48-load net at 0.3217 ns slew at FF
+  after the ECO; utilization 60.3% against 55%. The next build gives the
+  walk engine a 77.76 um outline with wider straps there.
+- Top: 24 slew pins over at SS (0.411 ns worst, host input nets before
+  their first repeater), hold -1.5 ps at FF on 5 host inputs, one clock pin
+  at 80.3 ps slew at TT, and the walk engine's LEF changed by its ECO after
+  the top's floorplan read it. All need a new top build from its
+  floorplan.
+- Our clock report reads 53.8 and 52.0 ps between the crossbar's registers
+  and bank 2 and bank 3 at SS against a 50 ps bar; flat timing passes there.
+- Known behaviour, specified but not yet improved: a burst of changes to
+  more pages of one bank than its pending table holds fences that bank, and
+  its hits leave unresolved until the walk engine catches up; merges stall
+  when firmware keeps the free-frame list full and nothing splits.
