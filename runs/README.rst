@@ -184,7 +184,9 @@ these figures are estimates.
      - electrical (24 slew pins at SS, 0.411 ns), slack (hold -1.5 ps at
        FF on 5 host inputs), macros (walk engine LEF), clocks (80.3 ps);
        LVS and DRC pass, setup +49.3 ps, IR 1.00%; these rows were added
-       to ``signoff/pending`` after the run started
+       to ``signoff/pending`` after the run started, and
+       ``signoff run signoff/rme.toml --only electrical,slack,macros,clocks``
+       on the same database then read all four as OPEN
 
 The console lines of the last run at each level are in
 ``signoff_rme_bank.txt`` (``bank-signoff-3``), ``signoff_rme_walk.txt``
