@@ -78,6 +78,7 @@ $(1)_INPUTS_FLOORPLAN = $(PARTITION_ROOT)/flow/$(1)/config.mk $(PARTITION_ROOT)/
   $(PARTITION_ROOT)/flow/common/scan_swap.tcl
 $(1)_INPUTS_PLACE = $(PARTITION_ROOT)/flow/common/scan_stitch.tcl $(PARTITION_ROOT)/flow/common/set_rc.tcl
 $(1)_INPUTS_CTS = $(PARTITION_ROOT)/flow/common/cts_pre.tcl $(PARTITION_ROOT)/flow/common/cts_post.tcl \
+  $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl) \
   $(PARTITION_ROOT)/flow/common/corner_slack.tcl
 $(1)_INPUTS_GRT = $(PARTITION_ROOT)/flow/common/route.mk
 $(1)_INPUTS_ECO = $(PARTITION_ROOT)/flow/common/eco.tcl $(PARTITION_ROOT)/flow/common/eco_apply.tcl

@@ -1,5 +1,6 @@
 # Routed-database ECO: drivers of nets near the slew limit swapped to SLVT,
-# and drivers of endpoints near a hold miss to RVT
+# cells on paths near a setup miss to SLVT, and drivers of endpoints near a
+# hold miss to RVT
 #
 # The flow repairs slews on estimated parasitics, and its final report reads
 # them at the slow corner only. Sign-off reads every corner on its own
@@ -89,6 +90,38 @@ dict for {name slew} $nets {
   incr swapped
   puts [format "ECO: %s at %.1f ps, driver %s swapped from %s to %s" $name $slew [$inst getName] $master [$slvt getName]]
 }
+
+# Setup: cells on each path under the margin at the slow corner, in the
+# functional mode, swapped to SLVT with the same footprint, a few rounds
+# with the timing read again in between. The walk engine's taller outline
+# came out of routing 7 ps short on broadcasts to the walk contexts.
+set setup_margin 5.0
+set_case_analysis 0 [get_ports scan_en]
+set faster 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  if {![llength $paths]} break
+  set before $faster
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_[LR]$} $master]} continue
+      set slvt [$db findMaster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]]
+      if {$slvt eq "NULL"} continue
+      $inst swapMaster $slvt
+      puts $changes [list rme_swap [$inst getName] $master [$slvt getName]]
+      incr faster
+    }
+  }
+  puts [format "ECO: setup round %d, %d endpoints under %.0f ps, %d cells made SLVT" $round [llength $paths] \
+    $setup_margin [expr {$faster - $before}]]
+  if {$faster == $before} break
+}
+unset_case_analysis [get_ports scan_en]
+puts "ECO: $faster cells made SLVT for setup"
 
 # Hold: the cell that drives the data pin of each endpoint under the margin
 # at some corner is slowed to RVT, with the same footprint. Sign-off read

@@ -66,6 +66,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Estimates put clock wires on M5, as the partitions do.
 export POST_GLOBAL_PLACE_TCL = $(RME_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(RME_FLOW)/port_buffers.tcl
 export RME_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
@@ -83,10 +84,12 @@ export CTS_BUF_DISTANCE       = 50
 export RME_CLOCK_BUFFER       = BUFx24_ASAP7_75t_L
 # Margins as in the partitions: the first routed top missed setup by 11 ps
 # (media_cpl_ready into the completion queue) and hold by 17 ps (host inputs
-# into the entry registers) after repair to zero and 15 ps.
+# into the entry registers) after repair to zero and 15 ps. Slew keeps 20%
+# in hand, since the repeaters that repair put on the crossbar's long update
+# nets came out of routing up to 14% over their estimate.
 export SETUP_SLACK_MARGIN     = 15
 export HOLD_SLACK_MARGIN      = 20
-export SLEW_MARGIN            = 10
+export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 
 # Global route

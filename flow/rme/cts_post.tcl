@@ -51,6 +51,47 @@ proc rme_net_arrivals {net} {
   return [rme_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
+# Stranded registers
+# The tree builder left three registers on a leaf whose buffer stood 83 um
+# away, and the farthest saw 80 ps of clock slew at TT against 60 ps. Each
+# register more than 50 um from its leaf buffer moves to the nearest leaf
+# buffer of the same tree.
+proc rme_rehome_stranded {} {
+  set block [ord::get_db_block]
+  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_regs [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} continue
+      set best ""
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $other_net
+          set nearest $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+utl::info FLW 948 "clock tree: [rme_rehome_stranded] stranded registers moved to a nearer leaf"
+estimate_parasitics -placement
+
 # Trunk nets of the tree. Leaf nets and hang chains are left out, since a
 # later hang may move them, and one hang should never move another.
 proc rme_candidates {} {
@@ -123,7 +164,7 @@ proc rme_hang {iterm name targets} {
         lassign [[[$feed getFirstOutput] getInst] getLocation] x y
         set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
         set fewest [expr {max(1, int(ceil($length / 40.0)))}]
-        for {set stages $fewest} {$stages <= $fewest + 3} {incr stages} {
+        for {set stages $fewest} {$stages <= $fewest + 6} {incr stages} {
           set mismatch 0.0
           dict for {corner target} $targets {
             set estimate [expr {[dict get $arrivals $corner] + $stages * [dict get $intercept $corner] \
@@ -276,19 +317,54 @@ proc rme_hang_stragglers {} {
 }
 
 # Partitions
-# Each partition's registers should see the top's mean arrival, so its pin
-# is due that much before, less its own insertion delay. Returns how late
-# the latest partition is, over the corners.
+# Each partition's registers should see the clock midway between the
+# earliest and the latest of the top's registers on its ports, so that the
+# worst pair across the boundary is as close as it can be. Its pin is due
+# that much before, less its own insertion delay. Returns how late the
+# latest partition is, over the corners.
+proc rme_port_register_range {name} {
+  set registers {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set pins [concat [get_fanin -to $inputs -flat -startpoints_only] [get_fanout -from $outputs -flat -endpoints_only]]
+  foreach pin $pins {
+    if {[catch {$pin instance} inst] || $inst eq "NULL" || [get_full_name $inst] eq $name} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential] || [[$db_inst getMaster] isBlock]} continue
+    if {[$db_inst findITerm CLK] eq "NULL" || [string match ICG* [[$db_inst getMaster] getName]]} continue
+    dict set registers [get_full_name $inst]/CLK 1
+  }
+  set found {}
+  foreach corner $::env(CORNERS) {
+    set times {}
+    foreach pin [dict keys $registers] {
+      if {![catch {rme_pin_arrival $pin $corner} arrival]} {
+        lappend times $arrival
+      }
+    }
+    if {![llength $times]} {
+      return {}
+    }
+    dict set found $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  return $found
+}
+
 proc rme_hang_partitions {} {
   set means [rme_means clk]
   set late 0.0
   foreach entry $::rme_partition_clocks {
     lassign $entry name
     set inst [[ord::get_db_block] findInst $name]
+    set centres [rme_port_register_range $name]
+    if {![llength $centres]} {
+      utl::warn FLW 949 "no top register on the ports of $name: it is balanced to the top's mean"
+      set centres $means
+    }
     set targets {}
     foreach corner $::env(CORNERS) {
       set insertion [rme_partition_insertion [rme_partition_library [[$inst getMaster] getName] $corner]]
-      dict set targets $corner [expr {[dict get $means $corner] - $insertion}]
+      dict set targets $corner [expr {[dict get $centres $corner] - $insertion}]
     }
     rme_hang [$inst findITerm clk] $name $targets
     set offset 0.0

@@ -11,9 +11,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
 # As wide as a bank, and high enough for 55% utilization of cells, taps and
 # register files together. Die and core are multiples of 0.432 um by 2.16 um,
 # which keeps site, row and M4/M5 track steps aligned in every orientation.
-export CORE_AREA = 0.432 1.08 146.016 70.20
-export DIE_AREA  = 0 0 146.448 71.28
+export CORE_AREA = 0.432 1.08 146.016 76.68
+export DIE_AREA  = 0 0 146.448 77.76
 export FOOTPRINT_TCL = $(RME_ROOT)/flow/rme_walk/floorplan.tcl
 
 # Placement
 export PLACE_DENSITY = 0.58
+
+# Clock tree and repair
+# Each register file's clock buffer moves under a VDD strap after the common
+# steps. Slew keeps 20% in hand: at 10%, one 48-load net came out of routing
+# at 0.3217 ns against 0.32 ns at the fast corner.
+export POST_CTS_TCL = $(RME_ROOT)/flow/rme_walk/cts_post.tcl
+export SLEW_MARGIN  = 20
