@@ -89,8 +89,11 @@ $(TOP_WORK)/stamps/synth: $(TOP_WORK)/keys/synth
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@mkdir -p $(@D) && touch $@
 
+# The synthesis database holds the partitions' masters as their LEFs stood
+# when it was written, so it is written again from the netlist with the
+# current views before every floorplan.
 $(TOP_WORK)/stamps/floorplan: $(TOP_WORK)/keys/floorplan $(TOP_WORK)/stamps/synth
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) do-1_synth do-floorplan
 	ln -sf $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 	@touch $@
 

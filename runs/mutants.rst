@@ -4,14 +4,18 @@ Mutants
 Each level draws its mutants with ``signoff run signoff/LEVEL.toml --only
 mutants -j 3``: 30 over all modules and 20 more in control logic. The draw
 follows from the RTL alone, so every run below sees the same mutants, and a
-mutant counts as caught when one of the ten testbench runs fails or hangs.
-The bank and the walk engine are tested where they stand, by ``rme_tb``
-through the ports of the top. The specification's bars are 26 of 30 and 14
-of 20 at each level.
+mutant counts as caught when one of the testbench runs fails or hangs. The
+top-level testbench ``rme_tb`` tests the bank and the walk engine where they
+stand, through the ports of the top. Each partition also has a testbench at
+its own ports (``rme_bank_tb``, ``rme_walk_tb``), listed as an extra bench in
+its sign-off configuration. The extra benches count in every run except a
+release, where ``rme_tb`` alone binds. The specification's bars are 26 of 30
+and 14 of 20 at each level.
 
 The first run used the testbench as it then stood in the checkout. The tests
-in the next section were written against its survivors, and the last run
-used the testbench with all of them.
+in the next section were written against its survivors, and the last
+``rme_tb`` run used the testbench with all of them. The partition benches
+came after that, as a third attempt on what ``rme_tb`` could not reach.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -20,45 +24,52 @@ used the testbench with all of them.
      - draw
      - landing run
      - first run
-     - last run
+     - last ``rme_tb`` run
+     - with the partition's own bench
    * - ``rme``
      - all
      - 25 of 30
      - 27 of 30
      - 27 of 30
+     - (none)
    * - ``rme``
      - control
      - 14 of 20
      - 16 of 20
      - 19 of 20
+     - (none)
    * - ``rme_bank``
      - all
      - 20 of 30
      - 22 of 30
      - 25 of 30
+     - 28 of 30 (``bank-signoff-6``)
    * - ``rme_bank``
      - control
      - 12 of 20
      - 16 of 20
      - 17 of 20
+     - 19 of 20 (``bank-signoff-6``)
    * - ``rme_walk``
      - all
      - 20 of 30
      - 23 of 30
      - 23 of 30
+     - 26 of 30 (``walk-signoff-6``)
    * - ``rme_walk``
      - control
      - 13 of 20
      - 15 of 20
      - 15 of 20
+     - 16 of 20 (``walk-signoff-6``; 16 by ``rme_tb`` alone with case ``commit_without_way``)
 
-The top meets both bars. The bank and the walk engine meet the control bar
-and miss the bar over all modules. Every survivor that is left is argued
-below to be equivalent at the ports of the top, or to move only the cycle
-of an event whose cycle the specification leaves free, and it stays a miss
-against the bar. At the top, mutant 17 (an enable of a way macro held on)
-was set aside by signoff as a change of a RAM's idle pins and replaced by
-mutant 30.
+The top meets both bars. With their own benches the bank and the walk
+engine meet both bars too, and ``signoff run`` passes its mutant check at
+every level. By ``rme_tb`` alone the bank (25 of 30) and the walk engine (23
+of 30) miss the bar over all modules, so a release, which counts the design's
+own bench only, would fail there. At the top, mutant 17 (an enable of a way
+macro held on) was set aside by signoff as a change of a RAM's idle pins and
+replaced by mutant 30.
 
 Survivors answered by a test
 ----------------------------
@@ -150,6 +161,73 @@ entry, or the line-map record of a page whose entry says split)::
 
     ERROR cycle 973: table write at 306dddf010 leaves the record as it was
 
+Survivors caught by the partition benches
+-----------------------------------------
+
+``rme_bank_tb`` drives one bank at its own ports as the crossbar does and
+checks every field that the specification defines, in every cycle, against
+a port-level model of the bank. Its ``table`` and ``fence`` runs take all 16
+pending entries, so a check reaches every entry whichever index an
+allocation takes. ``rme_walk_tb`` drives the walk engine with a bank model
+and an AXI4 DRAM model and checks each completion, the batch and drain
+rules, the way that each commit writes and the table left in DRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - test that now fails
+   * - bank 8, 100
+     - entry 8 (14) retires without comparing the sequence number
+     - ``rme_bank_tb +test=table``: a retire with a wrong sequence number is
+       refused, and the masked line still waits
+   * - bank 16
+     - an echo carries ``rs_target`` set
+     - ``rme_bank_tb``, every echo
+   * - bank 18
+     - entry 5 reports a change on a masked line
+     - ``rme_bank_tb +test=table``: the second write to a changed line
+       waits with ``rs_alloc`` low
+   * - bank 99 (control)
+     - entry 7 counts its sequence number from ``number | 4``
+     - ``rme_bank_tb +test=table``: the open and first commit of a hold
+       entry return 0 and 1
+   * - walk 3
+     - after a write without a pop the free-frame flags come from the old
+       count
+     - ``rme_walk_tb +test=drain``: a write that needs a frame after a drain
+       waits on one completion credit, and the frame is pushed a cycle before
+       that credit returns, so the mutant commits before serving it
+   * - walk 9
+     - walk context 7's held frame is not counted against firmware pushes
+     - ``rme_walk_tb +test=frames``: seven held walks put a split into
+       context 7, which pops from a full list, and a push in the next cycle
+       must be refused
+   * - walk 28
+     - bit 5 of the merge context's batch end inverted
+     - ``rme_walk_tb +test=batches``: a read stream during a merge, where
+       the mutant serves records that arrived after serving began ahead of
+       the batch's commit
+   * - walk 107 (control)
+     - waiting page 14 always counts as having a miss record
+     - case ``commit_without_way`` in ``rme_tb`` and ``rme_walk_tb
+       +test=fill``: a page whose open found no way commits into none
+
+Some of the lines they printed::
+
+    ERROR cycle 860: PT_RETIRE of page 8540810: rs_ok is 1, expected 0
+    ERROR cycle 271: PT_NONE of page 8540810: rs_target is 1, expected 0
+    ERROR cycle 561: write of page 5ad80be line 53: rs_alloc is 1, expected 0
+    ERROR cycle 742: PT_OPEN_SPLIT of page 861ad13: rs_seq is 4, expected 0
+    ERROR cycle 242: a push was taken while 31 frames were in the list and a walk context held one
+    ERROR cycle 146738: case file tests/cases/cases.txt: read of page q line 3 did not leave resolved
+
+Walk 3 and 28 change only cycles that the top's ports do not fix, and the
+drain test depends on the frame-push and credit latencies as they stand. A
+change to either can make it stop catching mutant 3 or fire on a correct
+design.
+
 Survivors that remain
 ---------------------
 
@@ -170,24 +248,6 @@ update enters E1 only in a cycle with no request at E0.
      - the line-map decoder flips data bit 87 on ``~odd`` and syndrome 95
      - Equivalent. Syndrome 95 is never reached, so the flip stays 0 as in
        the original.
-   * - 8
-     - entry 8 retires without comparing the sequence number (the echo's
-       ``rs_ok`` still compares it)
-     - Equivalent under the walk engine. The owning context copies
-       ``rs_seq`` from the echo of each open and commit of its page and
-       sends it back in ``up_seq``, so a retire always names the entry's own
-       number.
-   * - 16
-     - an echo carries ``rs_target`` set
-     - Not visible at the top. The exit uses ``result_target`` only with
-       ``e6_valid``, which is low in an update's slot, and the miss record
-       carries no target.
-   * - 18
-     - entry 5 reports a change on a masked line
-     - Equivalent. The lookup waits either way (``REC_WAIT``), and only its
-       ``rs_alloc`` differs. A waiting record is counted anyway, is never
-       exposed, and reaches the context that opened the entry, whose
-       ``has_entry`` is already set.
    * - 23
      - bit 4 of the position compared for the lookup's own map bit held at 1
      - Equivalent. The only odd syndrome is 27, the position of line 0's
@@ -196,38 +256,16 @@ update enters E1 only in a cycle with no request at E0.
    * - 92 (control)
      - entry 8 opens every entry in the merge state
      - Equivalent. The entry reads its state only as hold (00) or
-       committed (11), and split (01) and merge (10) behave alike.
-   * - 99 (control)
-     - entry 7 counts its sequence number from ``number | 4``
-     - Equivalent under the walk engine. The same value goes to the
-       register and to ``rs_seq``, and the context returns it unchanged.
-   * - 100 (control)
-     - entry 14 never compares the sequence number
-     - As 8.
-
-.. list-table:: Walk engine
+       committed (11), and split (01) and merge (10) behave alike... list-table:: Walk engine
    :header-rows: 1
 
    * - number
      - change
      - why no test sees it
-   * - 3
-     - after a write without a pop the free-frame flags come from the old
-       count
-     - Timing only. The flags read one frame low for one cycle, so a
-       context waiting for a frame pops it one cycle later. No frame is
-       taken that the original would not take.
    * - 5
      - page bit 6 of every miss-queue record stuck at 1 in the regfile
      - Equivalent. Only record bits 31:0 are read back. The page, bank and
        hit travel in the waiting-page and context registers.
-   * - 9
-     - walk context 7's held frame is not counted against firmware pushes
-     - Not reached. A walk context holds a frame only from its pop to the
-       examine that uses it, a few cycles, so only a push decided in that
-       window with 31 frames in the list would be answered ``OKAY`` instead
-       of ``SLVERR``. The frame is used right after, and nothing is lost or
-       counted twice. The ports give no way to place the push in that window.
    * - 16
      - context 0 may close with ``failed`` set
      - Equivalent. A table write fails only between a commit and its
@@ -245,13 +283,6 @@ update enters E1 only in a cycle with no request at E0.
        open of a hold entry is followed by the change that made the entry,
        whose count is loaded when it is served. The error path serves its
        records before it retires as well.
-   * - 28
-     - the output of bit 5 of the merge context's batch end inverted
-     - Timing only. The register holds its value through the inverted
-       output, so the bit toggles in every cycle between loads, and the
-       batch end matches in every other cycle. A batch that misses its end
-       runs on until the list empties or the head reaches the same slot
-       again in a matching cycle, so only the merge's commit comes later.
    * - 97 (control)
      - context 8 never closes on a push back
      - As 18.
@@ -268,15 +299,7 @@ update enters E1 only in a cycle with no request at E0.
        it on a successful open or retire
      - Equivalent. After a successful commit the entry masks no line, so
        every record before the next commit is a change, which sets the flag
-       again.
-   * - 107 (control)
-     - waiting page 14 always counts as having a miss record
-     - Not tested. A commit of such a page writes its new mapping into a
-       stale way even when its open reported no hit, which can evict
-       another page, whose next access then leaves unresolved. No run
-       arranges a set around waiting page 14.
-
-.. list-table:: Top
+       again... list-table:: Top
    :header-rows: 1
 
    * - number
@@ -324,10 +347,9 @@ request of the page before those writes.
 Unchecked
 ---------
 
-No bench drives the bank or the walk engine at its own ports, so a change
-that only those ports show (bank 16, walk 99) is invisible here. The cycle
-of an update's slot, a frame pop or a commit is not checked against a
-model, so timing-only mutants stay out of reach. Each new test was first
-run against its mutant in the mutated netlist that signoff writes, built
-with the changed testbench. The scores above come from the full signoff
-runs only.
+The cycle of an update's slot, a frame pop or a commit is not checked
+against a model by ``rme_tb``, so timing-only mutants are out of its reach,
+and only ``rme_walk_tb``'s drain and batch tests pin two of those cycles.
+Each new test was first run against its mutant in the mutated netlist that
+signoff writes, built with the changed testbench. The scores above come from
+full signoff runs only.

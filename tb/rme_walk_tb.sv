@@ -1,0 +1,1291 @@
+// Self-checking testbench of rme_walk at its own ports
+module rme_walk_tb;
+  import rme_pkg::*;
+
+  logic                     clk = 1'b0;
+  logic                     rst_n = 1'b0;
+  logic                     scan_en = 1'b0;
+  logic                     scan_in = 1'b0;
+  logic                     scan_out;
+
+  logic                     miss_valid = 1'b0;
+  logic [BANK_W-1:0]        miss_bank = '0;
+  logic [2:0]               miss_kind = '0;
+  logic [TAG_W-1:0]         miss_tag = '0;
+  logic [PAGE_W-1:0]        miss_page = '0;
+  logic [LINE_W-1:0]        miss_line = '0;
+  logic                     miss_write = 1'b0;
+  logic                     miss_way = 1'b0;
+  logic                     miss_hit = 1'b0;
+  logic                     miss_ok = 1'b0;
+  logic                     miss_alloc = 1'b0;
+  logic [WSEQ_W-1:0]        miss_wseq = '0;
+  logic [RSEQ_W-1:0]        miss_seq = '0;
+  logic [2:0]               miss_scrub = '0;
+  logic [CTX_W-1:0]         miss_ctx = '0;
+  logic [MQ_ROOM_W-1:0]     miss_room;
+
+  logic                     up_valid;
+  logic                     up_credit = 1'b0;
+  logic [BANK_W-1:0]        up_bank;
+  logic [CTX_W-1:0]         up_ctx;
+  logic [2:0]               up_op;
+  logic [PAGE_W-1:0]        up_page;
+  logic [1:0]               up_wr_pe;
+  logic                     up_pe_valid;
+  logic [PE_W-1:0]          up_entry;
+  logic                     up_wr_lm;
+  logic                     up_lm_valid;
+  logic [LINES-1:0]         up_map;
+  logic [FRAME_W-1:0]       up_frame;
+  logic [RSEQ_W-1:0]        up_seq;
+  logic [WSEQ_W-1:0]        up_wseq;
+
+  logic                     cpl_valid;
+  logic                     cpl_credit = 1'b0;
+  logic [TAG_W-1:0]         cpl_tag;
+  logic [1:0]               cpl_status;
+  logic                     cpl_target;
+  logic [DADDR_W-1:0]       cpl_addr;
+  logic                     cpl_fill;
+  logic [DADDR_W-1:0]       cpl_fill_addr;
+
+  logic                     merge_valid;
+  logic                     merge_credit = 1'b0;
+  logic                     merge_release;
+  logic [CTX_W-1:0]         merge_id;
+  logic [FPAGE_W-1:0]       merge_flash_page;
+  logic [FRAME_W-1:0]       merge_frame;
+  logic [LINES-1:0]         merge_map;
+
+  logic                     mdone_valid = 1'b0;
+  logic [CTX_W-1:0]         mdone_id = '0;
+  logic [FPAGE_W-1:0]       mdone_flash_page = '0;
+  logic                     mdone_error = 1'b0;
+
+  logic                     dram_awvalid;
+  logic                     dram_awready = 1'b0;
+  logic [AXI_ID_W-1:0]      dram_awid;
+  logic [ADDR_W-1:0]        dram_awaddr;
+  logic [7:0]               dram_awlen;
+  logic [2:0]               dram_awsize;
+  logic [1:0]               dram_awburst;
+  logic                     dram_wvalid;
+  logic                     dram_wready = 1'b0;
+  logic [AXI_DATA_W-1:0]    dram_wdata;
+  logic [AXI_DATA_W/8-1:0]  dram_wstrb;
+  logic                     dram_wlast;
+  logic                     dram_bvalid = 1'b0;
+  logic                     dram_bready;
+  logic [AXI_ID_W-1:0]      dram_bid = '0;
+  logic [1:0]               dram_bresp = '0;
+  logic                     dram_arvalid;
+  logic                     dram_arready = 1'b0;
+  logic [AXI_ID_W-1:0]      dram_arid;
+  logic [ADDR_W-1:0]        dram_araddr;
+  logic [7:0]               dram_arlen;
+  logic [2:0]               dram_arsize;
+  logic [1:0]               dram_arburst;
+  logic                     dram_rvalid = 1'b0;
+  logic                     dram_rready;
+  logic [AXI_ID_W-1:0]      dram_rid = '0;
+  logic [AXI_DATA_W-1:0]    dram_rdata = '0;
+  logic [1:0]               dram_rresp = '0;
+  logic                     dram_rlast = 1'b0;
+
+  logic [ADDR_W-1:0]        cfg_l1_base;
+  logic                     cfg_merge_valid = 1'b0;
+  logic [PAGE_W-1:0]        cfg_merge_page = '0;
+  logic                     frame_valid = 1'b0;
+  logic [FRAME_W-1:0]       frame_number = '0;
+
+  logic                     stat_ready;
+  logic                     stat_frame_done;
+  logic                     stat_frame_ok;
+  logic                     stat_merge_done;
+  logic                     stat_merge_ok;
+  logic                     stat_write_fail;
+  logic [PAGE_W-1:0]        stat_fail_page;
+  logic                     stat_read_error;
+  logic [5:0]               stat_frames;
+
+  rme_walk dut (.*);
+
+  // Device table: one level-1 entry covers every page below 2^14.
+  localparam logic [ADDR_W-1:0] L1_BASE = 40'h00_0100_0000;
+  localparam logic [ADDR_W-1:0] L2_BASE = 40'h00_0200_0000;
+  localparam logic [ADDR_W-1:0] LM_BASE = 40'h00_0400_0000;
+
+  assign cfg_l1_base = L1_BASE;
+
+  // A lookup or update that enters E1 at one edge is seen on miss_ from the
+  // E6 register five edges later.
+  localparam int PIPE_DELAY   = 5;
+  localparam int DRAM_LATENCY = 6;
+  localparam int CPL_RETURN   = 2;
+  localparam int MDONE_DELAY  = 12;
+  localparam int ADMIT_WINDOW = 10;
+
+  // clock, cycle count and watchdog
+  real             period_ns;
+  longint          cycle = 0;
+  longint          cycle_limit = 40000;
+  int              error_count = 0;
+  string           test;
+  bit              trace;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  always @(posedge clk)
+    if (cycle == cycle_limit) begin
+      error($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
+      finish();
+    end
+
+  function automatic void error(string text);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (error_count == 10)
+      finish();
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void finish();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endfunction
+
+  // Checks of the test's own plan, so a test cannot drift into a weaker case
+  function automatic void require(bit condition, string text);
+    if (!condition)
+      error({"test plan: ", text});
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bank model: caches, pending tables and the E1 to E6 pipeline
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic              valid;
+    logic [PAGE_W-1:0] page;
+    logic [PE_W-1:0]   entry;
+  } way_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic [PAGE_W-1:0]  page;
+    logic [LINES-1:0]   map;
+    logic [FRAME_W-1:0] frame;
+  } lm_word_t;
+
+  typedef struct {
+    logic [1:0]         state;
+    logic [LINES-1:0]   mask;
+    logic [WSEQ_W-1:0]  count;
+    logic [RSEQ_W-1:0]  seq;
+    logic [PE_W-1:0]    entry;
+    logic [LINES-1:0]   map;
+  } pending_t;
+
+  typedef struct {
+    bit                 valid;
+    logic [BANK_W-1:0]  bank;
+    logic [2:0]         kind;
+    logic [TAG_W-1:0]   tag;
+    logic [PAGE_W-1:0]  page;
+    logic [LINE_W-1:0]  line;
+    bit                 write;
+    bit                 way;
+    bit                 hit;
+    bit                 ok;
+    bit                 alloc;
+    logic [WSEQ_W-1:0]  wseq;
+    logic [RSEQ_W-1:0]  seq;
+    logic [CTX_W-1:0]   ctx;
+    logic [2:0]         op;
+  } item_t;
+
+  typedef struct {
+    logic [BANK_W-1:0]  bank;
+    logic [CTX_W-1:0]   ctx;
+    logic [2:0]         op;
+    logic [PAGE_W-1:0]  page;
+    logic [1:0]         wr_pe;
+    bit                 pe_valid;
+    logic [PE_W-1:0]    entry;
+    bit                 wr_lm;
+    bit                 lm_valid;
+    logic [LINES-1:0]   map;
+    logic [FRAME_W-1:0] frame;
+    logic [RSEQ_W-1:0]  seq;
+    logic [WSEQ_W-1:0]  wseq;
+  } update_t;
+
+  typedef struct {
+    logic [PAGE_W-1:0]  page;
+    logic [LINE_W-1:0]  line;
+    bit                 write;
+  } lookup_t;
+
+  typedef struct {
+    logic [PAGE_W-1:0]  page;
+    logic [LINE_W-1:0]  line;
+    bit                 write;
+    longint             arrival;
+  } record_t;
+
+  typedef struct {
+    bit                 mapped;
+    bit                 split;
+    logic [FPAGE_W-1:0] fpage;
+    logic [FRAME_W-1:0] frame;
+    logic [LINES-1:0]   map;
+  } mapping_t;
+
+  way_t      ways [NUM_BANKS][256][2];
+  bit        lru  [NUM_BANKS][256];
+  lm_word_t  lms  [NUM_BANKS][256];
+  pending_t  pending [logic [PAGE_W-1:0]];
+  item_t     scheduled [longint];
+  update_t   up_queue [$];
+  lookup_t   lookups [$];
+  longint    entered [$];
+  bit        drain_closed = 0;
+  bit        drain_entered = 0;
+  logic [TAG_W-1:0] next_tag = '0;
+
+  function automatic int free_entries(logic [BANK_W-1:0] bank);
+    int used = 0;
+    foreach (pending[page])
+      if (bank_of(page) == bank)
+        used++;
+    return PT_DEPTH - used;
+  endfunction
+
+  function automatic int way_of(logic [PAGE_W-1:0] page);
+    logic [BANK_W-1:0] bank = bank_of(page);
+    for (int w = 0; w < 2; w++)
+      if (ways[bank][page[7:0]][w].valid && ways[bank][page[7:0]][w].page == page)
+        return w;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Expected view of the table, and the walk engine's records
+  // ------------------------------------------------------------------
+
+  mapping_t  mapping [logic [PAGE_W-1:0]];
+  record_t   records [logic [TAG_W-1:0]];
+  bit        free_frames [logic [FRAME_W-1:0]];
+  bit        miss_seen [logic [PAGE_W-1:0]];
+  int        known_way [logic [PAGE_W-1:0]];
+  bit        merging [logic [PAGE_W-1:0]];
+  logic [FPAGE_W-1:0] released_page [logic [PAGE_W-1:0]];
+
+  // batch rule: serving that starts after an open or a refused commit
+  // ends in a commit or drain before any later record is served
+  bit        batch_armed [logic [PAGE_W-1:0]];
+  longint    batch_start [logic [PAGE_W-1:0]];
+
+  // drain rule: records ahead of the drain's echo are served before the commit
+  bit        drain_active [logic [PAGE_W-1:0]];
+  bit        drain_owed [logic [TAG_W-1:0]];
+
+  // what the tests wait for
+  int        opens_entered [logic [PAGE_W-1:0]];
+  int        commits_entered [logic [PAGE_W-1:0]];
+  int        commits_refused [logic [PAGE_W-1:0]];
+  longint    refused_at [logic [PAGE_W-1:0]];
+  longint    first_cpl_after_refusal [logic [PAGE_W-1:0]];
+  int        drains_pushed [logic [PAGE_W-1:0]];
+  int        releases_seen [logic [PAGE_W-1:0]];
+  bit        open_hit_seen [logic [PAGE_W-1:0]];
+  bit        held_credit [logic [TAG_W-1:0]];
+  int        credits_held = 0;
+  logic [PAGE_W-1:0] merge_page = '0;
+
+  // ------------------------------------------------------------------
+  // Device DRAM
+  // ------------------------------------------------------------------
+
+  logic [7:0] memory [logic [ADDR_W-1:0]];
+  bit         read_held [logic [ADDR_W-1:0]];
+
+  function automatic logic [ADDR_W-1:0] pe_addr(logic [PAGE_W-1:0] page);
+    return L2_BASE + ADDR_W'({page[13:0], 2'b00});
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] lm_addr(logic [PAGE_W-1:0] page);
+    return LM_BASE + ADDR_W'({page[13:0], 4'b0000});
+  endfunction
+
+  function automatic void store(logic [ADDR_W-1:0] addr, int bytes, logic [127:0] value);
+    for (int i = 0; i < bytes; i++)
+      memory[addr + ADDR_W'(i)] = value[i*8 +: 8];
+  endfunction
+
+  function automatic logic [127:0] load(logic [ADDR_W-1:0] addr, int bytes);
+    logic [127:0] value = '0;
+    for (int i = 0; i < bytes; i++)
+      if (memory.exists(addr + ADDR_W'(i)))
+        value[i*8 +: 8] = memory[addr + ADDR_W'(i)];
+    return value;
+  endfunction
+
+  function automatic void write_l1();
+    logic [63:0] entry = '0;
+    entry[L1_L2BASE_LSB +: 24] = L2_BASE[39:16];
+    entry[L1_LMBASE_LSB +: 22] = LM_BASE[39:18];
+    entry[L1_PRESENT]          = 1'b1;
+    store(L1_BASE, 8, 128'(entry));
+  endfunction
+
+  function automatic void set_page(logic [PAGE_W-1:0] page, bit split, logic [FPAGE_W-1:0] fpage,
+                                   logic [LINES-1:0] map, logic [FRAME_W-1:0] frame);
+    mapping_t m;
+    m.mapped = 1'b1;
+    m.split  = split;
+    m.fpage  = fpage;
+    m.frame  = split ? frame : '0;
+    m.map    = split ? map : '0;
+    mapping[page] = m;
+    store(pe_addr(page), 4, 128'({1'b0, split, 1'b1, fpage}));
+    store(lm_addr(page), 16, 128'({frame, map}));
+  endfunction
+
+  function automatic void cache_page(logic [PAGE_W-1:0] page, bit way);
+    logic [BANK_W-1:0] bank = bank_of(page);
+    mapping_t m = mapping[page];
+    ways[bank][page[7:0]][way] = '{1'b1, page, {1'b0, m.split, m.mapped, m.fpage}};
+    if (m.split)
+      lms[bank][page[7:0]] = '{1'b1, page, m.map, m.frame};
+  endfunction
+
+  // Pages below 2^14 share the level-1 entry; the six bits above the set
+  // pick among the 16 pages of one bank and set.
+  function automatic logic [PAGE_W-1:0] page_in(logic [BANK_W-1:0] bank, logic [7:0] set, int index);
+    int found = 0;
+    for (int upper = 0; upper < 64; upper++) begin
+      logic [PAGE_W-1:0] page = PAGE_W'({upper[5:0], set});
+      if (bank_of(page) == bank) begin
+        if (found == index)
+          return page;
+        found++;
+      end
+    end
+    return '0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lookups and updates at E1
+  // ------------------------------------------------------------------
+
+  function automatic void enter_lookup(lookup_t l);
+    logic [BANK_W-1:0] bank = bank_of(l.page);
+    logic [7:0]        set = l.page[7:0];
+    int                hit_way = way_of(l.page);
+    bit                change = 1'b0;
+    item_t             r = '{default: 0};
+
+    r.bank  = bank;
+    r.tag   = next_tag;
+    r.page  = l.page;
+    r.line  = l.line;
+    r.write = l.write;
+    r.hit   = hit_way >= 0;
+    r.way   = hit_way == 1;
+    r.kind  = REC_NONE;
+    next_tag++;
+
+    if (hit_way >= 0)
+      lru[bank][set] = ~hit_way[0];
+
+    if (pending.exists(l.page)) begin
+      pending_t p = pending[l.page];
+      bit in_frame = p.entry[PE_SPLIT] & p.map[l.line];
+      if (p.mask[l.line] || (l.write && p.state != PS_COMMITTED)) begin
+        if (l.write)
+          p.mask[l.line] = 1'b1;
+        p.count++;
+        r.kind = REC_WAIT;
+        r.wseq = p.count;
+      end
+      else if (p.state == PS_COMMITTED && l.write && !in_frame) begin
+        p.mask[l.line] = 1'b1;
+        p.count++;
+        r.kind  = REC_CHANGE;
+        r.alloc = 1'b1;
+        r.wseq  = p.count;
+      end
+      pending[l.page] = p;
+    end
+    else if (hit_way >= 0) begin
+      logic [PE_W-1:0] entry = ways[bank][set][hit_way].entry;
+      lm_word_t        lm = lms[bank][set];
+      if (!entry[PE_MAPPED])
+        ;
+      else if (!entry[PE_SPLIT])
+        change = l.write;
+      else if (lm.valid && lm.page == l.page)
+        change = l.write & ~lm.map[l.line];
+      else
+        r.kind = REC_MISSLM;
+      if (change) begin
+        pending_t p;
+        require(free_entries(bank) >= 3, $sformatf("bank %0d would fence on page %h", bank, l.page));
+        p.state = PS_HOLD;
+        p.mask  = LINES'(1) << l.line;
+        p.count = 1;
+        p.seq   = '0;
+        p.entry = entry;
+        p.map   = lm.map;
+        pending[l.page] = p;
+        r.kind  = REC_CHANGE;
+        r.alloc = 1'b1;
+        r.wseq  = 1;
+      end
+    end
+    else begin
+      r.kind = REC_MISS;
+      r.way  = !ways[bank][set][0].valid ? 1'b0 : !ways[bank][set][1].valid ? 1'b1 : lru[bank][set];
+    end
+
+    if (r.kind != REC_NONE) begin
+      record_t rec;
+      rec.page    = l.page;
+      rec.line    = l.line;
+      rec.write   = l.write;
+      rec.arrival = cycle + PIPE_DELAY;
+      records[r.tag] = rec;
+      if (r.kind == REC_MISS || r.kind == REC_MISSLM)
+        miss_seen[l.page] = 1'b1;
+      r.valid = 1'b1;
+      scheduled[cycle + PIPE_DELAY] = r;
+    end
+  endfunction
+
+  function automatic void enter_update(update_t u);
+    logic [7:0] set = u.page[7:0];
+    int         hit_way = way_of(u.page);
+    item_t      e = '{default: 0};
+    pending_t   p;
+
+    e.valid = 1'b1;
+    e.kind  = REC_ECHO;
+    e.bank  = u.bank;
+    e.page  = u.page;
+    e.ctx   = u.ctx;
+    e.op    = u.op;
+
+    case (u.op)
+      PT_OPEN_SPLIT,
+      PT_OPEN_MERGE: begin
+        e.hit = hit_way >= 0;
+        e.way = hit_way == 1;
+        opens_entered[u.page] = opens_entered.exists(u.page) ? opens_entered[u.page] + 1 : 1;
+        if (pending.exists(u.page)) begin
+          p = pending[u.page];
+          e.ok = 1'b1;
+        end
+        else if (free_entries(u.bank) >= (u.seq[0] ? 1 : 2)) begin
+          p.mask  = u.op == PT_OPEN_SPLIT ? '1 : '0;
+          p.count = '0;
+          p.seq   = '0;
+          e.ok    = 1'b1;
+          e.alloc = 1'b1;
+        end
+        if (e.ok) begin
+          p.state = u.op == PT_OPEN_SPLIT ? PS_SPLIT : PS_MERGE;
+          p.entry = u.entry;
+          p.map   = u.map;
+          pending[u.page] = p;
+          e.wseq = p.count;
+          e.seq  = p.seq;
+        end
+      end
+      PT_COMMIT: begin
+        commits_entered[u.page] = commits_entered.exists(u.page) ? commits_entered[u.page] + 1 : 1;
+        if (!pending.exists(u.page))
+          error($sformatf("commit of page %h, which has no pending entry", u.page));
+        else begin
+          p = pending[u.page];
+          p.seq++;
+          p.entry = u.entry;
+          p.map   = u.map;
+          if (p.count == u.wseq) begin
+            p.mask  = '0;
+            p.state = PS_COMMITTED;
+            e.ok    = 1'b1;
+          end
+          pending[u.page] = p;
+          e.wseq = p.count;
+          e.seq  = p.seq;
+        end
+      end
+      PT_RETIRE: begin
+        if (pending.exists(u.page)) begin
+          p = pending[u.page];
+          e.ok   = p.seq == u.seq && p.count == u.wseq;
+          e.wseq = p.count;
+          e.seq  = p.seq;
+          if (e.ok)
+            pending.delete(u.page);
+        end
+      end
+      PT_UNFENCE:
+        e.ok = 1'b1;
+      default: ;
+    endcase
+
+    for (int w = 0; w < 2; w++)
+      if (u.wr_pe[w])
+        ways[u.bank][set][w] = '{u.pe_valid, u.page, u.entry};
+    if (u.wr_lm)
+      lms[u.bank][set] = '{u.lm_valid, u.page, u.map, u.frame};
+
+    scheduled[cycle + PIPE_DELAY] = e;
+  endfunction
+
+  // Checks on each update as it is pushed
+  function automatic void check_update(update_t u);
+    bit engine = u.ctx >= CTX_W'(NUM_CTX);
+
+    if (!engine && u.bank != bank_of(u.page))
+      error($sformatf("update of page %h names bank %0d, not %0d", u.page, u.bank, bank_of(u.page)));
+
+    // A commit writes the way that the open reported, else the way that a
+    // miss record named. With neither, it has no way to write.
+    if (u.op == PT_COMMIT && !merging.exists(u.page)) begin
+      if (known_way.exists(u.page)) begin
+        if (u.wr_pe != (2'b01 << known_way[u.page]))
+          error($sformatf("commit of page %h writes ways %b, but the page is held in way %0d",
+                          u.page, u.wr_pe, known_way[u.page]));
+      end
+      else if (!miss_seen.exists(u.page) && u.wr_pe != 2'b00)
+        error($sformatf("commit of page %h writes ways %b, but its open found no way and no miss record named one",
+                        u.page, u.wr_pe));
+      if (known_way.exists(u.page) || u.wr_pe != 2'b00)
+        known_way[u.page] = u.wr_pe[1];
+    end
+
+    if ((u.op == PT_COMMIT || u.op == PT_DRAIN) && batch_armed.exists(u.page))
+      batch_armed.delete(u.page);
+
+    if ((u.op == PT_COMMIT || u.op == PT_RETIRE) && drain_active.exists(u.page)) begin
+      int owed = 0;
+      foreach (drain_owed[tag])
+        if (records.exists(tag) && records[tag].page == u.page)
+          owed++;
+      if (owed != 0)
+        error($sformatf("%s of page %h pushed after its drain with %0d records from before the drain's echo not served",
+                        u.op == PT_COMMIT ? "commit" : "retire", u.page, owed));
+      drain_active.delete(u.page);
+    end
+
+    if (u.op == PT_DRAIN)
+      drains_pushed[u.page] = drains_pushed.exists(u.page) ? drains_pushed[u.page] + 1 : 1;
+  endfunction
+
+  // Echoes as the walk engine sees them, in pipeline order with the records
+  function automatic void deliver_echo(item_t e);
+    if (e.op == PT_OPEN_SPLIT && e.ok) begin
+      batch_armed[e.page] = 1'b1;
+      batch_start[e.page] = 0;
+      open_hit_seen[e.page] = e.hit;
+      if (e.hit)
+        known_way[e.page] = e.way;
+      else if (known_way.exists(e.page))
+        known_way.delete(e.page);
+    end
+    if (e.op == PT_COMMIT && !e.ok && !merging.exists(e.page)) begin
+      batch_armed[e.page] = 1'b1;
+      batch_start[e.page] = 0;
+      commits_refused[e.page] = commits_refused.exists(e.page) ? commits_refused[e.page] + 1 : 1;
+      refused_at[e.page] = cycle;
+      first_cpl_after_refusal[e.page] = 0;
+    end
+    if (e.op == PT_DRAIN) begin
+      drain_active[e.page] = 1'b1;
+      foreach (records[tag])
+        if (records[tag].page == e.page)
+          drain_owed[tag] = 1'b1;
+    end
+    if (e.op == PT_RETIRE && e.ok && known_way.exists(e.page))
+      known_way.delete(e.page);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Completions and merges
+  // ------------------------------------------------------------------
+
+  longint cpl_returns [$];
+  longint merge_returns [$];
+
+  // a frame push followed in the next cycle by one held completion credit
+  bit                 paired_push = 0;
+  bit                 paired_sent = 0;
+  logic [FRAME_W-1:0] paired_frame;
+
+  function automatic logic [DADDR_W-1:0] flash_line(logic [FPAGE_W-1:0] fpage, logic [LINE_W-1:0] line);
+    return {fpage, line, 6'b0};
+  endfunction
+
+  function automatic logic [DADDR_W-1:0] frame_line(logic [FRAME_W-1:0] frame, logic [LINE_W-1:0] line);
+    return {1'b0, frame, line, 6'b0};
+  endfunction
+
+  function automatic void take_completion();
+    record_t  rec;
+    mapping_t m;
+    string    what;
+
+    if (!records.exists(cpl_tag)) begin
+      error($sformatf("completion of tag %h, which has no record outstanding", cpl_tag));
+      return;
+    end
+    rec  = records[cpl_tag];
+    m    = mapping[rec.page];
+    what = $sformatf("completion of tag %h (page %h line %0d)", cpl_tag, rec.page, rec.line);
+    if (rec.write)
+      what = {what, " of a write"};
+
+    foreach (records[tag])
+      if (records[tag].page == rec.page && records[tag].arrival < rec.arrival)
+        error($sformatf("%s leaves ahead of tag %h of the same page", what, tag));
+
+    if (!m.mapped) begin
+      if (cpl_status != STATUS_UNMAPPED)
+        error($sformatf("%s has status %0d, not unmapped", what, cpl_status));
+    end
+    else if (cpl_status != STATUS_OK)
+      error($sformatf("%s has status %0d", what, cpl_status));
+    else if (!rec.write || (m.split && m.map[rec.line])) begin
+      logic [DADDR_W-1:0] want = (m.split && m.map[rec.line]) ? frame_line(m.frame, rec.line)
+                                                             : flash_line(m.fpage, rec.line);
+      logic               target = m.split && m.map[rec.line];
+      if (cpl_target != target || cpl_addr != want || cpl_fill)
+        error($sformatf("%s goes to %0d:%h fill %0d, not %0d:%h", what, cpl_target, cpl_addr, cpl_fill,
+                        target, want));
+    end
+    else begin
+      logic [FRAME_W-1:0] frame = cpl_addr[LINE_W+6 +: FRAME_W];
+      if (!cpl_fill || cpl_fill_addr != flash_line(m.fpage, rec.line))
+        error($sformatf("%s fills from %h (fill %0d), not flash line %h", what, cpl_fill_addr, cpl_fill,
+                        flash_line(m.fpage, rec.line)));
+      if (cpl_target != TARGET_DRAM || cpl_addr != frame_line(frame, rec.line))
+        error($sformatf("%s goes to %0d:%h, not a line %0d of a frame", what, cpl_target, cpl_addr, rec.line));
+      if (!m.split) begin
+        if (!free_frames.exists(frame))
+          error($sformatf("%s splits into frame %h, which is not free", what, frame));
+        else
+          free_frames.delete(frame);
+        m.split = 1'b1;
+        m.frame = frame;
+      end
+      else if (frame != m.frame)
+        error($sformatf("%s goes to frame %h, but the page is split into %h", what, frame, m.frame));
+      m.map[rec.line] = 1'b1;
+      mapping[rec.page] = m;
+    end
+
+    if (batch_armed.exists(rec.page)) begin
+      if (batch_start[rec.page] == 0)
+        batch_start[rec.page] = cycle;
+      else if (rec.arrival >= batch_start[rec.page])
+        error($sformatf("%s arrived after serving began and is served before the batch's commit", what));
+    end
+    if (refused_at.exists(rec.page) && first_cpl_after_refusal[rec.page] == 0)
+      first_cpl_after_refusal[rec.page] = cycle;
+    if (drain_owed.exists(cpl_tag))
+      drain_owed.delete(cpl_tag);
+
+    if (held_credit.exists(cpl_tag))
+      credits_held++;
+    else
+      cpl_returns.push_back(cycle + CPL_RETURN);
+    records.delete(cpl_tag);
+  endfunction
+
+  function automatic void take_merge();
+    mapping_t m = mapping[merge_page];
+
+    merge_returns.push_back(cycle + 2);
+    if (!merge_release) begin
+      if (merge_flash_page != m.fpage || merge_frame != m.frame || merge_map != m.map)
+        error($sformatf("merge command of page %h names %h, frame %h, map %h; the page is in %h, frame %h, map %h",
+                        merge_page, merge_flash_page, merge_frame, merge_map, m.fpage, m.frame, m.map));
+      merging[merge_page] = 1'b1;
+      mdone_due     = cycle + MDONE_DELAY;
+      mdone_pending = 1'b1;
+      mdone_ctx     = merge_id;
+    end
+    else begin
+      if (!released_page.exists(merge_page) || merge_flash_page != released_page[merge_page])
+        error($sformatf("release of flash page %h does not name the old page of %h", merge_flash_page, merge_page));
+      releases_seen[merge_page] = releases_seen.exists(merge_page) ? releases_seen[merge_page] + 1 : 1;
+      merging.delete(merge_page);
+    end
+  endfunction
+
+  longint             mdone_due = 0;
+  bit                 mdone_pending = 0;
+  logic [CTX_W-1:0]   mdone_ctx = '0;
+
+  // ------------------------------------------------------------------
+  // Edge process: the crossbar and banks, DRAM, completions and merges
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    logic [AXI_ID_W-1:0] id;
+    logic [ADDR_W-1:0]   addr;
+    longint              due;
+  } burst_t;
+
+  burst_t            dram_reads [$];
+  burst_t            dram_writes [$];
+  bit                aw_taken = 0;
+  bit                w_taken = 0;
+  logic [AXI_ID_W-1:0] aw_id;
+  logic [ADDR_W-1:0] aw_addr;
+  logic [AXI_DATA_W-1:0] w_data;
+  logic [AXI_DATA_W/8-1:0] w_strb;
+
+  always @(posedge clk) begin
+    update_t pushed [$];
+
+    if (!rst_n) begin
+      miss_valid    <= 1'b0;
+      up_credit     <= 1'b0;
+      cpl_credit    <= 1'b0;
+      merge_credit  <= 1'b0;
+      mdone_valid   <= 1'b0;
+      dram_arready  <= 1'b0;
+      dram_awready  <= 1'b0;
+      dram_wready   <= 1'b0;
+      dram_rvalid   <= 1'b0;
+      dram_bvalid   <= 1'b0;
+    end
+    else begin
+      // pushes from the walk engine enter from the next edge on
+      pushed.delete();
+      if (up_valid) begin
+        update_t u;
+        u.bank     = up_bank;
+        u.ctx      = up_ctx;
+        u.op       = up_op;
+        u.page     = up_page;
+        u.wr_pe    = up_wr_pe;
+        u.pe_valid = up_pe_valid;
+        u.entry    = up_entry;
+        u.wr_lm    = up_wr_lm;
+        u.lm_valid = up_lm_valid;
+        u.map      = up_map;
+        u.frame    = up_frame;
+        u.seq      = up_seq;
+        u.wseq     = up_wseq;
+        if (trace)
+          note($sformatf("update ctx %0d op %0d page %h ways %b lm %0d seq %0d wseq %0d", u.ctx, u.op, u.page,
+                         u.wr_pe, u.wr_lm, u.seq, u.wseq));
+        check_update(u);
+        pushed.push_back(u);
+        if (u.op == PT_DRAIN)
+          drain_closed = 1'b1;
+        if (up_queue.size() + pushed.size() > 2)
+          error("the walk engine pushed an update without a credit");
+      end
+
+      // One item enters E1, an update ahead of any lookup. As at the top, a
+      // lookup needs miss_room above everything in flight, since a record
+      // counts against the room only some cycles after its E1.
+      while (entered.size() != 0 && entered[0] < cycle - ADMIT_WINDOW)
+        void'(entered.pop_front());
+      up_credit <= 1'b0;
+      if (up_queue.size() != 0) begin
+        update_t u;
+        u = up_queue.pop_front();
+        enter_update(u);
+        entered.push_back(cycle);
+        up_credit <= 1'b1;
+        if (u.op == PT_DRAIN)
+          drain_entered = 1'b1;
+        else if (drain_entered) begin
+          drain_entered = 1'b0;
+          drain_closed  = 1'b0;
+        end
+      end
+      else if (lookups.size() != 0 && !drain_closed && int'(miss_room) > entered.size()) begin
+        enter_lookup(lookups.pop_front());
+        entered.push_back(cycle);
+      end
+      foreach (pushed[i])
+        up_queue.push_back(pushed[i]);
+
+      // records and echoes leave E6
+      if (scheduled.exists(cycle)) begin
+        item_t r;
+        r = scheduled[cycle];
+        scheduled.delete(cycle);
+        miss_valid <= 1'b1;
+        miss_bank  <= r.bank;
+        miss_kind  <= r.kind;
+        miss_tag   <= r.tag;
+        miss_page  <= r.page;
+        miss_line  <= r.line;
+        miss_write <= r.write;
+        miss_way   <= r.way;
+        miss_hit   <= r.hit;
+        miss_ok    <= r.ok;
+        miss_alloc <= r.alloc;
+        miss_wseq  <= r.wseq;
+        miss_seq   <= r.seq;
+        miss_ctx   <= r.ctx;
+        if (trace)
+          note($sformatf("miss_ kind %0d page %h tag %h ok %0d alloc %0d hit %0d way %0d wseq %0d seq %0d ctx %0d",
+                         r.kind, r.page, r.tag, r.ok, r.alloc, r.hit, r.way, r.wseq, r.seq, r.ctx));
+        if (r.kind == REC_ECHO)
+          deliver_echo(r);
+      end
+      else
+        miss_valid <= 1'b0;
+
+      // completions, with credits back after a short delay
+      if (cpl_valid && trace)
+        note($sformatf("completion tag %h status %0d target %0d addr %h fill %0d", cpl_tag, cpl_status, cpl_target,
+                       cpl_addr, cpl_fill));
+      if (cpl_valid)
+        take_completion();
+      cpl_credit <= 1'b0;
+      if (cpl_returns.size() != 0 && cpl_returns[0] <= cycle) begin
+        void'(cpl_returns.pop_front());
+        cpl_credit <= 1'b1;
+      end
+      if (paired_push) begin
+        frame_valid  <= 1'b1;
+        frame_number <= paired_frame;
+        paired_push = 1'b0;
+        paired_sent = 1'b1;
+      end
+      else if (paired_sent) begin
+        frame_valid <= 1'b0;
+        cpl_credit  <= 1'b1;
+        credits_held--;
+        paired_sent = 1'b0;
+      end
+
+      // merge commands, releases and merge done
+      if (merge_valid)
+        take_merge();
+      merge_credit <= 1'b0;
+      if (merge_returns.size() != 0 && merge_returns[0] <= cycle) begin
+        void'(merge_returns.pop_front());
+        merge_credit <= 1'b1;
+      end
+      mdone_valid <= 1'b0;
+      if (mdone_pending && cycle >= mdone_due) begin
+        mapping_t           m;
+        logic [FPAGE_W-1:0] fresh;
+        m     = mapping[merge_page];
+        fresh = m.fpage ^ FPAGE_W'(29'h0100_000);
+        mdone_pending    = 1'b0;
+        mdone_valid      <= 1'b1;
+        mdone_id         <= mdone_ctx;
+        mdone_flash_page <= fresh;
+        mdone_error      <= 1'b0;
+        released_page[merge_page] = m.fpage;
+        free_frames[m.frame] = 1'b1;
+        m.split = 1'b0;
+        m.fpage = fresh;
+        m.map   = '0;
+        m.frame = '0;
+        mapping[merge_page] = m;
+      end
+
+      // DRAM read channel
+      dram_arready <= 1'b1;
+      if (dram_arvalid && dram_arready) begin
+        if (dram_arlen != 8'd0 || dram_arburst != 2'b01 || dram_araddr[1:0] != 2'b00)
+          error($sformatf("table read at %h is not a single aligned INCR beat", dram_araddr));
+        dram_reads.push_back('{dram_arid, dram_araddr, cycle + DRAM_LATENCY});
+        if (trace)
+          note($sformatf("table read id %0d at %h", dram_arid, dram_araddr));
+      end
+      if (!dram_rvalid || dram_rready) begin
+        int pick;
+        pick = -1;
+        foreach (dram_reads[i])
+          if (pick < 0 && dram_reads[i].due <= cycle && !read_held.exists(dram_reads[i].addr))
+            pick = i;
+        dram_rvalid <= pick >= 0;
+        if (pick >= 0) begin
+          logic [ADDR_W-1:0] block;
+          block = {dram_reads[pick].addr[ADDR_W-1:5], 5'b0};
+          dram_rid   <= dram_reads[pick].id;
+          dram_rdata <= AXI_DATA_W'(load(block + 40'd16, 16)) << 128 | AXI_DATA_W'(load(block, 16));
+          dram_rresp <= 2'b00;
+          dram_rlast <= 1'b1;
+          dram_reads.delete(pick);
+        end
+      end
+
+      // DRAM write channels
+      dram_awready <= 1'b1;
+      dram_wready  <= 1'b1;
+      if (dram_awvalid && dram_awready) begin
+        if (dram_awlen != 8'd0 || dram_awburst != 2'b01 || dram_awaddr[1:0] != 2'b00)
+          error($sformatf("table write at %h is not a single aligned INCR beat", dram_awaddr));
+        aw_taken = 1'b1;
+        aw_id    = dram_awid;
+        aw_addr  = dram_awaddr;
+      end
+      if (dram_wvalid && dram_wready) begin
+        if (!dram_wlast)
+          error("table write data without wlast");
+        w_taken = 1'b1;
+        w_data  = dram_wdata;
+        w_strb  = dram_wstrb;
+      end
+      if (aw_taken && w_taken) begin
+        logic [ADDR_W-1:0] block;
+        block = {aw_addr[ADDR_W-1:5], 5'b0};
+        for (int i = 0; i < 32; i++)
+          if (w_strb[i])
+            memory[block + ADDR_W'(i)] = w_data[i*8 +: 8];
+        dram_writes.push_back('{aw_id, aw_addr, cycle + DRAM_LATENCY});
+        aw_taken = 1'b0;
+        w_taken  = 1'b0;
+      end
+      if (!dram_bvalid || dram_bready) begin
+        dram_bvalid <= 1'b0;
+        if (dram_writes.size() != 0 && dram_writes[0].due <= cycle) begin
+          burst_t b;
+          b = dram_writes.pop_front();
+          dram_bvalid <= 1'b1;
+          dram_bid    <= b.id;
+          dram_bresp  <= 2'b00;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Test steps
+  // ------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic lookup(logic [PAGE_W-1:0] page, int line, bit write);
+    lookups.push_back('{page, LINE_W'(line), write});
+  endtask
+
+  task automatic push_frame(logic [FRAME_W-1:0] number, output bit ok);
+    frame_valid  <= 1'b1;
+    frame_number <= number;
+    @(posedge clk);
+    frame_valid <= 1'b0;
+    await_frame_answer(number, ok);
+  endtask
+
+  task automatic await_frame_answer(logic [FRAME_W-1:0] number, output bit ok);
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!stat_frame_done && waited < 50);
+    ok = stat_frame_done && stat_frame_ok;
+    if (!stat_frame_done)
+      error($sformatf("push of frame %h was never answered", number));
+    if (ok)
+      free_frames[number] = 1'b1;
+  endtask
+
+  task automatic push_frames(int count, logic [FRAME_W-1:0] first);
+    bit ok;
+    for (int i = 0; i < count; i++) begin
+      push_frame(first + FRAME_W'(i), ok);
+      require(ok, $sformatf("push of frame %h was refused", first + FRAME_W'(i)));
+    end
+  endtask
+
+  task automatic request_merge(logic [PAGE_W-1:0] page);
+    int waited = 0;
+    merge_page      = page;
+    cfg_merge_valid <= 1'b1;
+    cfg_merge_page  <= page;
+    @(posedge clk);
+    cfg_merge_valid <= 1'b0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!stat_merge_done && waited < 50);
+    require(stat_merge_done && stat_merge_ok, $sformatf("merge of page %h was not accepted", page));
+  endtask
+
+  // Waits for every record, pending entry and transfer to be done, then
+  // checks the table in DRAM against the completions.
+  task automatic settle(int limit);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 40 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (lookups.size() == 0 && records.num() == 0 && pending.num() == 0 && scheduled.num() == 0 &&
+          up_queue.size() == 0 && dram_reads.size() == 0 && dram_writes.size() == 0 && !mdone_pending &&
+          !up_valid && !cpl_valid && !merge_valid && !dram_arvalid && !dram_awvalid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 40) begin
+      error($sformatf("the walk engine did not settle within %0d cycles: %0d records, %0d pending entries, %0d lookups waiting",
+                      limit, records.num(), pending.num(), lookups.size()));
+      foreach (records[tag])
+        note($sformatf("outstanding tag %h: page %h line %0d", tag, records[tag].page, records[tag].line));
+      return;
+    end
+    foreach (mapping[page]) begin
+      mapping_t         m = mapping[page];
+      logic [PE_W-1:0]  entry = PE_W'(load(pe_addr(page), 4));
+      logic [127:0]     lm = load(lm_addr(page), 16);
+      if (entry != {1'b0, m.split, m.mapped, m.fpage})
+        error($sformatf("page entry of %h reads %h after the walks, not %h", page, entry, {1'b0, m.split, m.mapped, m.fpage}));
+      if (m.split && (lm[LINES-1:0] != m.map || lm[LINES +: FRAME_W] != m.frame))
+        error($sformatf("line map of %h reads map %h frame %h, not map %h frame %h", page, lm[LINES-1:0],
+                        lm[LINES +: FRAME_W], m.map, m.frame));
+    end
+    if (stat_write_fail || stat_read_error)
+      error("a table access failed");
+  endtask
+
+  // A commit with no way reported by its open and no miss record must not
+  // write a way. Page p is changed while cached, and q, a miss of the same
+  // set, fills p's way before p's walk opens, so p's open finds no way. Page
+  // p is the fifteenth page to wait since reset, so it takes the last but one
+  // waiting-page slot of the queue.
+  task automatic test_fill();
+    logic [PAGE_W-1:0] p = page_in(1, 8'd40, 1);
+    logic [PAGE_W-1:0] q = page_in(1, 8'd40, 2);
+    logic [PAGE_W-1:0] r = page_in(1, 8'd40, 0);
+    int                waited = 0;
+
+    set_page(r, 0, 29'h0000_100, '0, '0);
+    set_page(p, 0, 29'h0000_200, '0, '0);
+    set_page(q, 0, 29'h0000_300, '0, '0);
+    cache_page(r, 0);
+    cache_page(p, 1);
+    lru[1][40] = 1'b1;
+    push_frames(4, 28'h000_0040);
+
+    for (int i = 0; i < 13; i++) begin
+      logic [PAGE_W-1:0] page = page_in(BANK_W'(i), 8'(100 + i), 0);
+      set_page(page, 0, FPAGE_W'(29'h0001_000 + i), '0, '0);
+      lookup(page, i, 0);
+      cycles(12);
+    end
+    settle(2000);
+
+    read_held[pe_addr(p)] = 1'b1;
+    lookup(q, 3, 0);
+    lookup(p, 5, 1);
+    while (!(commits_entered.exists(q) && records.num() == 1) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(way_of(p) < 0 && way_of(q) == 1, "q's fill did not take p's way before p's open");
+    read_held.delete(pe_addr(p));
+    settle(2000);
+    require(opens_entered.exists(p) && !open_hit_seen[p], "p's open found p in the cache");
+  endtask
+
+  // A frame held by a walk context counts against firmware pushes. Walks of
+  // seven cold pages wait for their page entries in contexts 0 to 6, so the
+  // write that splits page p runs in context 7. A push that lands while it
+  // holds the frame it popped from a full list must be refused.
+  task automatic test_frames();
+    logic [PAGE_W-1:0] p = page_in(2, 8'd77, 0);
+    logic [PAGE_W-1:0] cold [7];
+    int                waited = 0;
+    bit                ok;
+
+    set_page(p, 0, 29'h0000_500, '0, '0);
+    cache_page(p, 0);
+    push_frames(32, 28'h000_0100);
+    require(stat_frames == 6'd32, $sformatf("the list holds %0d frames, not 32", stat_frames));
+
+    for (int i = 0; i < 7; i++) begin
+      cold[i] = page_in(BANK_W'(i), 8'(10 + i), 0);
+      set_page(cold[i], 0, FPAGE_W'(29'h0002_000 + i), '0, '0);
+      read_held[pe_addr(cold[i])] = 1'b1;
+      lookup(cold[i], 1, 0);
+      cycles(3);
+    end
+    cycles(60);
+    require(dram_reads.size() == 7, "the seven cold walks are not all waiting for their page entries");
+
+    lookup(p, 4, 1);
+    while (stat_frames != 6'd31 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(stat_frames == 6'd31, "the split of p took no frame");
+    frame_valid  <= 1'b1;
+    frame_number <= 28'h000_0200;
+    @(posedge clk);
+    frame_valid <= 1'b0;
+    await_frame_answer(28'h000_0200, ok);
+    if (ok)
+      error("a push was taken while 31 frames were in the list and a walk context held one");
+
+    waited = 0;
+    while (records.num() != 7 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(records.num() == 7 && stat_frames == 6'd31, "p's write did not complete with the frame it took");
+    push_frame(28'h000_0201, ok);
+    if (!ok)
+      error("a push was refused with 31 frames in the list and none held");
+    foreach (cold[i])
+      read_held.delete(pe_addr(cold[i]));
+    settle(3000);
+  endtask
+
+  // The merge context serves the records listed when serving starts and
+  // then commits, even while a page is read in every cycle. Four merges
+  // start their read streams at different offsets, so the batches differ in
+  // length.
+  task automatic test_batches();
+    push_frames(4, 28'h000_0300);
+    for (int k = 0; k < 4; k++) begin
+      logic [PAGE_W-1:0] m = page_in(BANK_W'(k), 8'(150 + k), 0);
+      int                line = 0;
+      int                waited = 0;
+
+      set_page(m, 1, FPAGE_W'(29'h0003_000 + k), 64'h0000_00F0_0000_0F0F, FRAME_W'(28'h000_0500 + k));
+      cache_page(m, 0);
+      request_merge(m);
+      while (!opens_entered.exists(m) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(k);
+      while (!drains_pushed.exists(m) && line < 400) begin
+        if (lookups.size() == 0) begin
+          lookup(m, line % LINES, 0);
+          line++;
+        end
+        @(posedge clk);
+      end
+      require(drains_pushed.exists(m), $sformatf("the read stream of %h never drained", m));
+      waited = 0;
+      while (!releases_seen.exists(m) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      require(releases_seen.exists(m), $sformatf("the merge of %h sent no release", m));
+      settle(3000);
+    end
+  endtask
+
+  // After a drain the context serves every record ahead of the drain's
+  // echo before it commits. Page p's commits are refused twice under a read
+  // stream, and a read v and a write w of a flash line arrive after the
+  // third batch begins, so they are served after the drain. The list is
+  // empty, so w waits for a frame with its commit wanted, held back only
+  // by v's completion credit. The credit returns in the cycle after the
+  // frame push, so the frame is in the list before the commit can go.
+  task automatic test_drain();
+    logic [PAGE_W-1:0] p = page_in(3, 8'd200, 0);
+    logic [TAG_W-1:0]  v_tag;
+    logic [TAG_W-1:0]  w_tag;
+    int                line = 1;
+    int                waited = 0;
+    bit                ok;
+
+    set_page(p, 0, 29'h0000_700, '0, '0);
+    lookup(p, 0, 0);
+    while (!opens_entered.exists(p) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (!(commits_refused.exists(p) && commits_refused[p] >= 2 && first_cpl_after_refusal[p] != 0) &&
+           waited < 3000) begin
+      if (lookups.size() == 0) begin
+        lookup(p, line, 0);
+        line = line % 60 + 1;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    require(commits_refused.exists(p) && commits_refused[p] >= 2, "p's commits were not refused twice");
+
+    while (lookups.size() != 0)
+      @(posedge clk);
+    v_tag = next_tag;
+    w_tag = next_tag + TAG_W'(1);
+    held_credit[v_tag] = 1'b1;
+    lookup(p, 2, 0);
+    lookup(p, 9, 1);
+
+    waited = 0;
+    while (!(drain_active.exists(p) && records.exists(w_tag) && !records.exists(v_tag)) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(drains_pushed.exists(p) && credits_held == 1, "v was not served after p's drain");
+    cycles(20);
+    require(records.exists(w_tag) && records.num() == 1, "w is not the only record left waiting for a frame");
+
+    require(cpl_returns.size() == 0, "completion credits other than v's are still due");
+    paired_frame = 28'h000_0600;
+    paired_push  = 1'b1;
+    while (paired_push)
+      @(posedge clk);
+    await_frame_answer(28'h000_0600, ok);
+    require(ok, "the frame for w was refused");
+    settle(3000);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "fill";
+    trace = $test$plusargs("trace");
+    write_l1();
+    foreach (lru[b, s]) begin
+      lru[b][s]     = 1'b0;
+      ways[b][s][0] = '0;
+      ways[b][s][1] = '0;
+      lms[b][s]     = '0;
+    end
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    while (!stat_ready)
+      @(posedge clk);
+    cycles(4);
+
+    case (test)
+      "fill":    test_fill();
+      "frames":  test_frames();
+      "batches": test_batches();
+      "drain":   test_drain();
+      default:   error({"no test named ", test});
+    endcase
+    finish();
+  end
+
+endmodule
