@@ -117,6 +117,25 @@ and the fix.
      - 0
      - 0
      - 5,447 own (35,320 own cells)
+   * - ``route-3``
+     - walk engine, 77.76 um outline
+     - final (GDS), ECO with setup swaps
+     - -7.3 before the setup swaps (flow and ``walk-signoff-5``), +9.9
+       (sign-off)
+     - 0
+     - +16.8 (flow, FF), +16.4 (sign-off, FF)
+     - 0
+     - 0
+     - 5,775 (41,314 cells, 55.9%)
+   * - ``top-route-3``
+     - top, partitions as routed views
+     - final (GDS), port buffers at the pins, before the buffer ECO
+     - +23.3 (flow, global route)
+     - 0
+     - +19.5 (flow, FF, global route)
+     - 0
+     - 0
+     - 
    * - ``flat-1``
      - all levels, flat
      - final netlists and SPEF
@@ -188,9 +207,43 @@ these figures are estimates.
        ``signoff run signoff/rme.toml --only electrical,slack,macros,clocks``
        on the same database then read all four as OPEN
 
+   * - ``bank-signoff-6``
+     - bank, final (ECO stage run again, no change), with ``rme_bank_tb``
+     - PASS
+     - nothing; mutants 28 of 30 and 19 of 20, 25 of 30 by ``rme_tb`` alone
+   * - ``walk-signoff-5``
+     - walk engine, ``route-3`` before the setup swaps, timing,
+       electrical and IR only
+     - FAIL
+     - setup -7.3 ps at SS, slew (``scan_en``), IR VSS 0.912%
+   * - ``walk-signoff-6``
+     - walk engine, ``route-3`` final, with ``rme_walk_tb``
+     - OPEN
+     - IR VSS 0.912%, slew 0.3481 ns on ``scan_en``'s far loads;
+       setup +9.9 ps, mutants 26 of 30 and 16 of 20
+   * - ``top-signoff-3``
+     - top, ``top-route-3`` final
+     - FAIL
+     - electrical OPEN (4 slew pins at SS, 0.3367 ns); hold, clock slew and
+       the walk engine's LEF passed, so their pending rows failed as
+       stale and were removed; levels failed because the bank's GDS had
+       been written again (same content apart from its date) after
+       ``bank-signoff-6``
+   * - ``bank-signoff-7``
+     - bank, the same database with that GDS
+     - PASS
+     - nothing
+   * - ``top-signoff-4``
+     - top, ``top-route-3`` final, the same database as ``top-signoff-3``
+     - OPEN
+     - electrical (4 slew pins at SS, 0.3367 ns) and levels (the walk
+       engine's run is OPEN); setup +47.3 ps, hold +3.2 ps at FF, clock
+       slew 28.5 ps, IR 0.95%, LVS and DRC pass, power 156.3 mW
+
 The console lines of the last run at each level are in
-``signoff_rme_bank.txt`` (``bank-signoff-3``), ``signoff_rme_walk.txt``
-(``walk-signoff-4``) and ``signoff_rme.txt`` (``top-signoff-2``).
+``signoff_rme_bank.txt`` (``bank-signoff-7``), ``signoff_rme_walk.txt``
+(``walk-signoff-6``) and ``signoff_rme.txt`` (``top-signoff-4``). Our own
+checks on these layouts are run ``own-3`` (``own_checks.rst``).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -205,8 +258,9 @@ The console lines of the last run at each level are in
    * - coverage at every level
      - bank 100% of lines and branches, walk engine and top above 90%
    * - mutants at every level
-     - top 27 of 30 and 19 of 20, bank 25 and 17, walk engine 23 and 15
-       (``mutants.rst``)
+     - top 27 of 30 and 19 of 20; bank 28 and 19 and walk engine 26 and 16
+       with their own benches, 25 and 23 over all modules by ``rme_tb``
+       alone (``mutants.rst``)
 
 Records
 -------
@@ -222,13 +276,15 @@ Records
 - ``partition_eco.rst``: the ECO stage on the routed partitions.
 - ``top_cts_hold.rst``: hold repair after the top's clock tree.
 - ``own_checks.rst``: our own checks on the final layouts.
+- ``second_pass.rst``: the taller walk engine, the top's port buffers,
+  clock fixes and buffer ECO, and what each changed.
 
 Pictures
 --------
 
 - ``img/rme_final.png``: the top after routing.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions
-  after routing, M2 to M5.
+  after routing, M2 to M5 (the walk engine at 77.76 um).
 - ``img/rme_place.png``: the top after global route of the previous build.
 - ``img/rme_bank_grt.png``, ``img/rme_walk_grt.png``: the partitions after
   global route of the previous build.

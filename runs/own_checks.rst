@@ -76,3 +76,58 @@ timing passes across those ports (top to ``u_bank2`` hold +55.5 ps), so the
 miss is against our own skew bar only. The walk engine's utilization grew
 from 52.6% placed to 60.3% with the tree, repair and hold buffers; its
 outline is the next change.
+
+Second pass
+-----------
+
+``own-3`` ran ``make own-checks`` on the final databases of ``route-2``
+(bank), ``route-3`` (walk engine, 77.76 um) and ``top-route-3`` (top, after
+its ECO stage), with the databases already built. The self-tests were not
+run again; the checks' scripts did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``scan-shift``
+     - pass
+     - bank 4,809 flops, walk engine 6,330, top 33,172 and 230
+   * - ``reset-x``
+     - pass
+     - 17 control outputs known after each reset; ``host_req_ready`` 262
+       cycles after ``rst_n``
+   * - ``flat-timing``
+     - pass
+     - func SS setup +9.9 ps (inside the walk engine), hold +33.2 ps; func
+       FF setup +213.0 ps, hold +8.8 ps; shift SS and FF pass
+   * - ``clock-report``
+     - fail
+     - flat at SS, ``u_reset.partition_rst_n`` and bank 3's reset register
+       are 51.8 ps apart against the 50 ps bar; every other boundary is
+       within 48.9 ps at SS, and every boundary within 35.8 ps at FF
+   * - ``layout-figures``
+     - pass
+     - SLVT 0.4% (bank), 1.3% (walk engine), 0% (top); utilization bank
+       55.1%, walk engine 55.9%; widest plain channel 11.93 um
+
+Clock insertion at SS, flat (ps):
+
+.. code-block:: text
+
+   clock, owner       sinks       min      mean       max      skew
+   clk_lite, top        230     449.5     467.6     502.9      53.5
+   clk, top            7607     435.9     457.4     478.3      42.3
+   clk, u_bank0        4815     450.8     476.5     481.5      30.7
+   clk, u_bank1        4815     463.0     488.7     493.8      30.7
+   clk, u_bank2        4815     446.4     472.0     477.1      30.7
+   clk, u_bank3        4815     465.9     491.6     496.7      30.7
+   clk, u_walk         6336     445.6     461.4     486.7      41.1
+
+The top's own skew fell from 79.1 to 42.3 ps at SS with the stranded
+registers moved and the longer hang chains. The banks still stand 15 to 34
+ps after the top's mean, flat, while the flow, which times them by their
+views, put their registers within 9 ps of the mean. The one register that
+resets every partition is early in the top's spread, so the reset port to
+bank 3 is the worst pair.

@@ -3,19 +3,19 @@ rme,bench_hit_gbytes_per_s,64
 rme,bench_hit_window_end_ns,6842.5
 rme,bench_hit_window_start_ns,2834.5
 rme,bench_latency_cycles,8
-rme,cell_area_um2,5449.62
+rme,cell_area_um2,6047.43
 rme,core_area_um2,114711
 rme,die_area_um2,115200
 rme,excepted_endpoints,5
 rme,exceptions,3
-rme,hold_slack_ns,-0.001475
+rme,hold_slack_ns,0.003218
 rme,latency_spread_cycles,0
 rme,period_ns,1
-rme,power_mw,152.203
-rme,setup_slack_ns,0.049281
+rme,power_mw,156.319
+rme,setup_slack_ns,0.047294
 rme,synth_cells,20992
 rme,timed_endpoints,36555
-rme,wire_length_um,639043
+rme,wire_length_um,642288
 rme_bank,bench_hit_gbytes_per_s,64
 rme_bank,bench_hit_window_end_ns,6842.5
 rme_bank,bench_hit_window_start_ns,2834.5
@@ -36,15 +36,15 @@ rme_walk,bench_hit_gbytes_per_s,64
 rme_walk,bench_hit_window_end_ns,6842.5
 rme_walk,bench_hit_window_start_ns,2834.5
 rme_walk,bench_latency_cycles,8
-rme_walk,cell_area_um2,5692.7
-rme_walk,core_area_um2,10062.8
-rme_walk,die_area_um2,10438.8
+rme_walk,cell_area_um2,5774.53
+rme_walk,core_area_um2,11006.2
+rme_walk,die_area_um2,11387.8
 rme_walk,excepted_endpoints,0
 rme_walk,exceptions,2
-rme_walk,hold_slack_ns,0.013784
+rme_walk,hold_slack_ns,0.016352
 rme_walk,period_ns,1
-rme_walk,power_mw,26.3857
-rme_walk,setup_slack_ns,0.01595
+rme_walk,power_mw,26.8092
+rme_walk,setup_slack_ns,0.009879
 rme_walk,synth_cells,33936
 rme_walk,timed_endpoints,27192
-rme_walk,wire_length_um,262564
+rme_walk,wire_length_um,296513

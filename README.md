@@ -18,29 +18,32 @@ macros.
 ![Top level after routing](runs/img/rme_final.png)
 
 **Status: not signed off.** Every level has been built from synthesis to GDS
-and run through a complete `signoff run` in both modes at SS and FF with
-extracted parasitics. What is still open stands in `signoff/pending` and in
-the list at the end; the RTL is frozen (see below).
+and run through a complete `signoff run` in both modes at SS, TT and FF with
+extracted parasitics. The bank passes (`bank-signoff-7`); the walk engine (`walk-signoff-6`) and
+the top (`top-signoff-4`) are open on the items listed at the end and in
+`signoff/pending`.
+The RTL is frozen (see below).
 
 ## Targets and results
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +16.0 ps, top +49.3 ps; hold at FF: bank +10.1 ps, walk engine +13.8 ps, top -1.5 ps on 5 host inputs (missed) | `bank-signoff-3`, `walk-signoff-4`, `top-signoff-2` |
-| flat timing across the levels with extracted parasitics | func SS setup +16.0 ps, hold +17.8 ps; func FF hold +3.0 ps; shift passes | `make flat-timing`, run `own-1` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 9.6 ps, top 21.4 ps | sign-off runs above |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +9.9 ps, top +47.3 ps; hold at FF: bank +10.1 ps, walk engine +16.4 ps, top +3.2 ps | `bank-signoff-7`, `walk-signoff-6`, `top-signoff-4` |
+| flat timing across the levels with extracted parasitics | func SS setup +9.9 ps, hold +33.2 ps; func FF hold +8.8 ps; shift passes at SS and FF | `make flat-timing`, run `own-3` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 16.5 ps, top 21.5 ps | sign-off runs above |
 | one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload` |
 | fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all ten runs |
-| SLVT at most 25% of cells | bank 0.4%, walk engine 0.7%, top 0% | `make layout-figures`, run `own-1` |
-| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 60.3% (missed) | `make layout-figures`, run `own-1` |
-| plain channels at most 12 um | 11.93 um (entry column), 8.16 um beside the walk engine | `make layout-figures`, run `own-1` |
-| outline 2:1 | 480 x 240 um | `top-route-2` |
-| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.815% / 0.62% (VDD missed), top 1.00% / 0.81% against its 1.2% share | sign-off runs above |
-| clock slew at most 60 ps (TT) | bank 20.3 ps, walk engine 21.9 ps, top 80.3 ps at one crossbar flop (missed) | sign-off runs above |
-| DRC and LVS (no class beyond a stock block's) | bank and walk engine pass; top passes (markers only in the classes a stock block breaks too) | sign-off runs above |
-| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.1% and 98.1%, top 99.5% and 98.7% | sign-off runs above |
-| mutants 26 of 30 and 14 of 20 | top 27 and 19, bank 25 and 17, walk engine 23 and 15 | sign-off runs above, `runs/mutants.rst` |
-| scan shift through every chain, four-state reset | pass at every level (3 levels, 4 chains); 17 control outputs known after every reset | `make scan-shift reset-x`, run `own-1` |
+| SLVT at most 25% of cells | bank 0.4%, walk engine 1.3%, top 0% | `make layout-figures`, run `own-3` |
+| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 55.9% | `make layout-figures`, run `own-3` |
+| plain channels at most 12 um | 11.93 um (entry column), 8.16 um beside the walk engine | `make layout-figures`, run `own-3` |
+| outline 2:1 | 480 x 240 um | `top-route-3` |
+| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.53% / 0.91% (VSS missed), top 0.95% / 0.86% against its 1.2% share | sign-off runs above |
+| clock slew at most 60 ps (TT) | bank 20.3 ps, walk engine 22.3 ps, top 28.5 ps | sign-off runs above |
+| slew at most 0.32 ns | bank met; walk engine 0.3481 ns on `scan_en`'s far loads, top 0.3367 ns on 4 pins at SS (missed) | sign-off runs above |
+| DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off runs above |
+| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.4% and 98.4%, top 99.5% and 98.7% | sign-off runs above |
+| mutants 26 of 30 and 14 of 20 | top 27 and 19; with each partition's own bench, bank 28 and 19, walk engine 26 and 16; by the top's bench alone, which is what a release counts, bank 25 and walk engine 23 | sign-off runs above, `runs/mutants.rst` |
+| scan shift through every chain, four-state reset | pass at every level (3 levels, 4 chains); 17 control outputs known after every reset | `make scan-shift reset-x`, run `own-3` |
 | cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,992 top at synthesis | sign-off `size` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
@@ -56,14 +59,15 @@ commit.
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
-| die `rme` | 480 x 240 (2:1) | | 59.1% of the core, partitions included |
+| die `rme` | 480 x 240 (2:1) | | 60.6% of the core, partitions included (`top-signoff-4`) |
 | core `rme` | 0.216 to 479.784 by 0.27 to 239.49 | | |
 | `rme_bank` (4) | 146.448 x 88.56 | (12.144, 150.93) R0, (321.384, 150.93) MY, (12.144, 0.27) MX, (321.384, 0.27) R180 | 55.1% |
-| `rme_walk` | 146.448 x 71.28 | (166.752, 163.21) R0 | 60.3% |
+| `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.9% |
 
 Utilization counts cells, taps and macros over the core on the final
-layouts (`make layout-figures`, run `own-1`); the top's figure is from
-`make top-report`.
+layouts (`make layout-figures`, run `own-3`); the top's figure is sign-off's.
+The walk engine's outline grew after the freeze, with no RTL change, to
+bring its utilization to the target (`runs/second_pass.rst`).
 
 ## Floorplan
 
@@ -119,21 +123,24 @@ the check fails on it.
 
 Every row of `signoff/pending` names its figure and run; in short:
 
-- Mutants over all modules: bank 25 of 30 and walk engine 23 of 30 against
-  26. Each survivor is argued in `runs/mutants.rst` to change nothing the
-  top's ports show, or only the cycle of an event whose cycle the
-  specification leaves free.
-- Walk engine: VDD drop 0.815% against its 0.8% share at 16 rail points
-  beside the frame list's regfile; one 48-load net at 0.3217 ns slew at FF
-  after the ECO; utilization 60.3% against 55%. The next build gives the
-  walk engine a 77.76 um outline with wider straps there.
-- Top: 24 slew pins over at SS (0.411 ns worst, host input nets before
-  their first repeater), hold -1.5 ps at FF on 5 host inputs, one clock pin
-  at 80.3 ps slew at TT, and the walk engine's LEF changed by its ECO after
-  the top's floorplan read it. All need a new top build from its
-  floorplan.
-- Our clock report reads 53.8 and 52.0 ps between the crossbar's registers
-  and bank 2 and bank 3 at SS against a 50 ps bar; flat timing passes there.
+- Walk engine: VSS drop 0.91% against its 0.8% share at the frame list's
+  register file, whose VSS strap stands beside the VDD one over the
+  macro's centre; 0.3481 ns slew at the far loads of `scan_en`'s input
+  buffer. Both need a new floorplan or an incremental route of the
+  partition (`runs/second_pass.rst`).
+- Top: 4 slew pins over at SS (0.3367 ns worst), on the wire from a host
+  port's buffer to an entry register that placement left mid-die. A buffer
+  ECO with an incremental route stopped on DRT-1231 and is not in the flow.
+- Mutants: with its own bench each partition meets both bars, but a release
+  counts the top's bench alone, where the bank (25 of 30) and the walk
+  engine (23 of 30) miss the bar over all modules. `runs/mutants.rst` gives
+  each survivor's reason.
+- Our clock report reads 51.8 ps between the reset register and bank 3's
+  at SS against a 50 ps bar; read flat, the banks' registers stand 13 to
+  37 ps after the top's port registers at SS, though the flow, timing them
+  by their views, put them within 9 ps. Flat timing passes there.
+- `make signoff` from a clean checkout has not been run end to end; every
+  figure above comes from the stage-by-stage build in one build folder.
 - Known behaviour, specified but not yet improved: a burst of changes to
   more pages of one bank than its pending table holds fences that bank, and
   its hits leave unresolved until the walk engine catches up; merges stall
