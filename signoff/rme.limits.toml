@@ -100,3 +100,8 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 480 x 240 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 115200

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 146.448 x 88.56 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12970

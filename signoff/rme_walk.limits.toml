@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline after the freeze's resize: 146.448 x 77.76 um, 55% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11388
