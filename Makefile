@@ -101,6 +101,7 @@ handoff: $(HANDOFF_STAMPS)
 	  results=build/$$level/results/asap7/$$level/base; \
 	  cp $$results/$$level.lef $(HANDOFF)/lef/; \
 	  cp $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/lib/; \
+	  cp $$results/$${level}_*_insertion.txt $(HANDOFF)/lib/; \
 	done
 	cp $(TOP_RESULTS)/pin_order/*.pins $(HANDOFF)/pin_order/
 	ls -R $(HANDOFF)

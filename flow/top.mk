@@ -39,7 +39,9 @@ TOP_INPUTS_FLOORPLAN = $(TOP_ROOT)/flow/rme/config.mk $(TOP_ROOT)/flow/rme/floor
 TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/rme/port_buffers.tcl \
                        $(TOP_ROOT)/flow/common/set_rc.tcl
 TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl \
-                       $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl
+                       $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl \
+                       $(foreach corner,slow fast,$(TOP_BANK_VIEWS)/rme_bank_$(corner)_insertion.txt \
+                         $(TOP_WALK_VIEWS)/rme_walk_$(corner)_insertion.txt)
 TOP_INPUTS_FINAL     = $(TOP_ROOT)/flow/rme/layer_rc.tcl $(TOP_ROOT)/flow/common/final_post.tcl $(TOP_GDS) \
                        $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/eco_apply.tcl $(TOP_ROOT)/flow/rme/gds_prefix.py
 

@@ -1,4 +1,4 @@
-# Timing view of a partition at one corner, and its LEF
+# Timing view of a partition at one corner, its clock insertion table and its LEF
 #
 # RME_VARS is the flow's vars.tcl, RME_ODB the database, RME_SPEF its
 # parasitics (empty before routing), RME_CORNER slow, fast or typical, and
@@ -51,3 +51,22 @@ if {$corner eq "slow"} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Register clock arrival against the slew at the clk pin
+# The view's clock tree paths are the earliest and the latest sink at an
+# ideal clock edge, and the earliest are the SRAMs, so their midpoint says
+# nothing of where the registers stand. The top balances its tree against
+# this table instead, at the slew that its own buffers give the pin.
+set table [open $::env(RME_VIEWS)/${design}_${corner}_insertion.txt w]
+puts $table "# $design, $corner: clk slew, then earliest, mean and latest register clock arrival (ps)"
+foreach slew {0 10 20 30 40 50 60 80 100} {
+  set_input_transition $slew [get_ports clk]
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  puts $table [format "%d %.1f %.1f %.1f" $slew [tcl::mathfunc::min {*}$times] \
+    [sta::time_sta_ui [lindex [dict values $means] 0]] [tcl::mathfunc::max {*}$times]]
+}
+close $table

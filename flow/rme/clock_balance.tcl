@@ -1,20 +1,32 @@
 # Clock arrival at the top's registers and inside each partition (ps)
 
-# The partitions' views carry their own tree as min_clock_tree_path and
-# max_clock_tree_path on the clk pin. Their registers see the clock at the
-# pin's arrival plus the midpoint of the two rising values.
-proc rme_partition_insertion {library} {
-  set text [read [set file [open $library]]]
-  close $file
-  set found {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value]} {
-      error "$library has no ${kind}_clock_tree_path on its clock pin"
+# A partition's registers see the clock at its pin's arrival plus the mean
+# insertion delay that abstract.tcl writes beside each view, read at the slew
+# that the top gives the pin. The views' own clock tree paths run from the
+# earliest sink (an SRAM) to the latest at an ideal edge, and their midpoint
+# read the banks' registers 15 to 18 ps earlier than flat timing.
+proc rme_partition_insertion {master corner slew} {
+  set table [file rootname [rme_partition_library $master $corner]]_insertion.txt
+  set rows {}
+  set file [open $table]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s*$} $line -> at mean]} {
+      lappend rows [list $at $mean]
     }
-    lappend found $value
   }
-  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+  close $file
+  if {[llength $rows] < 2} {
+    error "$table has no insertion delay table"
+  }
+
+  # Linear between rows, and along the end rows beyond the table
+  set index 0
+  while {$index < [llength $rows] - 2 && $slew > [lindex $rows $index+1 0]} {
+    incr index
+  }
+  lassign [lindex $rows $index] low_slew low_mean
+  lassign [lindex $rows $index+1] high_slew high_mean
+  return [expr {$low_mean + ($slew - $low_slew) * ($high_mean - $low_mean) / ($high_slew - $low_slew)}]
 }
 
 proc rme_partition_library {master corner} {
@@ -39,6 +51,17 @@ proc rme_pin_arrival {pin corner {clock clk}} {
   return [sta::time_sta_ui [dict get $found $clock $corner]]
 }
 
+# Rising slew at a pin at one corner (ps), or 0 where nothing drives it yet
+proc rme_pin_slew {pin corner} {
+  set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+  if {[$db_pin getNet] eq "NULL"} {
+    return 0.0
+  }
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max false 3]
+}
+
 # {corner {mean min max}} of one clock's registers at the top
 proc rme_register_spread {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -55,7 +78,7 @@ proc rme_register_spread {clock} {
 }
 
 # {instance {corner {pin_arrival insertion offset}}}: offset is the partition's
-# register arrival less the mean of the top's clk registers
+# mean register arrival less the mean of the top's clk registers
 proc rme_partition_offsets {} {
   set spread [rme_register_spread clk]
   set found {}
@@ -64,7 +87,7 @@ proc rme_partition_offsets {} {
     if {![[$inst getMaster] isBlock]} continue
     foreach corner [dict keys $spread] {
       set arrival [rme_pin_arrival [$inst getName]/clk $corner]
-      set insertion [rme_partition_insertion [rme_partition_library $master $corner]]
+      set insertion [rme_partition_insertion $master $corner [rme_pin_slew [$inst getName]/clk $corner]]
       set mean [lindex [dict get $spread $corner] 0]
       dict set found [$inst getName] $corner [list $arrival $insertion [expr {$arrival + $insertion - $mean}]]
     }

@@ -141,8 +141,10 @@ proc rme_new_buffer {name input x y} {
 # is taken as 25 ps at the slow corner and 16 ps at the fast one, and the
 # chain's wire as a delay per micron that each of three tries measures again.
 # Where the best is still more than 8 ps off, one buffer more and one fewer
-# are tried too, and the best try is kept.
-proc rme_hang {iterm name targets} {
+# are tried too, and the best try is kept. A retarget command, where given,
+# names the targets again after each try, for a pin whose target depends on
+# what the chain gives it.
+proc rme_hang {iterm name targets {retarget {}}} {
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set box [$iterm getBBox]
@@ -204,6 +206,9 @@ proc rme_hang {iterm name targets} {
     $iterm connect $net
     estimate_parasitics -placement
     set previous $chosen
+    if {[llength $retarget]} {
+      set targets [{*}$retarget]
+    }
 
     set offsets {}
     set error 0.0
@@ -320,8 +325,8 @@ proc rme_hang_stragglers {} {
 # Each partition's registers should see the clock midway between the
 # earliest and the latest of the top's registers on its ports, so that the
 # worst pair across the boundary is as close as it can be. Its pin is due
-# that much before, less its own insertion delay. Returns how late the
-# latest partition is, over the corners.
+# that much before, less its own mean insertion delay at the slew the pin
+# gets. Returns how late the latest partition is, over the corners.
 proc rme_port_register_range {name} {
   set registers {}
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
@@ -350,6 +355,16 @@ proc rme_port_register_range {name} {
   return $found
 }
 
+proc rme_partition_targets {name centres} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  set targets {}
+  foreach corner $::env(CORNERS) {
+    set insertion [rme_partition_insertion $master $corner [rme_pin_slew $name/clk $corner]]
+    dict set targets $corner [expr {[dict get $centres $corner] - $insertion}]
+  }
+  return $targets
+}
+
 proc rme_hang_partitions {} {
   set means [rme_means clk]
   set late 0.0
@@ -361,12 +376,13 @@ proc rme_hang_partitions {} {
       utl::warn FLW 949 "no top register on the ports of $name: it is balanced to the top's mean"
       set centres $means
     }
-    set targets {}
-    foreach corner $::env(CORNERS) {
-      set insertion [rme_partition_insertion [rme_partition_library [[$inst getMaster] getName] $corner]]
-      dict set targets $corner [expr {[dict get $centres $corner] - $insertion}]
-    }
-    rme_hang [$inst findITerm clk] $name $targets
+
+    # The partition's insertion delay grows by about 3 ps for every 10 ps of
+    # slew at its pin, and the chain sets that slew.
+    set retarget [list rme_partition_targets $name $centres]
+    rme_hang [$inst findITerm clk] $name [{*}$retarget] $retarget
+    set targets [{*}$retarget]
+
     set offset 0.0
     dict for {corner arrival} [rme_arrivals $name/clk] {
       set offset [expr {$offset + ($arrival - [dict get $targets $corner]) / [llength $::env(CORNERS)]}]
