@@ -5,7 +5,7 @@ The architecture was reviewed against its requirements before any design
 work, by working concrete cases through it. Every row below is a fault that
 was shown with a failing case, and the architecture in the specification
 already contains its fix. DR-1 to DR-15 come from the review of the first
-plan. DR-16 and DR-22 to DR-24 were found while the specification was written and tested. DR-17 to DR-21
+plan. DR-16 and DR-22 to DR-25 were found while the specification was written and tested. DR-17 to DR-21
 come from the review of the changed architecture.
 
 The last column names the testbench run (``+test=NAME``) that contains the
@@ -265,3 +265,14 @@ case. A run marked planned does not exist yet.
        be overtaken by a later write (found by the walk engine's unit bench
        at depth 4).
      - ``+test=random +seed=9 +heavy``: a bank fenced under writes
+   * - DR-25
+     - Changes to more pages of one bank than its table holds fence it while
+       DRAM holds back write responses. After DRAM answers, hits keep coming
+       to twelve cached pages of that bank. Each one becomes a miss that must
+       be opened before the unfence, and the fence holds for as long as the
+       traffic lasts (at depths 8, 11 and 16).
+     - high
+     - Admission is closed while any bank is fenced, so the pages to open
+       are those already in the walk engine and the fence lifts within a
+       bound.
+     - ``+test=cases``: ``fence_lift_bank0``, also run alone at depth 8

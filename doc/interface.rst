@@ -448,9 +448,12 @@ When fewer than three entries of a bank's pending table are free, a write
 that changes a mapping fences the bank (``STATUS.FENCED``). Until the walk
 engine has opened a pending entry for every such write and lifted the fence,
 each lookup in that bank that matches no pending entry leaves unresolved and
-completes after a walk. Those lookups still leave on time, but each one
-takes a miss-queue record, so a fence that lasts long enough fills the miss
-queue and then closes admission until the walk engine catches up.
+completes after a walk. ``host_req_ready`` is low while any bank is fenced,
+so requests already in the pipeline are the only ones that meet the fence.
+The fence lasts until the walk engine has opened those pages, and the
+Elbert-RME specification ("Errors, scrubs and the fence") bounds that time
+once DRAM answers. A fence can come back at once when the requests admitted
+next change more pages of the bank than its table has room for.
 
 Waiting for a frame
 ~~~~~~~~~~~~~~~~~~~

@@ -305,6 +305,7 @@ module rme
     .update_push_op   (walk_up_op),
     .update_head_op   (update_op),
     .bank_ready       (st_ready_q),
+    .bank_fenced      (st_fenced_q),
     .walk_ready       (stat_ready_q)
   );
 

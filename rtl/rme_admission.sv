@@ -6,7 +6,8 @@
 // When the update queue will hold an update that no empty slot carries,
 // host_req_ready drops for one cycle and the crossbar puts the update into
 // the bubble that follows at E1. A drain from the walk engine closes
-// admission from its push until the next update after it has entered E1.
+// admission from its push until the next update after it has entered E1,
+// and a fenced bank closes it until the fence lifts.
 module rme_admission
   import rme_pkg::*;
 (
@@ -25,6 +26,7 @@ module rme_admission
   input  logic [2:0]           update_head_op,
 
   input  logic [NUM_BANKS-1:0] bank_ready,
+  input  logic [NUM_BANKS-1:0] bank_fenced,
   input  logic                 walk_ready
 );
 
@@ -149,10 +151,20 @@ module rme_admission
     else
       partitions_ready <= &bank_ready && walk_ready;
 
+  // Fence
+  // The walk engine lifts a fence only once every page that the fence turned
+  // from a hit into a miss has opened and no fenced lookup is still on its
+  // way. Lookups that keep hitting the fenced bank would renew both
+  // conditions for as long as they come, so none is admitted until the fence
+  // lifts.
+  logic fenced;
+
+  assign fenced = |bank_fenced;
+
   always_ff @(posedge clk)
     if (!core_rst_n)
       host_req_ready <= 1'b0;
     else
-      host_req_ready <= partitions_ready && credit_ok && room_ok && !bubble && !draining;
+      host_req_ready <= partitions_ready && credit_ok && room_ok && !bubble && !draining && !fenced;
 
 endmodule

@@ -21,7 +21,11 @@ package rme_pkg;
   // banks and pending table
   localparam int NUM_BANKS = 4;
   localparam int BANK_W    = 2;
+`ifdef RME_PT_DEPTH
+  localparam int PT_DEPTH  = `RME_PT_DEPTH;
+`else
   localparam int PT_DEPTH  = 16;
+`endif
   localparam int WSEQ_W    = 8;
   localparam int RSEQ_W    = 4;
 

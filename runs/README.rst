@@ -267,6 +267,8 @@ Records
 
 - ``depth_11.rst``: the pending-table depth kept at 16.
 - ``busy_page.rst``: the drain that lets a walk on a busy page finish.
+- ``fence_lift.rst``: admission closed while a bank is fenced, so the fence
+  lifts once DRAM answers.
 - ``mutants.rst``: surviving mutants at every level and the tests that
   answer them.
 - ``rtl_compare.rst``: state registers kept in their RTL encoding, so that

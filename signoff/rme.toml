@@ -14,6 +14,14 @@ sdc = ["flow/sdc/rme_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/rme_shift.sdc"]
 
+# The fence case again at the smallest accepted pending-table depth
+[[extra_bench]]
+top = "rme_tb"
+files = ["tb/rme_tb_pkg.sv", "tb/rme_tb_score.sv", "tb/rme_tb_host.sv", "tb/rme_tb_dram.sv", "tb/rme_tb_media.sv",
+         "tb/rme_tb_lite.sv", "tb/rme_tb.sv"]
+defines = ["RME_PT_DEPTH=8"]
+plusargs = ["+test=cases +cases=tests/cases/fence_lift.txt"]
+
 # Partitions, hardened at their own level
 [[macro]]
 name = "rme_bank"

@@ -162,6 +162,10 @@ module rme_tb;
   int                case_next_line [string];
   int                case_last_line [string];
   int                cases_read = 0;
+  longint unsigned   writes_released_at = 0;
+
+  // longest fence once DRAM answers again
+  localparam int     FENCE_LIFT_CYCLES = 1000;
 
   // the page tables and the working set
   logic [ADDR_W-1:0] l1_base = '0;
@@ -2085,6 +2089,25 @@ module rme_tb;
     return 1;
   endfunction
 
+  // a line's words, with empty words after the last so that optional arguments read as empty
+  function automatic void split_words(string text, ref string word[$]);
+    string item;
+    word.delete();
+    item = "";
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] inside {" ", "\t", "\n", "\r"}) begin
+        if (item != "")
+          word.push_back(item);
+        item = "";
+      end else begin
+        item = {item, string'(text[i])};
+      end
+    if (item != "")
+      word.push_back(item);
+    while (word.size() < 8)
+      word.push_back("");
+  endfunction
+
   // Included files are spliced into the list in place, since the simulators disagree on recursive tasks.
   task automatic run_case_file(string path);
     string             lines [$];
@@ -2093,7 +2116,7 @@ module rme_tb;
     int                includes;
     int                count;
     string             text;
-    string             word [16];
+    string             word [$];
     string             rest;
     logic [PAGE_W-1:0] group [$];
     logic [BE_W-1:0]   be;
@@ -2108,11 +2131,7 @@ module rme_tb;
     while (index < lines.size()) begin
       text = lines[index];
       index++;
-      foreach (word[i])
-        word[i] = "";
-      void'($sscanf(text, "%s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s", word[0], word[1], word[2], word[3],
-                    word[4], word[5], word[6], word[7], word[8], word[9], word[10], word[11], word[12], word[13],
-                    word[14], word[15]));
+      split_words(text, word);
       count = 0;
       foreach (word[i])
         if (word[i] != "")
@@ -2228,8 +2247,10 @@ module rme_tb;
           end
         "hold":
           dram_hold_writes = 1;
-        "release":
+        "release": begin
           dram_hold_writes = 0;
+          writes_released_at = cycle;
+        end
         "wait":
           if (word[1] == "sent")
             wait_sent();
@@ -2239,6 +2260,8 @@ module rme_tb;
             wait_page(case_pages[word[2]]);
           else if (word[1] == "merge")
             wait_merge_command(case_pages[word[2]]);
+          else if (word[1] == "unfence")
+            wait_unfence(word[2].atoi());
           else
             wait_cycles(word[1].atoi());
         "reset":
@@ -2259,6 +2282,38 @@ module rme_tb;
           bench::error($sformatf("case file %s: unknown command %s", path, word[0]));
       endcase
     end
+  endtask
+
+  // Within the bound after the write responses resume, a STATUS read must show the bank unfenced and
+  // host_req_ready must be high. A fence that lifts can come back at once when more changes are admitted, so each
+  // is watched on its own and the first time counts.
+  task automatic wait_unfence(int bank);
+    logic [31:0]     status;
+    longint unsigned ready_at;
+    longint unsigned unfenced_at;
+    ready_at = 0;
+    unfenced_at = 0;
+    fork
+      while (ready_at == 0 && cycle - writes_released_at < FENCE_LIFT_CYCLES) begin
+        @(posedge clk);
+        if (host_req_ready)
+          ready_at = cycle;
+      end
+      while (unfenced_at == 0 && cycle - writes_released_at < FENCE_LIFT_CYCLES) begin
+        reg_read(REG_STATUS, status);
+        if (!status[16 + bank])
+          unfenced_at = cycle;
+      end
+    join
+    if (unfenced_at == 0 || unfenced_at - writes_released_at > FENCE_LIFT_CYCLES)
+      bench::error($sformatf("bank %0d still fenced %0d cycles after the write responses resumed", bank,
+                             FENCE_LIFT_CYCLES));
+    else if (ready_at == 0)
+      bench::error($sformatf("host_req_ready still low %0d cycles after the write responses resumed",
+                             FENCE_LIFT_CYCLES));
+    else
+      bench::note($sformatf("bank %0d read unfenced %0d cycles and host_req_ready rose %0d cycles after the release",
+                            bank, unfenced_at - writes_released_at, ready_at - writes_released_at));
   endtask
 
   task automatic run_cases();

@@ -143,5 +143,6 @@ Every row of `signoff/pending` names its figure and run; in short:
   figure above comes from the stage-by-stage build in one build folder.
 - Known behaviour, specified but not yet improved: a burst of changes to
   more pages of one bank than its pending table holds fences that bank, and
-  its hits leave unresolved until the walk engine catches up; merges stall
-  when firmware keeps the free-frame list full and nothing splits.
+  admission stays closed until the walk engine has opened the pages that the
+  fence turned into misses; merges stall when firmware keeps the free-frame
+  list full and nothing splits.
