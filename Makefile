@@ -11,7 +11,7 @@ include flow/checks.mk
 include flow/checks_timing.mk
 
 .PHONY: all model bench early place top-netlist ci clean signoff own-checks layout-figures \
-  layout-figures-selftest handoff
+  layout-figures-selftest handoff signoff-rme_bank signoff-rme_walk signoff-rme
 
 all: place
 
@@ -36,12 +36,26 @@ top-netlist:
 
 # Sign-off of every level, from the final databases that the flow builds, and
 # our own checks of what the command does not measure. Every level runs even
-# when one fails; the target fails if any did.
+# when one fails, and the target fails if any did. With make -j3 the
+# partitions build side by side and their sign-off runs beside the top's
+# build. The top's run comes last, since its levels check reads theirs.
 SIGNOFF_THREADS ?= 8
-signoff: bank-abstract walk-abstract top-final
+SIGNOFF_PARTITION_THREADS ?= 4
+SIGNOFF_STATUS  := build/signoff/status
+signoff-rme_bank signoff-rme_walk: SIGNOFF_THREADS = $(SIGNOFF_PARTITION_THREADS)
+signoff-rme_bank: bank-abstract
+signoff-rme_walk: walk-abstract
+signoff-rme: top-final signoff-rme_bank signoff-rme_walk
+signoff-rme_bank signoff-rme_walk signoff-rme:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(@:signoff-%=%); \
+	  echo $$? > $(SIGNOFF_STATUS)/$(@:signoff-%=%)
+
+signoff: signoff-rme
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	  echo "signoff $$level: exit $$(cat $(SIGNOFF_STATUS)/$$level)"; \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -46,6 +46,15 @@ PARTITION_FILL := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 # a partition's M5 straps
 PARTITION_MESH_PITCH ?= 10.8
 
+# First VDD and VSS row of those straps in each partition's own frame (um).
+# The walk engine stands at y = 156.73 um (R0) under VDD rows at 8.87 and VSS
+# rows at 3.47 um plus multiples of the pitch. Of the banks, the south row
+# (MX at y = 0.27 um) sees the rows that give its larger drop. The top's power
+# grid stops if the floorplan moves them (flow/rme/mesh_rows.tcl).
+PARTITION_MESH_ROWS_rme_walk := 3.34 8.74
+PARTITION_MESH_ROWS_rme_bank := 4.36 9.76
+export PARTITION_MESH_ROWS_rme_walk PARTITION_MESH_ROWS_rme_bank
+
 # Timing views at each corner, one session a corner, and the LEF: $(1)
 # partition, $(2) database, $(3) its parasitics or nothing for estimates
 define partition_abstract
@@ -76,7 +85,7 @@ $(1)_INPUTS_FLOORPLAN = $(PARTITION_ROOT)/flow/$(1)/config.mk $(PARTITION_ROOT)/
   $(PARTITION_ROOT)/flow/$(1)/floorplan.tcl $(PARTITION_ROOT)/flow/common/floorplan.tcl \
   $(PARTITION_ROOT)/flow/common/pdn.tcl $(PARTITION_ROOT)/flow/common/macro_straps.tcl \
   $(PARTITION_ROOT)/flow/common/scan_swap.tcl
-$(1)_INPUTS_PLACE = $(PARTITION_ROOT)/flow/common/scan_stitch.tcl $(PARTITION_ROOT)/flow/common/set_rc.tcl
+$(1)_INPUTS_PLACE = $(PARTITION_ROOT)/flow/common/scan_stitch.tcl $(PARTITION_ROOT)/flow/common/fanout_tree.tcl $(PARTITION_ROOT)/flow/common/set_rc.tcl
 $(1)_INPUTS_CTS = $(PARTITION_ROOT)/flow/common/cts_pre.tcl $(PARTITION_ROOT)/flow/common/cts_post.tcl \
   $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl) \
   $(PARTITION_ROOT)/flow/common/corner_slack.tcl
@@ -216,7 +225,7 @@ $(2)-congestion: $$($(1)_BUILD)/stamps/grt
 # IR-drop sources under the top's mesh, for the sign-off configuration
 $(2)-power-sources: $$($(1)_BUILD)/stamps/final
 	RME_ODB=$$(call partition_results,$(1))/6_final.odb RME_MESH_PITCH=$(PARTITION_MESH_PITCH) \
-	  openroad -no_splash -no_init -exit $(PARTITION_ROOT)/flow/common/power_sources.tcl \
+	  RME_MESH_ROWS="$$(PARTITION_MESH_ROWS_$(1))" openroad -no_splash -no_init -exit $(PARTITION_ROOT)/flow/common/power_sources.tcl \
 	  | sed -n '/^\[power\]/,$$$$p' > $$($(1)_BUILD)/power_sources.toml
 	@echo "$$($(1)_BUILD)/power_sources.toml: [power] sources at a $(PARTITION_MESH_PITCH) um mesh pitch"
 

@@ -1,11 +1,13 @@
 # Straps across each macro's centre line, after the power grid
 #
-# The IR analysis draws each macro's whole current at its centre, on its M4
-# power bars, which are 0.096 um wide (about 5 ohm/um). Where no strap of a
-# net covers that point, one is laid over the macro with its edge on the
-# centre line, clear of the other net's straps, and joined to the bars below
-# by the same vias as the grid's own straps. Each one is a supply pin too, so
-# the top lands its via stacks on it as on the rest.
+# The IR analysis draws each macro's whole current at its centre, on one M4
+# power bar of each net (0.096 um wide, about 5 ohm/um), and each bar reaches
+# M5 only through the small via arrays where straps cross it (11.8 ohm a
+# cut). So every free track within 2.2 um of the centre line gets a strap,
+# shared out so that both nets have straps on both sides of the centre, and
+# each is joined to the bars below by the same vias as the grid's own straps.
+# Each one is a supply pin too, so the top lands its via stacks on it as on
+# the rest.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -39,35 +41,48 @@ proc overlapping {straps left right bottom top gap} {
 }
 
 set added 0
+set window [expr {round(2.2 * $micron)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
 
-  foreach net_name {VDD VSS} other_name {VSS VDD} {
-    set net [$block findNet $net_name]
-    set own [m5_straps $net]
-    if {[overlapping $own $centre $centre [$box yMin] [$box yMax] 0]} continue
-    set others [m5_straps [$block findNet $other_name]]
+  # Free tracks near the centre line, nearest first
+  set slots {}
+  foreach track $tracks {
+    set left [expr {$track - $width / 2}]
+    set right [expr {$left + $width}]
+    if {$left < [$box xMin] || $right > [$box xMax]} continue
+    if {abs($track - $centre) > $window} continue
+    lappend slots [list $track [expr {abs($track - $centre)}]]
+  }
 
-    # Nearest track whose strap reaches the centre line and keeps clear of
-    # the other net
-    set chosen ""
-    foreach track $tracks {
-      set left [expr {$track - $width / 2}]
-      set right [expr {$left + $width}]
-      if {$left < [$box xMin] || $right > [$box xMax]} continue
-      set miss [expr {$right < $centre ? $centre - $right : ($left > $centre ? $left - $centre : 0)}]
-      if {$miss > $width} continue
-      if {[overlapping $others $left $right [$box yMin] [$box yMax] $clearance]} continue
-      if {$chosen eq "" || $miss < $best} {
-        set chosen $track
-        set best $miss
+  foreach slot [lsort -integer -index 1 $slots] {
+    set chosen [lindex $slot 0]
+    set left [expr {$chosen - $width / 2}]
+    set right [expr {$left + $width}]
+    set all [concat [m5_straps [$block findNet VDD]] [m5_straps [$block findNet VSS]]]
+    if {[overlapping $all $left $right [$box yMin] [$box yMax] $clearance]} continue
+
+    # The slot goes to the net with fewer straps on its side of the centre,
+    # so that both nets reach the centre from both sides.
+    set counts {}
+    foreach name {VSS VDD} {
+      set count 0
+      foreach strap [m5_straps [$block findNet $name]] {
+        lassign $strap x0 x1 y0 y1
+        if {$y0 >= [$box yMax] || $y1 <= [$box yMin]} continue
+        set middle [expr {($x0 + $x1) / 2}]
+        if {abs($middle - $centre) > $window} continue
+        if {($middle < $centre) == ($chosen < $centre)} {
+          incr count
+        }
       }
+      lappend counts $count
     }
-    if {$chosen eq ""} {
-      error "no room for a $net_name strap over the centre of [$inst getName]"
-    }
+    set net_name [expr {[lindex $counts 1] < [lindex $counts 0] ? "VDD" : "VSS"}]
+    set net [$block findNet $net_name]
+    set side [expr {$chosen < $centre ? "west" : "east"}]
 
     # The grid's vias from this net's bars to a strap over the same macro
     set vias {}
@@ -99,8 +114,8 @@ foreach inst [$block getInsts] {
     }
     set pin [lindex [[$block findBTerm $net_name] getBPins] 0]
     odb::dbBox_create $pin $layer $left [$box yMin] [expr {$left + $width}] [$box yMax]
-    puts [format "Macro strap: %s over %s at x = %.3f um, %d vias" $net_name [$inst getName] \
-      [expr {double($chosen) / $micron}] [llength $vias]]
+    puts [format "Macro strap: %s %s of the centre of %s at x = %.3f um, %d vias" $net_name $side \
+      [$inst getName] [expr {double($chosen) / $micron}] [llength $vias]]
     incr added
   }
 }

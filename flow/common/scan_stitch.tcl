@@ -171,3 +171,6 @@ if {$tie_net eq $out_net} {
 }
 
 puts "Scan chain: $count flops in $columns columns, [format %.0f [expr {$length / $micron}]] um between cells."
+
+# Buffer trees of scan_en and the reset
+source $::env(RME_COMMON)/fanout_tree.tcl

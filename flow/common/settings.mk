@@ -60,6 +60,12 @@ export RME_STRAP_OFFSET = 1.344
 
 # Placement
 export POST_GLOBAL_PLACE_TCL  = $(RME_COMMON)/scan_stitch.tcl
+
+# Buffer trees of scan_en and the reset (fanout_tree.tcl, sourced by the
+# scan stitch). Each design names its reset register in RME_TREE_RESETS.
+export RME_TREE_FANOUT = 32
+export RME_TREE_SPAN   = 30
+export RME_TREE_BUFFER = BUFx4_ASAP7_75t_L
 export LAYER_PARASITICS_FILE  = $(RME_COMMON)/set_rc.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

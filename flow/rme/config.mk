@@ -61,13 +61,22 @@ export CORE_AREA    = 0.216 0.27 479.784 239.49
 export FOOTPRINT_TCL = $(RME_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RME_FLOW)/scan_swap.tcl
 export PDN_TCL       = $(RME_FLOW)/pdn.tcl
+export POST_PDN_TCL  = $(RME_FLOW)/mesh_rows.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Placement
 # Estimates put clock wires on M5, as the partitions do.
 export POST_GLOBAL_PLACE_TCL = $(RME_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL        = $(RME_FLOW)/port_buffers.tcl
+export PRE_RESIZE_TCL        = $(RME_FLOW)/resize_pre.tcl
+export RME_MAX_WIRE_LENGTH   = 150
 export RME_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+
+# Buffer trees of scan_en and the reset registers' outputs, as in the
+# partitions (flow/common/fanout_tree.tcl)
+export RME_TREE_FANOUT = 32
+export RME_TREE_SPAN   = 30
+export RME_TREE_BUFFER = BUFx4_ASAP7_75t_L
+export RME_TREE_RESETS = u_reset.core_rst_n?_* u_reset.partition_rst_n?_*
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

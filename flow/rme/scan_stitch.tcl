@@ -169,3 +169,6 @@ if {$head eq ""} {
 finish [stitch $lite_flops $head [centre [$in_pin getBBox]]] {scan_out[1]}
 
 utl::info FLW 932 "scan chains: [llength $core_flops] clk flops after the partitions, [llength $lite_flops] clk_lite flops"
+
+# Buffer trees of scan_en and the reset
+source $::env(RME_COMMON)/fanout_tree.tcl

@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   foreach {pin net} $connections {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

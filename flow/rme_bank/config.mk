@@ -24,4 +24,5 @@ export FOOTPRINT_TCL = $(RME_ROOT)/flow/rme_bank/floorplan.tcl
 export MACRO_ROWS_HALO_Y = 0.54
 
 # Placement
+export RME_TREE_RESETS = bank_rst_n?_*
 export PLACE_DENSITY = 0.52

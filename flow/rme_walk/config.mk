@@ -16,6 +16,7 @@ export DIE_AREA  = 0 0 146.448 77.76
 export FOOTPRINT_TCL = $(RME_ROOT)/flow/rme_walk/floorplan.tcl
 
 # Placement
+export RME_TREE_RESETS = walk_rst_n?_*
 export PLACE_DENSITY = 0.58
 
 # Clock tree and repair
