@@ -65,11 +65,73 @@ came after that, as a third attempt on what ``rme_tb`` could not reach.
 
 The top meets both bars. With their own benches the bank and the walk
 engine meet both bars too, and ``signoff run`` passes its mutant check at
-every level. By ``rme_tb`` alone the bank (25 of 30) and the walk engine (23
-of 30) miss the bar over all modules, so a release, which counts the design's
-own bench only, would fail there. At the top, mutant 17 (an enable of a way
-macro held on) was set aside by signoff as a change of a RAM's idle pins and
+every level. By ``rme_tb`` alone the bank and the walk engine miss the bar
+over all modules, so a release, which counts the design's own bench only,
+fails there (next section). At the top, mutant 17 (an enable of a way macro
+held on) was set aside by signoff as a change of a RAM's idle pins and
 replaced by mutant 30.
+
+Release run
+-----------
+
+``--release`` runs every check and refuses ``--only``, so we ran the release
+in a build folder that holds no partition layout::
+
+    signoff run signoff/rme_bank.toml --release -j 4 --out build/rel_bank_after
+    signoff run signoff/rme_walk.toml --release -j 4 --out build/rel_walk_after
+
+Every netlist, layout and timing check then fails at once on the missing
+files, while design, bench, coverage and mutants run in full on the RTL with
+``rme_tb`` alone, as they would at a release. The "before" runs used the
+testbench of the last ``rme_tb`` run above, and the "after" runs add case
+``held_frame_counts`` (next section). The figures with the partition's own
+bench come from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants -j 4 --out build/mut_LEVEL_after``, whose mutant
+check also notes the share caught by ``rme_tb`` alone. Those notes (83.3% and
+85.0% for the bank, 80.0% and 80.0% for the walk engine) agree with the
+release runs.
+
+.. list-table:: Mutants caught at release
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before, ``rme_tb`` alone
+     - after, ``rme_tb`` alone
+     - after, with the partition's own bench
+   * - ``rme_bank``
+     - all
+     - 25 of 30
+     - 25 of 30
+     - 28 of 30
+   * - ``rme_bank``
+     - control
+     - 17 of 20
+     - 17 of 20
+     - 19 of 20
+   * - ``rme_walk``
+     - all
+     - 23 of 30
+     - 24 of 30
+     - 26 of 30
+   * - ``rme_walk``
+     - control
+     - 16 of 20
+     - 16 of 20
+     - 16 of 20
+
+A release run took 7 min 44 s for the bank and 8 min 34 s for the walk engine
+at four threads, most of it in the mutant check (462 s and 512 s). The runs
+with the partition benches took 5 min 22 s and 6 min 7 s.
+
+Neither partition reaches 26 of 30 by ``rme_tb`` alone. The bank's five
+survivors are two that no input reaches (2, 23) and three that the top's
+ports cannot show (8, 16, 18), so 25 of 30 is as far as ``rme_tb`` can take
+it. The walk engine's six are four equivalent ones (5, 16, 18, 22) and two
+that change only timing at the top (3, 28), so 24 of 30 is its ceiling. The
+arguments are in the sections below. Only a bench at the partition's own
+ports catches bank 8, 16 and 18 and walk 3 and 28, and a release does not
+count one.
 
 Survivors answered by a test
 ----------------------------
@@ -105,6 +167,9 @@ Survivors answered by a test
    * - top 97
      - a new split entry 14 in bank 2 starts with an empty wait mask
      - the reads across the open in cases ``last_entry_bank0`` to ``3``
+   * - walk 9
+     - walk context 7's held frame is not counted against firmware pushes
+     - case ``held_frame_counts``
 
 Bank 9 uses a property of the crossbar. It loads a bank's update fields only
 with an update, so a lookup reaches the pending table with the operation,
@@ -161,6 +226,23 @@ entry, or the line-map record of a page whose entry says split)::
 
     ERROR cycle 973: table write at 306dddf010 leaves the record as it was
 
+Walk 9 shows only while context 7 holds a frame that it has popped and not
+yet given to a split. In the ordinary flow that is the few cycles between
+the pop and the write's service, which no port shows. The case
+``held_frame_counts`` makes the hold last as long as the completions are held
+back. Bit-sets whose table writes are held keep contexts 0 to 6 busy, and
+the write to p, which needs a split, takes context 7 and waits on an empty
+list. With ``media_cpl_ready`` low, four reads of a cold page then use the
+four completion credits. Once context 7 takes the first frame that firmware
+pushes, it cannot serve the write, and the specification counts that frame
+against every later push. Of 34 pushes the design takes 32, and the list
+stops at 31. The mutant takes the 33rd as well::
+
+    ERROR cycle 150090: case file tests/cases/cases.txt: FREE_FRAMES is 32, expected 31
+
+The case needs the cold page's four completions to be sent before the first
+push, and it waits 300 cycles for a walk that takes about 30.
+
 Survivors caught by the partition benches
 -----------------------------------------
 
@@ -199,11 +281,6 @@ rules, the way that each commit writes and the table left in DRAM.
      - ``rme_walk_tb +test=drain``: a write that needs a frame after a drain
        waits on one completion credit, and the frame is pushed a cycle before
        that credit returns, so the mutant commits before serving it
-   * - walk 9
-     - walk context 7's held frame is not counted against firmware pushes
-     - ``rme_walk_tb +test=frames``: seven held walks put a split into
-       context 7, which pops from a full list, and a push in the next cycle
-       must be refused
    * - walk 28
      - bit 5 of the merge context's batch end inverted
      - ``rme_walk_tb +test=batches``: a read stream during a merge, where
@@ -220,13 +297,68 @@ Some of the lines they printed::
     ERROR cycle 271: PT_NONE of page 8540810: rs_target is 1, expected 0
     ERROR cycle 561: write of page 5ad80be line 53: rs_alloc is 1, expected 0
     ERROR cycle 742: PT_OPEN_SPLIT of page 861ad13: rs_seq is 4, expected 0
-    ERROR cycle 242: a push was taken while 31 frames were in the list and a walk context held one
     ERROR cycle 146738: case file tests/cases/cases.txt: read of page q line 3 did not leave resolved
 
-Walk 3 and 28 change only cycles that the top's ports do not fix, and the
-drain test depends on the frame-push and credit latencies as they stand. A
-change to either can make it stop catching mutant 3 or fire on a correct
+The drain test depends on the frame-push and credit latencies as they stand.
+A change to either can make it stop catching mutant 3 or fire on a correct
 design.
+
+Out of reach of the top's ports
+-------------------------------
+
+Apart from walk 107, which ``rme_tb`` catches too, the mutants in the table
+above change nothing that a check written from the specification can see at
+the top. The bank's fields
+reach the top only through the crossbar and the walk engine, which read them
+as the list below says, and the walk engine's two mutants change only when
+something happens, never what.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - why ``rme_tb`` cannot see it
+   * - bank 8, 100
+     - A retire comes only from the context that owns the page, and it
+       carries the sequence number from the echo of that context's last open
+       or commit. A context waits for each update's echo before it pushes the
+       next, so the number always matches and the comparison never decides.
+   * - bank 99 (control)
+     - The walk engine takes the sequence number from each echo and hands it
+       back with the next commit or retire, so a count that starts elsewhere
+       is carried through and still matches.
+   * - bank 16
+     - An echo has ``rs_resolved`` low and rides in a slot with no request,
+       and the exit reads the target only for a resolved request with
+       status OK. The set bit never reaches ``media_req_target`` or
+       ``media_req_addr``.
+   * - bank 18
+     - A lookup that must wait leaves as ``REC_WAIT`` whatever the change
+       flag says, so the mutant only raises ``rs_alloc`` on a waiting record.
+       The walk engine reads ``rs_alloc`` on a record only to mark that the
+       page has a pending entry, and the page of a committed entry is owned
+       by a context that has marked it already.
+   * - walk 3
+     - After a push or return into a list of no frame or one, the flags rise
+       a cycle late, and the next pop waits a cycle. Whether a write that
+       needs a frame is served before a commit after a drain or after it then
+       depends on the cycle in which the frame lands against the last
+       completion credit. Both orders are correct, and the top's ports fix
+       neither of those cycles.
+   * - walk 28
+     - The merge context's batch ends at a slot 32 away, so it goes on
+       serving records that arrived after serving began and commits later.
+       Slots are taken lowest first, so the batch runs until the list empties
+       or the queue holds more than 32 records. The commit and every
+       completion come out as before, only later.
+
+For walk 28 we tried streams of 20 to 120 reads of one line, one read every
+one, two or three cycles, during the first batch of a merge, each followed by
+a read that had to leave resolved. The mutant failed that check only with
+60 and 80 reads every two cycles and with 30 every three, and the design
+itself failed it with 40 reads every two cycles. Such a check measures how
+fast the commit follows the stream, which the specification does not bound,
+so we did not add it.
 
 Survivors that remain
 ---------------------
@@ -256,7 +388,9 @@ update enters E1 only in a cycle with no request at E0.
    * - 92 (control)
      - entry 8 opens every entry in the merge state
      - Equivalent. The entry reads its state only as hold (00) or
-       committed (11), and split (01) and merge (10) behave alike... list-table:: Walk engine
+       committed (11), and split (01) and merge (10) behave alike.
+
+.. list-table:: Walk engine
    :header-rows: 1
 
    * - number
@@ -299,7 +433,9 @@ update enters E1 only in a cycle with no request at E0.
        it on a successful open or retire
      - Equivalent. After a successful commit the entry masks no line, so
        every record before the next commit is a change, which sets the flag
-       again... list-table:: Top
+       again.
+
+.. list-table:: Top
    :header-rows: 1
 
    * - number
@@ -353,3 +489,8 @@ and only ``rme_walk_tb``'s drain and batch tests pin two of those cycles.
 Each new test was first run against its mutant in the mutated netlist that
 signoff writes, built with the changed testbench. The scores above come from
 full signoff runs only.
+
+The release runs failed every check that needs a netlist or a layout, since
+none was built in their folder, so they say nothing about those checks. The
+top level was not run again after ``held_frame_counts`` was added. Its mutant
+figures above come from the ``rme_tb`` before that case.

@@ -2177,6 +2177,10 @@ module rme_tb;
             if (status[16 + word[2].atoi()] != (word[3] == "on"))
               bench::error($sformatf("case file %s: STATUS %08h, bank %s should be %s", path, status, word[2],
                                      bench::choice(word[3] == "on", "fenced", "unfenced")));
+          end else if (word[1] == "frames") begin
+            reg_read(REG_STATUS, status);
+            if (int'(status[13:8]) != word[2].atoi())
+              bench::error($sformatf("case file %s: FREE_FRAMES is %0d, expected %s", path, status[13:8], word[2]));
           end else begin
             bench::error($sformatf("case file %s: unknown check %s", path, word[1]));
           end
