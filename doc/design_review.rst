@@ -6,7 +6,11 @@ work, by working concrete cases through it. Every row below is a fault that
 was shown with a failing case, and the architecture in the specification
 already contains its fix. DR-1 to DR-15 come from the review of the first
 plan. DR-16 and DR-22 to DR-25 were found while the specification was written and tested. DR-17 to DR-21
-come from the review of the changed architecture.
+come from the review of the changed architecture. DR-26 to DR-28 come from
+the review of the admission rule of DR-25. The specification and the
+interface carry the fixes of DR-26 and DR-27, whose tests are still
+planned, and DR-28 lists the cases of
+that review that found no fault.
 
 The last column names the testbench run (``+test=NAME``) that contains the
 case. A run marked planned does not exist yet.
@@ -276,3 +280,76 @@ case. A run marked planned does not exist yet.
        are those already in the walk engine and the fence lifts within a
        bound.
      - ``+test=cases``: ``fence_lift_bank0``, also run alone at depth 8
+   * - DR-26
+     - The bound of DR-25 counts 64 completions at one a cycle and each
+       table access at the DRAM's 16 cycles. The walk engine has four
+       completion credits, and each comes back 7 cycles after it is taken,
+       so 64 completions need at least 112 cycles. Each table access also
+       passes the walk engine's select, read and execute stages, the
+       address handshake and the response register, about 22 cycles in all.
+       Corrected for these two alone, the table's worst case is 999 cycles
+       instead of 831, so it no longer shows the bound of 1,000. The
+       testbench checks the bound only with a DRAM that answers in 2 to 6
+       cycles.
+     - low
+     - Derive the bound again with the walk engine's own stages and credit
+       loops, and state its margin. Let a case set the DRAM latency, and
+       run ``fence_lift_bank0`` at the 16 cycles that the bound assumes.
+       Take the rise of ``host_req_ready`` as the lift in ``wait unfence``,
+       because a fence that lifts and comes back can be missed by the
+       ``STATUS`` polls (at depth 8, 91 cycles against 482).
+     - planned: ``fence_lift_bank0`` with the DRAM at 16 cycles. By hand,
+       with the DRAM model set to 16 cycles, the fence lifted 119 cycles
+       after the release at depth 8 and 182 at depth 16, and with both
+       bank 0 and bank 1 fenced 175 cycles at depth 8.
+   * - DR-27
+     - The free-frame list is empty and firmware pushes nothing. Writes to
+       16 unsplit cached pages of bank 0 take all 11 walk contexts, which
+       wait for frames, and the pending table fills until the bank fences.
+       The pages that the fence exposed wait for a context, so the fence
+       cannot lift, and with DR-25 ``host_req_ready`` stays low for every
+       bank. A read of a cached page of bank 1 waited 3,196 cycles, until
+       firmware pushed frames. Before DR-25 the same read was taken within
+       40 cycles. The bound of DR-25 assumes a list that is not empty, and
+       the interface says only that the waiting writes and those behind
+       them on the same page wait.
+     - medium
+     - State in the interface ("Fenced bank" and "Waiting for a frame")
+       that a fence can outlast the bound while the list is empty, and that
+       admission then stays closed for all banks until firmware pushes a
+       frame or a merge returns one, so firmware must keep frames in the
+       list.
+     - planned: a case that fences bank 0 with the list empty, reads a
+       cached page of bank 1, and checks that the read waits until frames
+       are pushed
+   * - DR-28
+     - No fault found in these cases. A drain during a fence: both closures
+       feed one register, the drain's window ends when its owner's commit
+       or retire enters E1, which needs only that owner's completions, and
+       no unfence is pushed while the drain holds the update port, so
+       neither closure waits for the other. The fencing change reaches E5
+       at cycle t, ``st_fenced`` is registered again at t+1, and
+       ``host_req_ready`` is low from t+2, so up to seven later requests
+       are admitted and meet the fence. Each one that hits in the fenced
+       bank is counted there and in the walk engine, and an unfence pushed
+       before the last one arrives carries a smaller count, is refused and
+       is pushed again. An update bubble in the cycle the fence rises or
+       falls only adds a low cycle, because the bubble logic reads
+       ``host_req_ready`` itself, and with admission closed every update
+       enters E1 in the next cycle. Two
+       banks fenced together keep admission closed until both lift. A
+       fence that comes back after it lifts needs a request admitted after
+       the lift, so each reopening admits at least one. Completion and
+       update credits, miss-queue room and media credits never wait for
+       admission, so no completion that the lift needs can wait behind it.
+       Only a change without room sets the fence. Scrubs, ECC errors and
+       table errors do not, and the workload run still gives 8 cycles and
+       64.0 GB/s.
+     - none
+     - none needed
+     - ``+test=cases``: ``fence_lift_bank0``, and by hand the same case
+       with bank 0 and bank 1 fenced at depth 8. The protocol models do not
+       close admission on a fence. With that rule added, the message model
+       passes with 11,606,589 states, and the pipeline model is unchanged
+       because at its size the fence never rises while a request is still
+       to come.

@@ -453,7 +453,11 @@ so requests already in the pipeline are the only ones that meet the fence.
 The fence lasts until the walk engine has opened those pages, and the
 Elbert-RME specification ("Errors, scrubs and the fence") bounds that time
 once DRAM answers. A fence can come back at once when the requests admitted
-next change more pages of the bank than its table has room for.
+next change more pages of the bank than its table has room for. That bound
+holds only while the free-frame list has frames. With the list empty, the
+pages that the fence exposed wait for a walk context that never frees, and
+admission stays closed for every bank until firmware pushes a frame or a
+merge returns one, so firmware must keep frames in the list.
 
 Waiting for a frame
 ~~~~~~~~~~~~~~~~~~~
@@ -461,7 +465,9 @@ Waiting for a frame
 A write that needs a new frame waits while the free-frame list is empty. Its
 completion and those queued behind it on the same page follow once firmware
 pushes a frame or a merge returns one. One walk context is kept for merges,
-so a merge can always start and free a frame.
+so a merge can always start and free a frame. While the list stays empty,
+enough such writes to one bank can fence it, and admission then closes for
+every bank (see "Fenced bank").
 
 Device DRAM
 -----------

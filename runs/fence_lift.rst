@@ -27,7 +27,7 @@ a fault of liveness.
 
 Admission now stays closed while any bank is fenced. The walk engine then
 has only the pages already in it to open, and the fence lifts within the
-bound in the specification's section on errors, scrubs and the fence, 1,000
+bound in the specification's section on errors, scrubs and the fence, 1,200
 cycles once DRAM answers. The latency stays at 8 cycles through every bank,
 and the messages between the top, the banks and the walk engine are
 unchanged.
@@ -63,3 +63,22 @@ waiting pages and the 11 walk contexts close admission at 27 pages, before
 the table runs short. The workload run still fails at depth 11: its window
 of bank 0 hits is sent while the write responses are held, and the bank
 fenced by the 10th change cannot lift its fence before they come.
+
+Review
+------
+
+A review of the admission rule worked drains, bubbles, two fenced banks,
+credits and scrubs through it and found no fault there (DR-28), and ``make
+model`` passed (messages 13,729,516 states, pipeline 6,370,153), though
+neither model closes admission on a fence. It found two faults in the
+documents (DR-26, DR-27). The first derivation of the bound counted each
+table access at the DRAM's 16 cycles and the completions at one a cycle;
+with the walk engine's stages (about 22 cycles an access) and its four
+completion credits (each back after 7 cycles) the worst case is 999
+cycles, so the bound is now 1,200 and the testbench checks that. With the
+DRAM model set to 16 cycles by hand, the fence lifted 119 cycles after the
+release at depth 8 and 182 at depth 16. With the free-frame list empty, a
+fence cannot lift until a frame comes, and admission stays closed for
+every bank meanwhile (a read of bank 1 waited 3,196 cycles in the review's
+case); the interface now says so. Cases for both with a settable DRAM
+latency are planned, not written.

@@ -165,7 +165,7 @@ module rme_tb;
   longint unsigned   writes_released_at = 0;
 
   // longest fence once DRAM answers again
-  localparam int     FENCE_LIFT_CYCLES = 1000;
+  localparam int     FENCE_LIFT_CYCLES = 1200;
 
   // the page tables and the working set
   logic [ADDR_W-1:0] l1_base = '0;
