@@ -37,8 +37,8 @@ for level in rme_bank rme_walk rme; do
     continue
   fi
 
-  echo "early $level: signoff run signoff/$level.toml --early $input"
-  if signoff run "signoff/$level.toml" --early "$input"; then
+  echo "early $level: signoff run signoff/$level.toml --early $input $*"
+  if signoff run "signoff/$level.toml" --early "$input" "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

@@ -37,7 +37,7 @@ TOP_INPUTS_SYNTH     = $(call rme_sources,rme) $(TOP_ROOT)/flow/sdc/rme_func.sdc
 TOP_INPUTS_FLOORPLAN = $(TOP_ROOT)/flow/rme/config.mk $(TOP_ROOT)/flow/rme/floorplan.tcl \
                        $(TOP_ROOT)/flow/rme/pdn.tcl $(TOP_ROOT)/flow/rme/mesh_rows.tcl \
                        $(TOP_ROOT)/flow/rme/scan_swap.tcl $(TOP_VIEWS)
-TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/common/fanout_tree.tcl $(TOP_ROOT)/flow/rme/port_buffers.tcl $(TOP_ROOT)/flow/rme/resize_pre.tcl $(TOP_ROOT)/flow/rme/stage_regions.tcl \
+TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/place_pre.tcl $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/common/fanout_tree.tcl $(TOP_ROOT)/flow/rme/port_buffers.tcl $(TOP_ROOT)/flow/rme/resize_pre.tcl \
                        $(TOP_ROOT)/flow/common/set_rc.tcl
 TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl \
                        $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl \

@@ -156,11 +156,19 @@ set scan_port [$block findBTerm scan_en]
 if {$scan_port eq "NULL"} {
   utl::error FLW 970 "no scan_en port"
 }
-set port_loads [tree_loads [$scan_port getNet]]
-if {[llength $port_loads] != 1 || ![tree_is_buffer [[lindex $port_loads 0] getInst]]} {
-  utl::error FLW 971 "scan_en does not drive a single port buffer"
+# Behind the port buffer, or straight under the port where placement was
+# kept off the net (flow/rme/place_pre.tcl); the top's port buffer then
+# comes before repair.
+set port_net [$scan_port getNet]
+set port_loads [tree_loads $port_net]
+if {[llength $port_loads] == 1 && [tree_is_buffer [[lindex $port_loads 0] getInst]]} {
+  lappend roots [[tree_output [[lindex $port_loads 0] getInst]] getNet]
+} elseif {[$port_net isDoNotTouch]} {
+  $port_net setDoNotTouch 0
+  lappend roots $port_net
+} else {
+  utl::error FLW 971 "scan_en drives neither a single port buffer nor a net kept from placement"
 }
-lappend roots [[tree_output [[lindex $port_loads 0] getInst]] getNet]
 
 foreach pattern $::env(RME_TREE_RESETS) {
   set registers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]

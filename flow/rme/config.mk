@@ -78,6 +78,7 @@ export RME_TREE_SPAN   = 30
 export RME_TREE_BUFFER = BUFx4_ASAP7_75t_L
 export RME_TREE_RESETS = u_reset.core_rst_n?_* u_reset.partition_rst_n?_*
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL  = $(RME_FLOW)/place_pre.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export LAYER_PARASITICS_FILE = $(RME_COMMON)/set_rc.tcl

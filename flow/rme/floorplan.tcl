@@ -88,6 +88,49 @@ utl::info FLW 906 [format "banks %.2f x %.2f um, walk engine %.2f x %.2f um" \
 utl::info FLW 907 [format "band %.2f um, entry column %.2f um, exit column %.2f um, channels %.2f um" \
   $band $west_column $east_column $walk_channel]
 
+# Entry and exit stages
+# The data registers of the entry stage stand at the west end of the request
+# band, beside the host pins, and those of E7 and the exit register at the
+# east end beside the media pins, as the pipeline places them, so the delay
+# line spreads along the band between them. Left to the placer, the entry
+# registers followed their loads to the middle of the die and the host pins'
+# wires broke the slew limit. The stages' control registers (valid, page,
+# tag, opcode, address) stay free: E0's valid and page feed the bank hash and
+# the update injection at the crossbar in the same cycle, and with the whole
+# stages held at the ends setup missed by 140 to 505 ps after placement.
+# Each region spans the band's height over the end column and stage_reach um
+# of the band beside it. The scan swap keeps each flip-flop's group, and the
+# regions go again before repair (resize_pre.tcl).
+set stage_reach 18.0
+proc stage_region {name patterns left bottom right top} {
+  set block [ord::get_db_block]
+  set to_dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $to_dbu)}] [expr {round($bottom * $to_dbu)}] \
+    [expr {round($right * $to_dbu)}] [expr {round($top * $to_dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    utl::error FLW 912 "no cells match $patterns for the $name region"
+  }
+  utl::info FLW 913 [format "%s region: %d cells in %.1f to %.1f um by %.1f to %.1f um" \
+    $name $members $left $right $bottom $top]
+}
+stage_region entry {u_entry.e0_data* u_entry.e0_be*} $core_left $band_low \
+  [expr {$west_bank_x + $stage_reach}] $band_high
+stage_region exit {u_exit.e7_data* u_exit.e7_be* u_exit.media_req_data* u_exit.media_req_be*} \
+  [expr {$east_bank_x + $bank_width - $stage_reach}] $band_low $core_right $band_high
+
 # Pins
 # West and east pins alternate between M4 and M6 on one slot pitch. The data
 # and byte-enable bits stand byte by byte at the same heights on both edges,

@@ -94,7 +94,7 @@ and Icarus Verilog as installed on the `chip` machine image.
 | command | what it does |
 |---|---|
 | `.ci/run` | the landing checks: lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
-| `make signoff` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks |
+| `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks; the partitions build side by side, and their sign-off runs (4 threads each) beside the top's build |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of every level, and the neighbours' pin orders, in `build/handoff/` |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
