@@ -46,16 +46,19 @@ signoff-rme_bank signoff-rme_walk: SIGNOFF_THREADS = $(SIGNOFF_PARTITION_THREADS
 signoff-rme_bank: bank-abstract
 signoff-rme_walk: walk-abstract
 signoff-rme: top-final signoff-rme_bank signoff-rme_walk
+# The status file keeps the run's last line, its verdict. OPEN exits 0 as
+# PASS does, so the verdict is what counts.
 signoff-rme_bank signoff-rme_walk signoff-rme:
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(@:signoff-%=%); \
-	  echo $$? > $(SIGNOFF_STATUS)/$(@:signoff-%=%)
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(@:signoff-%=%) \
+	  2>&1 | tee $(SIGNOFF_STATUS)/$(@:signoff-%=%).console; \
+	  tail -n 1 $(SIGNOFF_STATUS)/$(@:signoff-%=%).console > $(SIGNOFF_STATUS)/$(@:signoff-%=%)
 
 signoff: signoff-rme
 	status=0; \
 	for level in $(LEVELS); do \
-	  echo "signoff $$level: exit $$(cat $(SIGNOFF_STATUS)/$$level)"; \
-	  [ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || status=1; \
+	  echo "signoff $$level: $$(cat $(SIGNOFF_STATUS)/$$level)"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
