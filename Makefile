@@ -47,10 +47,11 @@ signoff-rme_bank: bank-abstract
 signoff-rme_walk: walk-abstract
 signoff-rme: top-final signoff-rme_bank signoff-rme_walk
 # The status file keeps the run's last line, its verdict. OPEN exits 0 as
-# PASS does, so the verdict is what counts.
+# PASS does, so the verdict is what counts. Each run writes its figures to
+# runs/signoff.csv, which CI and releases compare with.
 signoff-rme_bank signoff-rme_walk signoff-rme:
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(@:signoff-%=%) \
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(@:signoff-%=%) \
 	  2>&1 | tee $(SIGNOFF_STATUS)/$(@:signoff-%=%).console; \
 	  tail -n 1 $(SIGNOFF_STATUS)/$(@:signoff-%=%).console > $(SIGNOFF_STATUS)/$(@:signoff-%=%)
 
