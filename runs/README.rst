@@ -280,6 +280,15 @@ Records
 - ``own_checks.rst``: our own checks on the final layouts.
 - ``second_pass.rst``: the taller walk engine, the top's port buffers,
   clock fixes and buffer ECO, and what each changed.
+- ``walk_ir.rst``: straps on both sides of each macro's centre, and IR
+  sources where the top's via stacks land.
+- ``fanout_trees.rst``: buffer trees of ``scan_en`` and the reset built
+  by location after global placement.
+- ``top_stages.rst``: the entry and exit stages' data registers at the
+  ends of the request band, and repeaters on long nets.
+- ``clock_insertion.rst``: the top's tree balanced against the partitions'
+  measured register insertion delay.
+- ``ci_time.rst``: CI's steps side by side.
 
 Pictures
 --------
