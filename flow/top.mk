@@ -88,7 +88,7 @@ $(TOP_WORK)/keys/final: $(TOP_WORK)/keys/route FORCE | $(TOP_PARTITIONS:abstract
 # The netlist alone needs no partition views, so CI can check the top's
 # constraints on it before the partitions are built.
 $(TOP_WORK)/stamps/synth: $(TOP_WORK)/keys/synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@mkdir -p $(@D) && touch $@
 
