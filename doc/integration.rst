@@ -1,111 +1,203 @@
 Elbert-RME integration notes
 ============================
 
-Elbert-RME is delivered as one hard block of 480 x 240 um with a
-single clock input, a single supply and two synchronous resets. It abuts
-the host link controller on its west edge and the media front end on its
-east edge, and its AXI4 master and AXI4-Lite slave leave on the north edge
-toward the DRAM controller and the control interconnect. Everything seen at
-the ports is specified in Elbert-RME interface, and the floorplan, clocking,
-resets and power are derived in Elbert-RME specification.
+Elbert-RME is the sub-page remap engine of the CXL memory expander. It
+takes 64-byte requests from the host link controller on its west edge and
+hands each one to the media front end on its east edge exactly eight cycles
+later, with a flash or DRAM address, or marked unresolved with a completion
+to follow. It reads and writes the page table in device DRAM through an AXI4
+master and is configured by firmware through an AXI4-Lite slave, both on the
+north edge.
 
-Views
------
+The block is delivered as one hard block in ASAP7 with one clock input, one
+supply pair and two synchronous resets. It holds the top ``rme``, four
+copies of the bank partition ``rme_bank`` and the walk engine partition
+``rme_walk``. Everything seen at the ports is specified in Elbert-RME
+interface, and the floorplan, clocking, resets and power are derived in
+Elbert-RME specification.
 
-``make handoff`` builds all views from a clean checkout with the installed
-tools and collects them in ``build/handoff/``.
+The block is not signed off yet. The bank passes (``bank-signoff-7``). The
+walk engine is open on its VSS drop and on the slew at the far loads of
+``scan_en`` (``walk-signoff-6``), and the top on four slew pins, the worst
+on the wire from a host input (``top-signoff-4``). Every measured figure
+below names the run it comes from.
 
-.. list-table:: Hand-off views
+Outline and pins
+----------------
+
+The die is 480 x 240 um (``top-signoff-4``), with the core at 0.216 to
+479.784 um by 0.27 to 239.49 um. The banks sit in two rows above and below
+a request band along the horizontal centre line, and the walk engine sits
+on the north edge between the two upper banks.
+
+.. list-table:: Pins by edge
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the assembled layout, partitions included
-   * - LEF
-     - the block's abstract: outline, pins, obstructions and power pins
-   * - Liberty
-     - timing of the block's ports at the slow, typical and fast corner,
-       each written in a session of its own from the SDC without a driving
-       cell
-   * - netlist
-     - the final Verilog netlist of every level
-   * - SPEF
-     - extracted parasitics of every level (one set of RC rules serves
-       every corner)
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes of every level; the
-       port budgets are set with ``at_mean_arrival`` from the sign-off
-       tool's SDC helpers (``/opt/signoff/sdc.tcl``), which the reading
-       tool must source
-   * - pin orders
-     - the order of the west pins for the host link controller and of the
-       east pins for the media front end
-   * - partition abstracts
-     - LEF and Liberty of ``rme_bank`` and ``rme_walk``
+   * - edge
+     - ports
+     - pins
+     - layers and pitch
+     - neighbour
+   * - west
+     - ``host_req_``
+     - 634
+     - M4 and M6 in turn, one slot every 0.144 um
+     - host link controller
+   * - east
+     - ``media_req_``, ``media_cpl_``, ``media_merge_``, ``media_mdone_``
+     - 903
+     - M4 and M6 in turn, one slot every 0.144 um
+     - media front end
+   * - north
+     - ``dram_``
+     - 682
+     - M7, each pin right above the walk engine's own port
+     - DRAM controller
+   * - north
+     - ``ctl_``
+     - 108
+     - M7, 0.256 um pitch, east of the ``dram_`` pins
+     - control interconnect
+   * - south
+     - ``clk``, ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[1:0]``,
+       ``scan_out[1:0]``
+     - 8
+     - M7, 1.024 um pitch, ``clk`` on the die's vertical centre line
+     - chip clock, reset and test
 
-Placement and routing
----------------------
+On the west and east edges the data and byte-enable bits stand byte by byte
+at the same heights, centred on the request band, with bytes 0 to 31 below
+the control pins and bytes 32 to 63 above them. Each bit of the request
+therefore crosses the die in a straight line. The completion and merge pins
+are on the east edge below the request pins. The neighbours should take
+their pins in the same order, from the hand-off pin orders, so that the wide
+buses cross the abutment straight. Every pin is 0.3 um deep.
 
-The pins follow the neighbours. ``host_req_`` is on the west edge,
-``media_`` on the east edge, ``dram_`` on the north edge over the walk
-engine with ``ctl_`` east of it, and ``clk``, ``rst_n``, ``lite_phase`` and
-the scan pins on the south edge with ``clk`` at the centre line. The
-neighbours' pins should follow the handed-over pin orders so that the wide
-buses cross the abutment straight.
+The block routes signals up to M7 and carries its power mesh on M8 and M9.
+Its abstract blocks M1 to M9 over the whole die, so chip wires are routed
+round it.
 
-The block routes signals up to M7 and carries its power mesh on M8 and M9,
-so chip signals are routed round it rather than over it.
+Clocks
+------
 
-Power
------
+``clk`` is the only clock input. The other clock is made inside, and
+nothing is asynchronous.
 
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9
-mesh, and no power domains. Its static IR budget of 2% per rail at the slow
-corner counts from those pins. Any drop in the chip's grid before the pins
-is the chip's own and must be added to it when the chip is checked.
+.. list-table:: Clocks
+   :header-rows: 1
 
-Clock
------
+   * - name
+     - kind
+     - ``func``
+     - ``shift``
+     - use
+   * - ``clk``
+     - input port
+     - 1.0 ns
+     - 10 ns (100 MHz)
+     - core clock of every level
+   * - ``clk_lite``
+     - clock gate after a divide-by-two register
+     - 2.0 ns
+     - 20 ns
+     - ``ctl_`` ports and the registers
+   * - ``lite_phase``
+     - output, registered on ``clk``
+     -
+     -
+     - high in the core cycle that ends with a ``clk_lite`` rising edge
 
-``clk`` is the only clock input. ``clk_lite`` is made inside the block, so
-a neighbour on ``clk_lite`` (the AXI4-Lite master) runs from ``clk`` and
-moves only in cycles where ``lite_phase`` is high. The Liberty view carries
-the block's own clock insertion delay to its port registers, and the chip's
-tree must be balanced to the ``clk`` pin with that delay included. The port
-budgets in Elbert-RME interface count from the mean clock arrival at those
-port registers.
+``clk_lite`` rises with every second rising edge of ``clk`` and is high for
+half a core cycle. The AXI4-Lite master must run from ``clk`` and move only
+in cycles where ``lite_phase`` is high, so that its edges are the block's
+``clk_lite`` edges. During ``rst_n`` the divider's gate is held open,
+``clk_lite`` runs at the core rate and ``lite_phase`` stays high.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, so the neighbours' registers on those paths should be clocked at
+that time. The chip's tree drives the ``clk`` pin and the block's own tree
+takes over from there. The hand-off Liberty views include that delay, and
+the chip's tree must be balanced to the ``clk`` pin with it. The figures
+below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in every mode of the
+sign-off.
+
+.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-4``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``clk_lite``
+   * - SS
+     - 457.4 ps
+     - 467.6 ps
+   * - TT
+     - 359.4 ps
+     - 362.3 ps
+   * - FF
+     - 304.7 ps
+     - 303.3 ps
+
+At SS every port register is within 21.5 ps of that mean on ``clk`` (1,903
+registers) and within 35.3 ps on ``clk_lite`` (203 registers), in
+``top-signoff-4``.
 
 Resets
 ------
 
-``rst_n`` must be the same synchronous reset that the host link controller,
-the media front end and the DRAM controller's port receive, because the
-block drops all transfers and credits in flight when it is reset and
-expects its neighbours to do the same. It must meet the minimum length in
-the specification's "Resets" section. ``ctl_aresetn`` is the reset of the
-AXI4-Lite master and changes only with ``clk_lite`` edges.
+``rst_n`` is a synchronous active-low reset on ``clk`` and resets the whole
+block, both clock domains included. ``ctl_aresetn`` is the synchronous
+AXI4-Lite reset on ``clk_lite`` and resets the control domain alone, while
+host traffic, walks and merges go on. Both together act as ``rst_n``. No
+port accepts a transfer while the logic behind it is in reset.
 
-Scan
-----
+.. list-table:: Reset lengths and reset to ready
+   :header-rows: 1
 
-There are two chains: ``scan_in[0]`` to ``scan_out[0]`` through the
-registers on ``clk``, and ``scan_in[1]`` to ``scan_out[1]`` through those on
-``clk_lite``. ``scan_en`` must be low in function. Shift runs at 100 MHz.
+   * - reset
+     - minimum length
+     - back to ready (specification)
+     - measured
+   * - ``rst_n``
+     - low at 8 rising edges of ``clk`` in a row
+     - ``host_req_ready`` high at most 300 ``clk`` cycles after the first
+       rising edge with ``rst_n`` high
+     - 263 cycles (testbench run ``+test=resets``)
+   * - ``ctl_aresetn``
+     - low at 2 rising edges of ``clk_lite`` in a row (4 ``clk`` cycles)
+     - the slave's ready outputs high at most 2 ``clk_lite`` cycles after
+       the first ``clk_lite`` edge with ``ctl_aresetn`` high
+     - no figure recorded
 
-Chain 0 runs through the top's own ``clk`` registers and then through each
-partition's chain (four banks and the walk engine). Chain 1 shifts only on
-the ``clk`` edges that end a cycle with ``lite_phase`` high, because the
-``clk_lite`` divider stays outside the chains and keeps running while
-``scan_en`` is high. ASAP7's scan flip-flop has only an inverted output, so
-every stage inverts. The lengths of both chains are read from the final
-netlists by ``make scan-shift``, which also shifts a pattern through them.
+Every valid and ready output reaches its reset level by the fourth rising
+edge of ``clk`` with ``rst_n`` low, and by the first ``clk_lite`` edge for
+``ctl_aresetn`` alone. Payload and status fields are not reset and mean
+something only while their valid is high. Of the 263 cycles, 256 are the
+banks' sweep, which writes every set of every cache invalid before
+``host_req_ready`` rises. After ``rst_n`` the free-frame list is empty and
+every register is at its reset value, so firmware must set the block up
+again. ``ctl_aresetn`` keeps ``L1_BASE_LO``, ``L1_BASE_HI``,
+``STATUS.FAILED`` and ``FAILED_PAGE``.
 
-Neighbours
-----------
+What the neighbours must do
+---------------------------
 
-The block relies on its neighbours for the rules below. Each is stated in
-full in Elbert-RME interface.
+``rst_n`` must be the same reset that the host link controller, the media
+front end and the DRAM controller's port receive. When it is asserted the
+block drops every transfer, credit, tag and merge outstanding on
+``host_req_``, ``media_`` and ``dram_``, and each neighbour must drop its
+own side of them. Nothing carries over a reset in either direction.
+
+After ``rst_n`` the block holds 32 media credits (``MEDIA_CREDITS``), so the
+media front end must be able to take 32 requests before it returns any
+credit. It returns at most one credit for each request it has received,
+never more in total, and may return them in consecutive cycles.
+
+Requests that left before a merge's commit may still read the old flash
+page that the merge command named. The block sends a release message for
+that page (``media_merge_release`` set) once every such request has left.
+The media front end must keep the page readable until the release and may
+then erase or reuse it, and a read of a released page is an error. A merge
+done with an error sends no release, and the old flash page stays mapped.
 
 .. list-table:: Rules for the neighbours
    :header-rows: 1
@@ -113,39 +205,297 @@ full in Elbert-RME interface.
    * - neighbour
      - rules
    * - host link controller
-     - A tag is not reused while an unresolved request with that tag waits
-       for its completion.
+     - Offers requests by valid and ready. Does not reuse a tag while an
+       unresolved request with that tag waits for its completion.
    * - media front end
      - Executes requests, completions and merge commands in the order they
-       leave the block. Returns at most one credit per request. Merges the old
-       flash line on completions with ``media_cpl_fill`` set. Keeps a merged
-       flash page readable until its release message. Answers each merge
-       command on ``media_mdone_``.
+       leave the block. Merges the old flash line into the frame line on
+       completions with ``media_cpl_fill`` set. Answers every merge command
+       on ``media_mdone_`` with its id, in any order between ids. Follows
+       the credit and release rules above.
    * - DRAM controller
-     - Serves single-beat narrow transfers, completes transfers of one ID
-       in order, and returns written data to a read that follows the write
-       response.
+     - Serves single-beat transfers of 4, 8 or 16 bytes on the 256-bit bus,
+       completes the transfers of one ID in order, and returns the written
+       data to a read that follows the write response for its address.
+   * - AXI4-Lite master
+     - Moves only on ``clk_lite`` edges, as "Clocks" explains, and is reset
+       by ``ctl_aresetn``.
    * - firmware
-     - Builds the tables in device DRAM, sets ``L1_BASE``, keeps the
-       free-frame list supplied, and starts merges.
+     - Builds the tables in device DRAM, sets ``L1_BASE`` before the first
+       request that can miss, keeps frames in the free-frame list, starts
+       merges, and resets the block with ``rst_n`` after
+       ``IRQ_STATUS.WRITE_FAIL``.
 
-Bring-up
---------
-
-After ``rst_n`` the block sweeps its caches and raises ``host_req_ready`` on
-its own, without waiting for firmware. The chip must therefore hold the host
-link back until firmware has done the following:
+After ``rst_n`` the block sweeps its caches and raises ``host_req_ready``
+by itself, without waiting for firmware. The chip must therefore hold the
+host link back until firmware has done the following:
 
 #. Write the level-1 and level-2 tables, and the line-map tables of split
    pages, into device DRAM.
 #. Write ``L1_BASE_LO`` and ``L1_BASE_HI``.
-#. Push free frames with ``FRAME_PUSH`` until ``STATUS.FREE_FRAMES`` reads
-   the number wanted (32 at most).
-#. Set ``IRQ_ENABLE``, and wait for ``STATUS.READY``.
+#. Push free frames with ``FRAME_PUSH``, leaving room in the list as
+   "Merges with a full free-frame list" below explains.
+#. Set ``IRQ_ENABLE`` and wait for ``STATUS.READY``.
 
-In operation, firmware keeps frames in the free-frame list so that splits
-do not wait, and writes ``MERGE`` for pages that it chooses to fold back
-into flash, trying again after ``SLVERR``. A merge returns its frame to the
-list by itself. On ``IRQ_STATUS.WRITE_FAIL`` it reads
-``FAILED_PAGE`` and resets the block and its neighbours with ``rst_n``,
-because the table in DRAM no longer matches the block's mappings.
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+Its supply pins are the M9 straps of the top's mesh, 1.6 um wide and 10.8
+um apart for each net, running north to south across the core.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - level
+     - layers
+   * - top
+     - M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um pitch, and an
+       M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch for each net, with
+       via stacks from M8 down to the partitions' M5 straps
+   * - partitions
+     - M1 and M2 rails and M5 straps, which also run over the SRAMs and are
+       the partitions' supply pins
+
+The specification allows a static drop of 2% on each rail at the slow corner
+(12.6 mV of 0.63 V) and shares it as 1.2% for the top and 0.8% inside a
+partition. The top's run takes every M9 pin shape as an ideal source along
+its whole length, so any drop up to those straps and along them belongs to
+the chip. The drops of the two levels add. The top's worst points on both
+rails lie over the walk engine, and adding the walk engine's own worst
+point, which lies elsewhere in it, gives an upper bound for the block.
+
+.. list-table:: Static IR drop at SS
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - top, from the M9 pins to the partitions' straps
+     - 1.2%
+     - 0.95%
+     - 0.86%
+     - ``top-signoff-4``
+   * - bank, inside
+     - 0.8%
+     - 0.46%
+     - 0.53%
+     - ``bank-signoff-7``
+   * - walk engine, inside
+     - 0.8%
+     - 0.53%
+     - 0.91% (over its share)
+     - ``walk-signoff-6``
+   * - block, top and walk engine added
+     - 2%
+     - 1.48%
+     - 1.77%
+     - ``top-signoff-4``, ``walk-signoff-6``
+   * - left to the chip of the 2%
+     -
+     - 0.52%
+     - 0.23%
+     - ``top-signoff-4``, ``walk-signoff-6``
+
+The block draws 156.3 mW at SS on the testbench's workload
+(``top-signoff-4``), an estimate (see "Estimates").
+
+Scan
+----
+
+The block has two chains, each from its own ``scan_in`` pin to its own
+``scan_out`` pin, and neither changes clock, so no lockup latch is needed.
+
+.. list-table:: Scan chains (``own-3``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - stages
+     - shift time per pattern at 100 MHz
+   * - 0
+     - ``clk``
+     - 33,172
+     - 331.7 us (33,172 cycles of 10 ns)
+   * - 1
+     - ``clk_lite``
+     - 230
+     - 4.6 us (230 cycles of 20 ns)
+
+Chain 0 runs from ``scan_in[0]`` through the partitions' own chains in the
+order ``u_bank2``, ``u_bank0``, ``u_walk``, ``u_bank1``, ``u_bank3`` (4,809
+stages in each bank and 6,330 in the walk engine), and then through the
+top's own ``clk`` registers to ``scan_out[0]``. Chain 1 holds the
+``clk_lite`` registers. The divider keeps running while ``scan_en`` is
+high, so chain 1 shifts only on the ``clk`` edges that end a cycle with
+``lite_phase`` high and is done well before chain 0. Chain 0 therefore sets
+the shift time, about 332 us for each pattern at 100 MHz. ASAP7's scan
+flip-flop has only an inverted output, so every stage inverts. ``make
+scan-shift`` shifts a random pattern through every chain of the final
+netlists and checks every bit and every length.
+
+``scan_en`` is low in function and high in shift. The sign-off holds it at
+that value in each mode, so no path from ``scan_en`` is timed at the core
+clock. It must change only between shift and capture, at the tester's pace,
+and its pin has the same budget as the other south pins (450 ps in
+``func``, 2.0 ns in ``shift``). In the walk engine the far loads of its
+input buffer see 0.3481 ns of slew at FF against the 0.32 ns limit
+(``walk-signoff-6``).
+
+Port budgets
+------------
+
+Each port has a budget outside the block, counted from the mean clock
+arrival at the block's port registers of its clock (see "Clocks" for the
+figures). A neighbour may use up to the budget before an input pin and must
+allow it after an output pin. The minimum delay is 0 ps, so inputs must
+not change before that reference edge, and outputs may change right at it.
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF
+on each output, and a weaker driver or a larger load comes out of the
+neighbour's budget. Inside the block a port path has the period less the
+budget and the 30 ps setup uncertainty.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, in and out
+     - inside the block
+   * - ``host_req_``
+     - ``clk``, 1.0 ns
+     - 450 ps
+     - 520 ps
+   * - ``media_``
+     - ``clk``, 1.0 ns
+     - 400 ps
+     - 570 ps
+   * - ``dram_``
+     - ``clk``, 1.0 ns
+     - 550 ps
+     - 420 ps
+   * - ``ctl_``
+     - ``clk_lite``, 2.0 ns
+     - 1.0 ns
+     - 970 ps
+   * - ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[0]``,
+       ``scan_out[0]``
+     - ``clk``, 1.0 ns
+     - 450 ps
+     - 520 ps
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_lite``, 2.0 ns
+     - 450 ps
+     - 1,520 ps
+   * - every port in ``shift``
+     - ``clk``, 10 ns (``clk_lite``, 20 ns)
+     - 2.0 ns
+     - at least 7.97 ns
+
+Every port met its budget at SS, TT and FF in ``top-signoff-4``, and the
+worst port paths are below. The top's worst setup path starts at
+``media_cpl_ready``. The hold margin on host inputs at FF is only 3.2 ps,
+so the host link controller's registers must not be clocked ahead of the
+reference edge by more than that.
+
+.. list-table:: Worst port paths in ``func`` (``top-signoff-4``)
+   :header-rows: 1
+
+   * - check
+     - corner
+     - slack
+     - path
+   * - input setup
+     - SS
+     - +47.3 ps
+     - ``media_cpl_ready`` into the completion queue
+   * - output setup
+     - SS
+     - +94.0 ps
+     - ``u_walk`` to ``dram_araddr[35]``
+   * - input hold
+     - FF
+     - +3.2 ps
+     - ``host_req_tag[10]`` into the entry register
+   * - output hold
+     - FF
+     - +58.7 ps
+     - ``u_walk`` to ``dram_arsize[1]``
+
+The SDC sets the budgets with ``at_mean_arrival`` from the sign-off tool's
+helpers (``/opt/signoff/sdc.tcl``), so a tool that reads the SDC must
+source them too.
+
+Estimates
+---------
+
+The kit's SRAM and register file models (``fakeram_256x64``,
+``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeregfile_32x46``) have a
+typical timing view only, and their power is a fixed figure for each
+macro. Every figure that depends on them is an estimate:
+
+* setup and hold on paths that start or end at a macro, in the bank
+  (``bank-signoff-7``), the walk engine (``walk-signoff-6``) and flat timing
+  across the levels (``own-3``), where the macros' own delays carry a 10%
+  derate either way,
+* the block's power, 156.3 mW at SS (``top-signoff-4``), with the 14 macros
+  counted at 24 mW,
+* the static IR drop of every level in the table above, which that power
+  drives.
+
+Known behaviours
+----------------
+
+Fenced bank
+~~~~~~~~~~~
+
+A burst of writes that change the mapping of more pages of one bank than its
+pending table has room for fences that bank. When fewer than three of its 16
+entries are free, the next such write sets the fence (``STATUS.FENCED``).
+While any bank is fenced, admission is closed for every bank, and
+``host_req_ready`` is low from the second cycle after the fence rises to the
+second cycle after it falls. Lookups already in the pipeline that reach the
+fenced bank and match no pending entry leave unresolved and complete after a
+walk. At the ports the fence shows only as ``host_req_ready`` held low and
+as more unresolved requests.
+
+The fence lifts once the walk engine has opened every page that the fence
+turned into a miss. The specification bounds this at 1,200 cycles from the
+first write response, for a DRAM that answers every table access within 16
+cycles, a media front end that takes every completion at once and a
+free-frame list that is not empty. Its worst case comes to 999 cycles. In
+the testbench case ``fence_lift_bank0`` at a depth of 16,
+``host_req_ready`` was high again 153 cycles after DRAM released its held
+write responses. While DRAM holds back write responses the fence lasts
+until they come, and a fence can come back at once when the requests
+admitted next change more pages of that bank than its table can hold.
+
+With the free-frame list empty, the fence cannot lift until firmware pushes
+a frame or a merge returns one, because the exposed pages wait for a walk
+context that never frees. Admission stays closed for every bank meanwhile,
+so firmware must keep frames in the list. Elbert-RME interface ("Fenced
+bank") and the specification ("Errors, scrubs and the fence") give the
+rules.
+
+Merges with a full free-frame list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free-frame list holds 32 frames. A firmware push is refused with
+``SLVERR`` unless the frames in the list, those held by walk contexts and
+those tied to a merge in progress number fewer than 32. A merge's frame is
+counted only once its merge is in progress. If firmware has filled the list
+before that, the merge finds no room for its frame when it ends. It keeps
+the frame, and with it the only merge context, until a split takes a frame
+from the list, and the next merge waits. While nothing splits, merges stall.
+Firmware that runs merges should therefore leave a place in the list for the
+frame that each one returns.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final databases of every level
+and collects them in ``build/handoff/``: GDS, LEF, Liberty (SS, TT, FF),
+netlists, SPEF and SDC of every level, and the pin orders for the
+neighbours.

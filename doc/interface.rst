@@ -403,7 +403,9 @@ Free-frame push against a merge return
 
 The free-frame list holds 32 frames. A push by firmware (``FRAME_PUSH``) is
 refused with ``SLVERR`` unless the list has room for it beyond one frame for
-every merge in flight, so a merge always has room to return its frame. When
+every merge in flight, so a merge in flight always has room to return its
+frame. A list that firmware has filled before a merge starts has no such
+room, and that merge's close waits until a frame leaves the list. When
 a push and a return arrive together, the return is written first and the
 push one cycle later. No frame is lost or duplicated. The block does not
 check pushed frame numbers, and pushing a frame that is in the list or in
@@ -918,14 +920,14 @@ Other ports
    * - ``scan_in``
      - in
      - 2
-     - clk
-     - chain 0 (registers on ``clk``) and chain 1 (registers on
-       ``clk_lite``)
+     - clk, clk_lite
+     - chain 0 (registers on ``clk``, timed on ``clk``) and chain 1
+       (registers on ``clk_lite``, timed on ``clk_lite``)
    * - ``scan_out``
      - out
      - 2
-     - clk
-     - ends of chains 0 and 1
+     - clk, clk_lite
+     - ends of chains 0 and 1, each on its chain's clock
 
 A neighbour on ``clk_lite`` (the AXI4-Lite master) runs from ``clk`` and
 moves only in cycles where ``lite_phase`` is high, so its edges are the
