@@ -55,7 +55,9 @@ an estimate.
 
 The RTL is frozen at the commit that adds this section. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. One change has been made since, for the failing case
+`fence_lift_bank0`: admission closes while any bank is fenced (commit
+5c61bd4, `runs/fence_lift.rst`).
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
@@ -81,9 +83,12 @@ clock, reset and scan pins on the south edge. Each bank holds its 84 um
 stacked on its east edge, with their pin edges facing each other across the
 logic and all ports on the band edge. The walk engine has its two register
 files on opposite side edges. Partitions route M1 to M5 with M5 straps as
-their supply pins, and a strap of each net runs over every macro's centre
-line. The top routes to M7 and carries power on an M8 and M9 mesh with via
-stacks onto the partitions' straps. The specification derives the sizes.
+their supply pins, and straps of both nets stand on both sides of every
+macro's centre line. The top routes to M7 and carries power on an M8 and M9
+mesh with via stacks onto the partitions' straps. The data registers of the
+entry stage are held at the west end of the request band during placement,
+and those of E7 and the exit register at the east end. The specification
+derives the sizes.
 
 ## Using it
 
