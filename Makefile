@@ -9,9 +9,10 @@ include flow/partitions.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/checks_timing.mk
+include flow/handoff.mk
 
 .PHONY: all model bench early place top-netlist ci clean signoff own-checks layout-figures \
-  layout-figures-selftest handoff signoff-rme_bank signoff-rme_walk signoff-rme
+  layout-figures-selftest signoff-rme_bank signoff-rme_walk signoff-rme
 
 all: place
 
@@ -39,13 +40,15 @@ top-netlist:
 # when one fails, and the target fails if any did. With make -j3 the
 # partitions build side by side and their sign-off runs beside the top's
 # build. The top's run comes last, since its levels check reads theirs.
+# Each run compares the level's committed hand-off text views with ones
+# built from its floorplan.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_PARTITION_THREADS ?= 4
 SIGNOFF_STATUS  := build/signoff/status
 signoff-rme_bank signoff-rme_walk: SIGNOFF_THREADS = $(SIGNOFF_PARTITION_THREADS)
-signoff-rme_bank: bank-abstract
-signoff-rme_walk: walk-abstract
-signoff-rme: top-final signoff-rme_bank signoff-rme_walk
+signoff-rme_bank: bank-abstract handoff-text-rme_bank
+signoff-rme_walk: walk-abstract handoff-text-rme_walk
+signoff-rme: top-final signoff-rme_bank signoff-rme_walk handoff-text-rme
 # The status file keeps the run's last line, its verdict. OPEN exits 0 as
 # PASS does, so the verdict is what counts. Each run writes its figures to
 # runs/signoff.csv, which CI and releases compare with.
@@ -90,39 +93,6 @@ layout-figures-selftest: $(LAYOUT_STAMPS)
 	  fi; \
 	done
 	@echo "layout-figures-selftest: every spoiled database failed, as it must"
-
-# Hand-off views for chip integration: GDS, LEF, Liberty per corner,
-# netlists, parasitics, constraints and the pin orders of both neighbours
-# HANDOFF_STAMPS= collects the views already built.
-HANDOFF = build/handoff
-HANDOFF_STAMPS ?= bank-abstract walk-abstract top-final
-handoff: $(HANDOFF_STAMPS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
-	  $(HANDOFF)/sdc $(HANDOFF)/pin_order
-	$(TOP_ORFS) vars > /dev/null
-	for corner in slow fast typical; do \
-	  (cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
-	    RME_VARS=$(TOP_WORK)/objects/asap7/rme/base/vars.tcl RME_CORNER=$$corner RME_VIEWS=$(ROOT)/$(HANDOFF)/lib \
-	    openroad -no_splash -no_init -threads $(TOP_THREADS) -exit $(ROOT)/flow/rme/views.tcl \
-	    > $(ROOT)/$(HANDOFF)/views_$$corner.log 2>&1) || exit 1; \
-	done
-	mv $(HANDOFF)/lib/rme.lef $(HANDOFF)/lef/
-	for level in $(LEVELS); do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/spef/$$level.spef; \
-	  cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc $(HANDOFF)/sdc/; \
-	done
-	for level in rme_bank rme_walk; do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  cp $$results/$$level.lef $(HANDOFF)/lef/; \
-	  cp $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/lib/; \
-	  cp $$results/$${level}_*_insertion.txt $(HANDOFF)/lib/; \
-	done
-	cp $(TOP_RESULTS)/pin_order/*.pins $(HANDOFF)/pin_order/
-	ls -R $(HANDOFF)
 
 # Constraints and taps of every level before routing
 early:

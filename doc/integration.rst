@@ -495,7 +495,54 @@ frame that each one returns.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases of every level
-and collects them in ``build/handoff/``: GDS, LEF, Liberty (SS, TT, FF),
-netlists, SPEF and SDC of every level, and the pin orders for the
-neighbours.
+``make handoff`` builds all views from the final databases that sign-off
+reads and collects them in ``build/handoff/``, where ``MANIFEST`` lists each
+file with its view, level, corner or mode and sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the assembled layout with the partitions merged in (``rme.gds``), and
+       each partition's own
+   * - LEF
+     - the block's abstract: outline, pins, obstructions and power pins
+   * - Liberty
+     - timing of the block's ports at the slow, typical and fast corner,
+       each written in a session of its own from the SDC without a driving
+       cell
+   * - netlist
+     - the final Verilog netlist of every level, with its scan chains, and
+       the synthesis netlist of every level (``*_noscan.v``). Scan flops are
+       swapped in at the floorplan, so no placed netlist without scan exists.
+   * - SPEF
+     - extracted parasitics of every level, one file for every corner
+       (ASAP7 has one set of RC rules)
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes of every level as
+       sign-off reads them, with their comments, and with every variable
+       and helper written out, so that they source no other file
+   * - port budgets
+     - the outside share, hold bound and inside share of every partition
+       port in each mode (``budgets/*.csv``)
+   * - pin orders
+     - the pins of each edge in order: west for the host link controller,
+       east for the media front end, north for the AXI4 and AXI4-Lite
+       ports, south for the clock, resets and scan
+   * - partition abstracts
+     - LEF and Liberty of ``rme_bank`` and ``rme_walk``, and each
+       partition's register clock arrival against the slew at its ``clk``
+       pin, at each corner
+
+The port delays in the SDC count from the mean clock arrival at the port
+registers. Sign-off refers them to a register clock pin at that arrival,
+which differs by corner, so the hand-off SDC writes them against the
+``clk`` port. A timer that propagates the clock through the netlist must
+add the mean arrival at its corner to every input and output delay.
+
+The SDC, the port budgets and the pin orders are also committed under
+``handoff/``. ``make handoff-text`` builds just these from the floorplans,
+and every level's sign-off run checks that the committed copies equal them.
+After a change, ``make handoff-copy`` refreshes the copies.

@@ -229,7 +229,7 @@ $(2)-power-sources: $$($(1)_BUILD)/stamps/final
 	  | sed -n '/^\[power\]/,$$$$p' > $$($(1)_BUILD)/power_sources.toml
 	@echo "$$($(1)_BUILD)/power_sources.toml: [power] sources at a $(PARTITION_MESH_PITCH) um mesh pitch"
 
-$(2)-signoff: $$($(1)_BUILD)/stamps/final
+$(2)-signoff: $$($(1)_BUILD)/stamps/final handoff-text-$(1)
 	cd $(PARTITION_ROOT) && signoff run signoff/$(1).toml -j $(PARTITION_THREADS)
 
 $(2)-image: $$($(1)_BUILD)/placed.png

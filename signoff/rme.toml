@@ -14,6 +14,31 @@ sdc = ["flow/sdc/rme_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/rme_shift.sdc"]
 
+# Hand-off text views, built by make handoff-text and committed under handoff/
+[[rebuilt]]
+built = "build/handoff/sdc/rme_func.sdc"
+committed = "handoff/sdc/rme_func.sdc"
+
+[[rebuilt]]
+built = "build/handoff/sdc/rme_shift.sdc"
+committed = "handoff/sdc/rme_shift.sdc"
+
+[[rebuilt]]
+built = "build/handoff/pin_order/host_link_controller.pins"
+committed = "handoff/pin_order/host_link_controller.pins"
+
+[[rebuilt]]
+built = "build/handoff/pin_order/media_front_end.pins"
+committed = "handoff/pin_order/media_front_end.pins"
+
+[[rebuilt]]
+built = "build/handoff/pin_order/north_edge.pins"
+committed = "handoff/pin_order/north_edge.pins"
+
+[[rebuilt]]
+built = "build/handoff/pin_order/south_edge.pins"
+committed = "handoff/pin_order/south_edge.pins"
+
 # The fence case again at the smallest accepted pending-table depth
 [[extra_bench]]
 top = "rme_tb"

@@ -101,7 +101,8 @@ and Icarus Verilog as installed on the `chip` machine image.
 | `.ci/run` | the landing checks: lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
 | `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks; the partitions build side by side, and their sign-off runs (4 threads each) beside the top's build |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of every level, and the neighbours' pin orders, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists with and without scan, SPEF and SDC of every level, the port budgets and the pin orders of every edge, with a manifest, in `build/handoff/` |
+| `make handoff-text` | only the text views (resolved SDC, port budgets, pin orders), which every sign-off run compares with the copies in `handoff/`; `make handoff-copy` refreshes those copies |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make model` | the Murphi protocol models (rumur), outside CI |
