@@ -136,6 +136,34 @@ and the fix.
      - 0
      - 0
      - 
+   * - ``walk-trial-grt``
+     - walk engine, new straps and fan-out trees (scratch)
+     - global route
+     - +4.4 (flow, SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - ``bank-trial-grt``
+     - bank, new straps and fan-out trees (scratch)
+     - global route
+     - +38.2 (flow, SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - ``top-place-a`` to ``top-place-e``
+     - top, stage regions, previous partition views (scratch)
+     - placement
+     - -140, -505, then -51.4 with the data registers alone (SS, placement
+       parasitics, ideal clocks)
+     - -21,000, -114,400, then -6,449
+     - +2.5 to +3.8
+     - 
+     - 
+     - 
    * - ``flat-1``
      - all levels, flat
      - final netlists and SPEF
