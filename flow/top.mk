@@ -162,3 +162,15 @@ top-place-report: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Pictures of the final top: cells and partition outlines, and with wires
+.PHONY: top-image top-image-routed
+top-image: $(TOP_WORK)/final.png
+top-image-routed: $(TOP_WORK)/routed.png
+TOP_IMAGE_LEFS = $(shell $(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+$(TOP_WORK)/final.png: $(TOP_WORK)/stamps/final $(TOP_ROOT)/flow/common/layout_image.py
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/common/layout_image.py $(TOP_RESULTS)/6_final.def $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_IMAGE_LEFS),--lef $(lef))
+$(TOP_WORK)/routed.png: $(TOP_WORK)/stamps/final $(TOP_ROOT)/flow/common/layout_image.py
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/common/layout_image.py $(TOP_RESULTS)/6_final.def $@ --wires \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_IMAGE_LEFS),--lef $(lef))
