@@ -44,7 +44,8 @@ TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts
                        $(foreach corner,slow fast,$(TOP_BANK_VIEWS)/rme_bank_$(corner)_insertion.txt \
                          $(TOP_WALK_VIEWS)/rme_walk_$(corner)_insertion.txt)
 TOP_INPUTS_FINAL     = $(TOP_ROOT)/flow/rme/layer_rc.tcl $(TOP_ROOT)/flow/common/final_post.tcl $(TOP_GDS) \
-                       $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/eco_apply.tcl $(TOP_ROOT)/flow/rme/gds_prefix.py
+                       $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/eco_apply.tcl $(TOP_ROOT)/flow/rme/eco_hold.tcl \
+                       $(TOP_ROOT)/flow/rme/gds_prefix.py
 
 # Synthesis reruns when these settings change as ORFS resolves them
 TOP_SYNTH_VARS := DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_BLACKBOXES SYNTH_SCRIPT SYNTH_HDL_FRONTEND \
@@ -130,6 +131,9 @@ $(TOP_WORK)/stamps/final: $(TOP_WORK)/keys/final $(TOP_WORK)/stamps/route
 	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/common/eco.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
 	grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
+	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/rme/eco_hold.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_hold.log
+	grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_hold.log
 	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
 	  openroad -no_splash -no_init -exit $(TOP_ROOT)/flow/common/eco_apply.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_apply.log
 	# The GDS merge adds same-named cells together, and generated via cells of

@@ -94,12 +94,13 @@ export CTS_BUF_DISTANCE       = 50
 export RME_CLOCK_BUFFER       = BUFx24_ASAP7_75t_L
 # Margins as in the partitions: the first routed top missed setup by 11 ps
 # (media_cpl_ready into the completion queue) and hold by 17 ps (host inputs
-# into the entry registers) after repair to zero and 15 ps. Slew keeps 20%
-# in hand, since the repeaters that repair put on the crossbar's long update
-# nets came out of routing up to 14% over their estimate.
+# into the entry registers) after repair to zero and 15 ps. Slew keeps 35%
+# in hand: with the delay line spread along the band, the hops that its x1
+# scan flip-flops drive came out of routing at up to 0.333 ns against
+# 0.32 ns at SS, about 30% over their estimate.
 export SETUP_SLACK_MARGIN     = 15
 export HOLD_SLACK_MARGIN      = 20
-export SLEW_MARGIN            = 20
+export SLEW_MARGIN            = 35
 export CAP_MARGIN             = 10
 
 # Global route
