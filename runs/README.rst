@@ -268,6 +268,25 @@ these figures are estimates.
        engine's run is OPEN); setup +47.3 ps, hold +3.2 ps at FF, clock
        slew 28.5 ps, IR 0.95%, LVS and DRC pass, power 156.3 mW
 
+   * - ``bank-signoff-8``
+     - bank, clean run (``clean_run.rst``)
+     - PASS
+     - setup +127.2 ps, hold +13.1 ps at FF, IR 0.749% / 0.387%
+   * - ``walk-signoff-7``
+     - walk engine, clean run
+     - PASS
+     - setup +8.5 ps, hold +14.8 ps, IR 0.459% / 0.684%, slew 0.3013 ns
+   * - ``top-signoff-5``
+     - top, clean run
+     - FAIL
+     - hold -7.4 ps at FF (5 endpoints), slew 0.3331 ns (6 pins at SS),
+       clock slew 65.6 ps at one register; setup +24.3 ps, IR 0.863%
+   * - ``bank-release-1``, ``walk-release-1``
+     - partitions, clean run, ``--release``
+     - FAIL
+     - mutants by ``rme_tb`` alone, 25 and 24 of 30; every other check
+       passed
+
 The console lines of the last run at each level are in
 ``signoff_rme_bank.txt`` (``bank-signoff-7``), ``signoff_rme_walk.txt``
 (``walk-signoff-6``) and ``signoff_rme.txt`` (``top-signoff-4``). Our own
@@ -317,6 +336,7 @@ Records
 - ``clock_insertion.rst``: the top's tree balanced against the partitions'
   measured register insertion delay.
 - ``ci_time.rst``: CI's steps side by side.
+- ``clean_run.rst``: the first ``make signoff`` from a clean checkout.
 
 Pictures
 --------

@@ -3,48 +3,48 @@ rme,bench_hit_gbytes_per_s,64
 rme,bench_hit_window_end_ns,6842.5
 rme,bench_hit_window_start_ns,2834.5
 rme,bench_latency_cycles,8
-rme,cell_area_um2,6047.43
+rme,cell_area_um2,5544.57
 rme,core_area_um2,114711
 rme,die_area_um2,115200
 rme,excepted_endpoints,5
 rme,exceptions,3
-rme,hold_slack_ns,0.003218
+rme,hold_slack_ns,-0.007403
 rme,latency_spread_cycles,0
 rme,period_ns,1
-rme,power_mw,156.319
-rme,setup_slack_ns,0.047294
-rme,synth_cells,20992
+rme,power_mw,153.92
+rme,setup_slack_ns,0.024282
+rme,synth_cells,20988
 rme,timed_endpoints,36555
-rme,wire_length_um,642288
+rme,wire_length_um,675570
 rme_bank,bench_hit_gbytes_per_s,64
 rme_bank,bench_hit_window_end_ns,6842.5
 rme_bank,bench_hit_window_start_ns,2834.5
 rme_bank,bench_latency_cycles,8
-rme_bank,cell_area_um2,4080.37
+rme_bank,cell_area_um2,4088.86
 rme_bank,core_area_um2,12578.5
 rme_bank,die_area_um2,12969.4
 rme_bank,excepted_endpoints,0
 rme_bank,exceptions,2
-rme_bank,hold_slack_ns,0.01008
+rme_bank,hold_slack_ns,0.013078
 rme_bank,period_ns,1
-rme_bank,power_mw,25.2987
-rme_bank,setup_slack_ns,0.121028
+rme_bank,power_mw,25.2945
+rme_bank,setup_slack_ns,0.127181
 rme_bank,synth_cells,24412
 rme_bank,timed_endpoints,19900
-rme_bank,wire_length_um,149227
+rme_bank,wire_length_um,149389
 rme_walk,bench_hit_gbytes_per_s,64
 rme_walk,bench_hit_window_end_ns,6842.5
 rme_walk,bench_hit_window_start_ns,2834.5
 rme_walk,bench_latency_cycles,8
-rme_walk,cell_area_um2,5774.53
+rme_walk,cell_area_um2,5752.23
 rme_walk,core_area_um2,11006.2
 rme_walk,die_area_um2,11387.8
 rme_walk,excepted_endpoints,0
 rme_walk,exceptions,2
-rme_walk,hold_slack_ns,0.016352
+rme_walk,hold_slack_ns,0.014766
 rme_walk,period_ns,1
-rme_walk,power_mw,26.8092
-rme_walk,setup_slack_ns,0.009879
+rme_walk,power_mw,26.7951
+rme_walk,setup_slack_ns,0.008518
 rme_walk,synth_cells,33936
 rme_walk,timed_endpoints,27192
-rme_walk,wire_length_um,296513
+rme_walk,wire_length_um,293716

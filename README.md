@@ -15,36 +15,42 @@ scripts. It has three levels: the top `rme`, the bank partition `rme_bank`
 placed four times, and the walk engine partition `rme_walk`, with 14 SRAM
 macros.
 
-![Top level after routing](runs/img/rme_final.png)
+![Top level: the four banks, the walk engine on the north edge, and the request band between the bank rows](runs/img/rme_floorplan.png)
 
-**Status: not signed off.** Every level has been built from synthesis to GDS
-and run through a complete `signoff run` in both modes at SS, TT and FF with
-extracted parasitics. The bank passes (`bank-signoff-7`); the walk engine (`walk-signoff-6`) and
-the top (`top-signoff-4`) are open on the items listed at the end and in
-`signoff/pending`.
-The RTL is frozen (see below).
+**Status: not signed off.** The first `make signoff` from a clean checkout
+and an empty build folder (commit 8a7ba0e, `runs/clean_run.rst`) built every
+level from synthesis to GDS and ran `signoff run` in both modes at SS, TT
+and FF with extracted parasitics. The bank (`bank-signoff-8`) and the walk
+engine (`walk-signoff-7`) pass. The top (`top-signoff-5`) fails on hold at
+FF (-7.4 ps, 5 endpoints), slew at SS (6 pins, 0.3331 ns) and the clock
+slew of one register (65.6 ps), each listed in `signoff/pending`. Commit
+5aa7071 carries fixes for the first two; they are not yet signed off. A
+release run (`--release`) fails at both partitions on mutants by the top's
+bench alone (bank 25 and walk engine 24 of 30, bar 26).
 
 ## Targets and results
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +121.0 ps, walk engine +9.9 ps, top +47.3 ps; hold at FF: bank +10.1 ps, walk engine +16.4 ps, top +3.2 ps | `bank-signoff-7`, `walk-signoff-6`, `top-signoff-4` |
-| flat timing across the levels with extracted parasitics | func SS setup +9.9 ps, hold +33.2 ps; func FF hold +8.8 ps; shift passes at SS and FF | `make flat-timing`, run `own-3` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew bank 4.8 ps, walk engine 16.5 ps, top 21.5 ps | sign-off runs above |
-| one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload` |
-| fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all ten runs |
-| SLVT at most 25% of cells | bank 0.4%, walk engine 1.3%, top 0% | `make layout-figures`, run `own-3` |
-| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 55.9% | `make layout-figures`, run `own-3` |
-| plain channels at most 12 um | 11.93 um (entry column), 8.16 um beside the walk engine | `make layout-figures`, run `own-3` |
-| outline 2:1 | 480 x 240 um | `top-route-3` |
-| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.46% / 0.53%, walk engine 0.53% / 0.91% (VSS missed), top 0.95% / 0.86% against its 1.2% share | sign-off runs above |
-| clock slew at most 60 ps (TT) | bank 20.3 ps, walk engine 22.3 ps, top 28.5 ps | sign-off runs above |
-| slew at most 0.32 ns | bank met; walk engine 0.3481 ns on `scan_en`'s far loads, top 0.3367 ns on 4 pins at SS (missed) | sign-off runs above |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +127.2 ps, walk engine +8.5 ps, top +24.3 ps; hold at FF: bank +13.1 ps, walk engine +14.8 ps, top -7.4 ps on 5 delay-line hops (missed) | `bank-signoff-8`, `walk-signoff-7`, `top-signoff-5` |
+| flat timing across the levels with extracted parasitics | func SS setup +8.6 ps, hold +30.2 ps; func and shift FF hold -7.4 ps on the same 5 hops (missed); shift SS passes | `make flat-timing`, run `own-4` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew at SS bank 5.2 ps, walk engine 15.5 ps, top 31.4 ps | sign-off runs above |
+| skew across the partition boundaries (our bar, 50 ps) | worst 39.6 ps (walk engine to top, SS) | `make clock-report`, run `own-4` |
+| one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload`, every sign-off run |
+| fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all runs |
+| SLVT at most 25% of cells | bank 0.2%, walk engine 1.8%, top 0% | `make layout-figures`, run `own-4` |
+| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 55.7% | `make layout-figures`, run `own-4` |
+| plain channels at most 12 um | 8.16 um beside the walk engine | `make layout-figures`, run `own-4` |
+| outline 2:1, die areas fixed at RTL freeze | 480 x 240 um (115,200 um2), bank 12,969 um2, walk engine 11,388 um2, all within their goals | sign-off `goals` |
+| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.749% / 0.387%, walk engine 0.459% / 0.684%, top 0.863% / 0.767% | sign-off runs above |
+| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 65.6 ps at one register (missed) | sign-off runs above |
+| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.3331 ns on 6 pins at SS (missed) | sign-off runs above |
 | DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off runs above |
 | coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.4% and 98.4%, top 99.5% and 98.7% | sign-off runs above |
-| mutants 26 of 30 and 14 of 20 | top 27 and 19; with each partition's own bench, bank 28 and 19, walk engine 26 and 16; by the top's bench alone, which is what a release counts, bank 25 and walk engine 23 | sign-off runs above, `runs/mutants.rst` |
-| scan shift through every chain, four-state reset | pass at every level (3 levels, 4 chains); 17 control outputs known after every reset | `make scan-shift reset-x`, run `own-3` |
-| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,992 top at synthesis | sign-off `size` |
+| mutants 26 of 30 and 14 of 20 | top 26 and 19; with each partition's own bench, bank 28 and 19, walk engine 26 and 16; by the top's bench alone, which is what a release counts, bank 25 and walk engine 24 (missed at release) | sign-off runs above, `bank-release-1`, `walk-release-1`, `runs/mutants.rst` |
+| scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top); 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x`, run `own-4` |
+| fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16, 91 to 118 at depths 8 and 11 | testbench `fence_lift_bank0`, `runs/fence_lift.rst` |
+| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,988 top at synthesis | sign-off `size` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
 on `host_req_` to the edge that drives it on `media_req_`. Every figure that
@@ -61,13 +67,13 @@ commit. One change has been made since, for the failing case
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
-| die `rme` | 480 x 240 (2:1) | | 60.6% of the core, partitions included (`top-signoff-4`) |
+| die `rme` | 480 x 240 (2:1) | | 60.2% of the core, partitions included (`top-signoff-5`) |
 | core `rme` | 0.216 to 479.784 by 0.27 to 239.49 | | |
 | `rme_bank` (4) | 146.448 x 88.56 | (12.144, 150.93) R0, (321.384, 150.93) MY, (12.144, 0.27) MX, (321.384, 0.27) R180 | 55.1% |
-| `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.9% |
+| `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.7% |
 
 Utilization counts cells, taps and macros over the core on the final
-layouts (`make layout-figures`, run `own-3`); the top's figure is sign-off's.
+layouts (`make layout-figures`, run `own-4`).
 The walk engine's outline grew after the freeze, with no RTL change, to
 bring its utilization to the target (`runs/second_pass.rst`).
 
@@ -129,26 +135,22 @@ the check fails on it.
 
 Every row of `signoff/pending` names its figure and run; in short:
 
-- Walk engine: VSS drop 0.91% against its 0.8% share at the frame list's
-  register file, whose VSS strap stands beside the VDD one over the
-  macro's centre; 0.3481 ns slew at the far loads of `scan_en`'s input
-  buffer. Both need a new floorplan or an incremental route of the
-  partition (`runs/second_pass.rst`).
-- Top: 4 slew pins over at SS (0.3367 ns worst), on the wire from a host
-  port's buffer to an entry register that placement left mid-die. A buffer
-  ECO with an incremental route stopped on DRT-1231 and is not in the flow.
-- Mutants: with its own bench each partition meets both bars, but a release
-  counts the top's bench alone, where the bank (25 of 30) and the walk
-  engine (23 of 30) miss the bar over all modules. `runs/mutants.rst` gives
-  each survivor's reason.
-- Our clock report reads 51.8 ps between the reset register and bank 3's
-  at SS against a 50 ps bar; read flat, the banks' registers stand 13 to
-  37 ps after the top's port registers at SS, though the flow, timing them
-  by their views, put them within 9 ps. Flat timing passes there.
-- `make signoff` from a clean checkout has not been run end to end; every
-  figure above comes from the stage-by-stage build in one build folder.
-- Known behaviour, specified but not yet improved: a burst of changes to
-  more pages of one bank than its pending table holds fences that bank, and
-  admission stays closed until the walk engine has opened the pages that the
-  fence turned into misses; merges stall when firmware keeps the free-frame
-  list full and nothing splits.
+- Top, from `top-signoff-5`: hold at FF misses by 7.4 ps on five hops of the
+  delay line's last stage (85 ps between the two leaves), six pins at SS
+  are over the slew limit (0.3331 ns) on delay-line hops driven by x1 scan
+  flip-flops, and the reset's first register, at its pin on the south edge,
+  sees 65.6 ps of clock slew against 60. Commit 5aa7071 adds a hold ECO
+  (launching and capturing flip-flops made RVT) and keeps 35% of slew in
+  hand in repair; a rebuild of the top from placement with them has not
+  been signed off yet. The clock slew has no fix yet.
+- Release: by the top's bench alone, which is what a release counts, the
+  bank catches 25 and the walk engine 24 of 30 mutants, against 26.
+  `runs/mutants.rst` gives each survivor's reason; each partition meets the
+  bar with its own bench.
+- DR-26 and DR-27 (the fence bound at a 16-cycle DRAM, and a fence with the
+  free-frame list empty) have their tests planned, not written.
+- Known behaviours, specified: a burst of changes to more pages of one bank
+  than its pending table holds fences that bank, and admission closes for
+  every bank until the fence lifts, within 1,200 cycles once DRAM answers
+  while the free-frame list has frames; merges stall when firmware keeps
+  the free-frame list full and nothing splits.
