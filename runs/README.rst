@@ -337,11 +337,13 @@ Records
   measured register insertion delay.
 - ``ci_time.rst``: CI's steps side by side.
 - ``clean_run.rst``: the first ``make signoff`` from a clean checkout.
+- ``release_1.0.rst``: the release record.
 
 Pictures
 --------
 
-- ``img/rme_final.png``: the top after routing.
+- ``img/rme_final.png``: the top after routing, clean run.
+- ``img/rme_floorplan.png``: the top's partitions and their straps, clean run.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions
   after routing, M2 to M5 (the walk engine at 77.76 um).
 - ``img/rme_place.png``: the top after global route of the previous build.

@@ -1,0 +1,33 @@
+Release 1.0
+===========
+
+Release 1.0 rests on the clean ``make signoff`` of commit 8a7ba0e
+(``clean_run.rst``), the release runs on its databases, and ``make
+handoff`` built from them. It is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - result
+   * - ``make -j3 signoff`` from an empty build folder
+     - ``bank-signoff-8``, ``walk-signoff-7``, ``top-signoff-5``, ``own-4``
+     - bank PASS, walk engine PASS, top FAIL (hold at FF, slew at SS, one
+       clock pin); flat timing fails on the same hold
+   * - ``signoff run --release``
+     - ``bank-release-1``, ``walk-release-1``
+     - FAIL at both on mutants by ``rme_tb`` alone (25 and 24 of 30, bar
+       26); every other check passed and every figure matched the record
+   * - ``signoff run --release`` at the top
+     - not run
+     - its normal run already fails
+   * - ``make handoff``
+     - from the clean run's final databases, at commit 60df98c
+     - 44 files, 638 MB, every sha256 in ``MANIFEST``; the resolved SDC,
+       port budgets and pin orders equal the committed ones in
+       ``handoff/``
+
+The misses, their causes and the attempts made stand in
+``signoff/pending``, ``clean_run.rst``, ``top_stages.rst`` and
+``mutants.rst``. The views in ``build/handoff/`` are built, not committed.

@@ -119,6 +119,17 @@ inputs changes. Every own check has a self-test target (`scan-shift-selftest`,
 `layout-figures-selftest`) that feeds it a spoiled input and passes only if
 the check fails on it.
 
+## Release
+
+Release 1.0 is the clean `make signoff` of commit 8a7ba0e, its release runs
+and the hand-off views that `make handoff` built from its databases
+(`runs/release_1.0.rst`). It is not signed off: the top fails its own
+sign-off on hold, slew and one clock pin, and a release run fails at both
+partitions on mutants counted by the top's bench alone. The hand-off views
+(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, port budgets and
+pin orders, with a manifest) are built in `build/handoff/`, and the text
+views are committed under `handoff/`.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the pipeline, the bank and walk
