@@ -164,6 +164,42 @@ and the fix.
      - 
      - 
      - 
+   * - ``clean-1``
+     - bank, clean run (``clean_run.rst``)
+     - final (GDS)
+     - +71.1 (flow, SS), +127.2 (sign-off)
+     - 0
+     - +12.4 (flow, FF), +13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 4,089
+   * - ``clean-1``
+     - walk engine, clean run
+     - final (GDS)
+     - +8.5 (sign-off; the flow's -15.8 is the free ``scan_en`` input)
+     - 0
+     - +13.6 (flow, FF), +14.8 (sign-off, FF)
+     - 0
+     - 0
+     - 5,752
+   * - ``clean-1``
+     - top, clean run
+     - final (GDS, partitions merged)
+     - +34.7 (flow, SS), +24.3 (sign-off)
+     - 0
+     - -7.4 (flow and sign-off, FF)
+     - 0
+     - 0
+     - 5,545 own
+   * - ``top-route-4``
+     - top, from placement with the hold ECO and 35% slew margin
+     - final (GDS)
+     - +15.9 (flow, SS)
+     - 0
+     - +4.6 (flow, FF)
+     - 0
+     - 
+     - 
    * - ``flat-1``
      - all levels, flat
      - final netlists and SPEF
