@@ -317,6 +317,11 @@ these figures are estimates.
      - FAIL
      - hold -7.4 ps at FF (5 endpoints), slew 0.3331 ns (6 pins at SS),
        clock slew 65.6 ps at one register; setup +24.3 ps, IR 0.863%
+   * - ``top-signoff-6``
+     - top rebuilt from placement on commit 5aa7071 (``clean_run.rst``)
+     - FAIL
+     - hold -4.2 ps at FF on one ``clk_lite`` to ``clk`` path, clock slew
+       65.2 ps at one register; slews, IR, DRC, LVS and levels pass
    * - ``bank-release-1``, ``walk-release-1``
      - partitions, clean run, ``--release``
      - FAIL

@@ -160,3 +160,18 @@ Our own checks (run ``own-4``)
 
 The whole last start took 184 minutes of wall time at 7 threads a level,
 from the partitions' detailed route to the end of our own checks.
+
+The top rebuilt with the fixes (``top-signoff-6``)
+---------------------------------------------------
+
+The top was built again from placement on commit 5aa7071, on the clean
+run's partitions, with the hold ECO and 35% of slew kept in hand, and
+signed off with the partitions' clean-run reports beside it. The slew
+misses are gone (no pin over at any corner) and so are the five delay-line
+hold misses; the ECO made two launching flip-flops RVT and read FF hold
++4.6 ps. Sign-off found one new hold miss at FF, -4.2 ps from
+``u_control.request_merge`` (``clk_lite``) to ``u_control.frame_valid``
+(``clk``), which the flow's session with both corners loaded read as met:
+there, the generated clock's latency mixes the corners. The clock slew at
+``u_reset.pin_stage`` stays (65.2 ps). The run is FAIL on slack and clocks,
+with 28 checks passed, setup +23.6 ps at SS and IR 0.863% / 0.767%.

@@ -3,19 +3,19 @@ rme,bench_hit_gbytes_per_s,64
 rme,bench_hit_window_end_ns,6842.5
 rme,bench_hit_window_start_ns,2834.5
 rme,bench_latency_cycles,8
-rme,cell_area_um2,5544.57
+rme,cell_area_um2,5585.41
 rme,core_area_um2,114711
 rme,die_area_um2,115200
 rme,excepted_endpoints,5
 rme,exceptions,3
-rme,hold_slack_ns,-0.007403
+rme,hold_slack_ns,-0.004215
 rme,latency_spread_cycles,0
 rme,period_ns,1
-rme,power_mw,153.92
-rme,setup_slack_ns,0.024282
+rme,power_mw,153.535
+rme,setup_slack_ns,0.023638
 rme,synth_cells,20988
 rme,timed_endpoints,36555
-rme,wire_length_um,675570
+rme,wire_length_um,674174
 rme_bank,bench_hit_gbytes_per_s,64
 rme_bank,bench_hit_window_end_ns,6842.5
 rme_bank,bench_hit_window_start_ns,2834.5

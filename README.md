@@ -21,18 +21,20 @@ macros.
 and an empty build folder (commit 8a7ba0e, `runs/clean_run.rst`) built every
 level from synthesis to GDS and ran `signoff run` in both modes at SS, TT
 and FF with extracted parasitics. The bank (`bank-signoff-8`) and the walk
-engine (`walk-signoff-7`) pass. The top (`top-signoff-5`) fails on hold at
-FF (-7.4 ps, 5 endpoints), slew at SS (6 pins, 0.3331 ns) and the clock
-slew of one register (65.6 ps), each listed in `signoff/pending`. Commit
-5aa7071 carries fixes for the first two; they are not yet signed off. A
-release run (`--release`) fails at both partitions on mutants by the top's
-bench alone (bank 25 and walk engine 24 of 30, bar 26).
+engine (`walk-signoff-7`) pass. The top (`top-signoff-5`) failed on hold at
+FF, slew at SS and the clock slew of one register. Rebuilt from placement
+with a hold ECO and more slew margin (commit 5aa7071, `top-signoff-6`), its
+slews pass and two misses remain: hold at FF on one `clk_lite` to `clk`
+path (-4.2 ps) and the clock slew at the reset's first register (65.6 ps
+in `top-signoff-5`), both in `signoff/pending`. A release run (`--release`)
+fails at both partitions on mutants by the top's bench alone (bank 25 and
+walk engine 24 of 30, bar 26).
 
 ## Targets and results
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +127.2 ps, walk engine +8.5 ps, top +24.3 ps; hold at FF: bank +13.1 ps, walk engine +14.8 ps, top -7.4 ps on 5 delay-line hops (missed) | `bank-signoff-8`, `walk-signoff-7`, `top-signoff-5` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +127.2 ps, walk engine +8.5 ps, top +24.3 ps (+23.6 ps rebuilt); hold at FF: bank +13.1 ps, walk engine +14.8 ps, top -7.4 ps on 5 delay-line hops, then -4.2 ps on one `clk_lite` to `clk` path rebuilt (missed) | `bank-signoff-8`, `walk-signoff-7`, `top-signoff-5`, `top-signoff-6` |
 | flat timing across the levels with extracted parasitics | func SS setup +8.6 ps, hold +30.2 ps; func and shift FF hold -7.4 ps on the same 5 hops (missed); shift SS passes | `make flat-timing`, run `own-4` |
 | port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew at SS bank 5.2 ps, walk engine 15.5 ps, top 31.4 ps | sign-off runs above |
 | skew across the partition boundaries (our bar, 50 ps) | worst 39.6 ps (walk engine to top, SS) | `make clock-report`, run `own-4` |
@@ -44,7 +46,7 @@ bench alone (bank 25 and walk engine 24 of 30, bar 26).
 | outline 2:1, die areas fixed at RTL freeze | 480 x 240 um (115,200 um2), bank 12,969 um2, walk engine 11,388 um2, all within their goals | sign-off `goals` |
 | static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.749% / 0.387%, walk engine 0.459% / 0.684%, top 0.863% / 0.767% | sign-off runs above |
 | clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 65.6 ps at one register (missed) | sign-off runs above |
-| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.3331 ns on 6 pins at SS (missed) | sign-off runs above |
+| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.3331 ns on 6 pins at SS, none over when rebuilt | sign-off runs above |
 | DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off runs above |
 | coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.4% and 98.4%, top 99.5% and 98.7% | sign-off runs above |
 | mutants 26 of 30 and 14 of 20 | top 26 and 19; with each partition's own bench, bank 28 and 19, walk engine 26 and 16; by the top's bench alone, which is what a release counts, bank 25 and walk engine 24 (missed at release) | sign-off runs above, `bank-release-1`, `walk-release-1`, `runs/mutants.rst` |
@@ -146,14 +148,12 @@ views are committed under `handoff/`.
 
 Every row of `signoff/pending` names its figure and run; in short:
 
-- Top, from `top-signoff-5`: hold at FF misses by 7.4 ps on five hops of the
-  delay line's last stage (85 ps between the two leaves), six pins at SS
-  are over the slew limit (0.3331 ns) on delay-line hops driven by x1 scan
-  flip-flops, and the reset's first register, at its pin on the south edge,
-  sees 65.6 ps of clock slew against 60. Commit 5aa7071 adds a hold ECO
-  (launching and capturing flip-flops made RVT) and keeps 35% of slew in
-  hand in repair; a rebuild of the top from placement with them has not
-  been signed off yet. The clock slew has no fix yet.
+- Top: hold at FF misses by 4.2 ps on one path from `clk_lite` to `clk`
+  (`u_control.request_merge` to `frame_valid`, `top-signoff-6`), which the
+  flow's ECO read as met because its session mixes the corners in the
+  generated clock's latency; and the reset's first register, at its pin on
+  the south edge, sees 65.6 ps of clock slew against 60 (`top-signoff-5`),
+  with no leaf of the register tree within 55 um. Neither has a fix yet.
 - Release: by the top's bench alone, which is what a release counts, the
   bank catches 25 and the walk engine 24 of 30 mutants, against 26.
   `runs/mutants.rst` gives each survivor's reason; each partition meets the
