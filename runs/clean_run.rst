@@ -132,8 +132,8 @@ to ``build/release/`` rather than ``build/signoff/``, because the top's
 levels check takes the latest complete run on a partition's GDS. Both
 failed on mutants alone (``bank-release-1``: 25 of 30 by ``rme_tb``,
 ``walk-release-1``: 24 of 30, bar 26); every other check passed and the
-figures matched the record. The top's release run was not made, since its
-normal run already fails.
+figures matched the record. The top's release run (``top-release-1``, in a
+folder of its own) failed on the same three checks as its normal run.
 
 Our own checks (run ``own-4``)
 ------------------------------

@@ -20,8 +20,9 @@ handoff`` built from them. It is not signed off.
      - FAIL at both on mutants by ``rme_tb`` alone (25 and 24 of 30, bar
        26); every other check passed and every figure matched the record
    * - ``signoff run --release`` at the top
-     - not run
-     - its normal run already fails
+     - ``top-release-1``
+     - FAIL on slack, electrical and clocks, as its normal run; mutants
+       (26 of 30 by ``rme_tb``) and the record passed
    * - ``make handoff``
      - from the clean run's final databases, at commit 60df98c
      - 44 files, 638 MB, every sha256 in ``MANIFEST``; the resolved SDC,
