@@ -3,7 +3,7 @@ Elbert-RME interface
 
 Elbert-RME sits between the host link controller on the west edge and the
 media front end on the east edge. Host requests go in on ``host_req_``
-and comes out on ``media_req_`` a fixed number of cycles later, either with a
+and come out on ``media_req_`` a fixed number of cycles later, either with a
 device address or marked unresolved. An unresolved request is finished by a
 completion with the same tag on ``media_cpl_``. Merges of split pages leave
 on ``media_merge_`` and are answered on ``media_mdone_``. The block reads and
@@ -19,8 +19,8 @@ Host requests
 
 A request is taken at a rising edge of ``clk`` where ``host_req_valid`` and
 ``host_req_ready`` are both high. ``host_req_ready`` comes from a register
-and never depends on ``host_req_valid``, so the host link controller may
-change or withdraw a request that has not been taken.
+and does not depend on ``host_req_valid``. The host link controller may
+therefore change or withdraw a request that has not been taken.
 
 .. list-table:: West ports
    :header-rows: 1
@@ -68,7 +68,7 @@ change or withdraw a request that has not been taken.
      - clk
      - byte enables, bit ``i`` for byte ``i`` of the line, passed through
 
-``host_req_ready`` is low during ``rst_n``, until every bank has swept its
+``host_req_ready`` is low during ``rst_n``, until all banks have swept their
 caches after it, and in any cycle where one of these holds:
 
 * the requests in flight have used up the media credits,
@@ -91,8 +91,9 @@ A request taken at rising edge ``t`` drives ``media_req_`` from rising edge
 ``t + 8`` for one cycle (``LATENCY``), whichever bank served it. There is no
 ready. Each request uses one credit, and the media front end returns a
 credit by raising ``media_req_credit`` for one cycle. The block starts with
-``MEDIA_CREDITS`` (32) after ``rst_n`` and never holds more, so the media
-front end must not return more credits than it has received requests.
+``MEDIA_CREDITS`` (32) after ``rst_n`` and does not hold more. The media
+front end must therefore not return more credits than it has received
+requests.
 Credits may come back in consecutive cycles.
 
 .. list-table:: East ports, requests
@@ -157,7 +158,7 @@ Credits may come back in consecutive cycles.
      - clk
      - returns one credit
 
-Target and address are zero on every request that is not resolved with
+Target and address are zero on a request that is not resolved with
 ``STATUS_OK``. A flash address is ``{flash_page, line, 6'b0}`` and a DRAM
 address is ``{1'b0, frame, line, 6'b0}``. For example, line 5 of a page held
 in flash page ``0x0001234`` is flash address ``0x0_0123_4140``, and the same
@@ -165,7 +166,7 @@ line in frame ``0x42`` is DRAM address ``0x0_0004_2140``.
 
 A read goes to the frame when the page is split and the line's map bit is
 set, and to the flash page otherwise. A write goes out resolved only when
-its line is already in the frame. Every other write to a mapped page
+its line is already in the frame. Any other write to a mapped page
 changes the mapping and leaves unresolved. Reads and writes of an unmapped
 page leave resolved with ``STATUS_UNMAPPED`` when its page entry is cached,
 and otherwise complete with that status after the walk.
@@ -175,8 +176,8 @@ Completions
 
 ``media_cpl_`` uses valid and ready. Valid and the payload stay unchanged
 from the cycle valid rises until the edge where ready is high. The block
-sends one completion for each unresolved request, and never before
-the request itself has left on ``media_req_``.
+sends one completion for each unresolved request, and not before the
+request itself has left on ``media_req_``.
 
 .. list-table:: East ports, completions
    :header-rows: 1
@@ -348,13 +349,13 @@ The media front end must execute requests, completions and merge commands in
 the order they leave the block, and an unresolved request when its
 completion leaves. A transfer leaves at the edge where it is taken (for
 ``media_req_``, the edge after ``media_req_valid`` rises). Transfers that
-leave in the same cycle on different groups never depend on each other, so
-their order is free.
+leave in the same cycle on different groups do not depend on each other,
+and their order is free.
 
-With that rule every read returns the data of the newest write to its line
+With that rule each read returns the data of the newest write to its line
 that the block took before the read. The cases below are those where two
-requests, or a request and the block's own work, meet on one line, page,
-frame or resource.
+requests, or a request and the work of the block itself, meet on one line,
+page, frame or resource.
 
 Read after write of one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +364,8 @@ A write to a line already in the frame leaves resolved, and a later read of
 the line leaves after it, resolved to the same frame line. A write that
 changes the mapping leaves unresolved and marks its line in the page's
 pending entry. Later reads of that line wait and complete after the
-write's completion, at any distance from one cycle upward, so it never reads
-the old flash line. Reads of other lines of the page are not held back. A
+write's completion, at any distance from one cycle upward, and none of them
+reads the old flash line. Reads of other lines of the page are not held back. A
 write that misses in the cache waits for the walk like later accesses of
 its page that miss, and their completions leave in the order the requests
 were taken, before any request resolved from the cache fill that follows.
@@ -396,14 +397,14 @@ A frame freed by a merge goes back to the free-frame list only after every
 request resolved to it has left the block. A later split may then take the
 same frame. Because the media front end executes in order, no access of the
 old page sees data of the new one, and lines of the reused frame whose map
-bit is clear are never read.
+bit is clear are not read.
 
 Free-frame push against a merge return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The free-frame list holds 32 frames. A push by firmware (``FRAME_PUSH``) is
 refused with ``SLVERR`` unless the list has room for it beyond one frame for
-every merge in flight, so a merge in flight always has room to return its
+each merge in flight. This keeps room for each merge in flight to return its
 frame. A list that firmware has filled before a merge starts has no such
 room, and that merge's close waits until a frame leaves the list. When
 a push and a return arrive together, the return is written first and the
@@ -457,9 +458,9 @@ Elbert-RME specification ("Errors, scrubs and the fence") bounds that time
 once DRAM answers. A fence can come back at once when the requests admitted
 next change more pages of the bank than its table has room for. That bound
 holds only while the free-frame list has frames. With the list empty, the
-pages that the fence exposed wait for a walk context that never frees, and
-admission stays closed for every bank until firmware pushes a frame or a
-merge returns one, so firmware must keep frames in the list.
+pages that the fence exposed wait for a walk context that does not free, and
+admission stays closed for all banks until firmware pushes a frame or a
+merge returns one. Firmware must therefore keep frames in the list.
 
 Waiting for a frame
 ~~~~~~~~~~~~~~~~~~~
@@ -469,19 +470,19 @@ completion and those queued behind it on the same page follow once firmware
 pushes a frame or a merge returns one. One walk context is kept for merges,
 so a merge can always start and free a frame. While the list stays empty,
 enough such writes to one bank can fence it, and admission then closes for
-every bank (see "Fenced bank").
+all banks (see "Fenced bank").
 
 Device DRAM
 -----------
 
 The walk engine is an AXI4 master with a 256-bit data bus. Each transfer
 is one beat (``len`` 0, ``INCR``) of one table record, naturally aligned,
-with the data on the byte lanes that the address selects: 8 bytes for a
-level-1 entry, 4 for a page entry and 16 for a line-map record. Level-1
+with the data on the byte lanes that the address selects (8 bytes for a
+level-1 entry, 4 for a page entry and 16 for a line-map record). Level-1
 entries are only read. The transfer's ID is its walk context (0 to 11), so
 all table accesses of one page use one ID and the slave must complete
 accesses of one ID in order. Up to 12 walks are in flight. A response of
-``OKAY`` or ``EXOKAY`` is a success, ``SLVERR`` and ``DECERR`` are
+``OKAY`` or ``EXOKAY`` is a success, and ``SLVERR`` and ``DECERR`` are
 failures. A read that follows the write response for the same address must
 return the written data.
 
@@ -618,13 +619,13 @@ return the written data.
 Fixed fields
 ~~~~~~~~~~~~
 
-The fields below never change, and the DRAM controller's port may rely on
-them. A page entry's
-reserved bit 31 and a line-map record's bits 127:92, which carry no field,
-are always written as zero. The record is repeated across the data bus
-(a page entry in every 32-bit word, a line-map record in both 128-bit
-halves), so in every position that a write can select, bit 31 of the words
-on byte lanes 8 to 11 and 12 to 15 of each half is such a reserved bit.
+The fields below do not change, and the DRAM controller's port may rely on
+them. A page entry's reserved bit 31 and a line-map record's bits 127:92,
+which carry no field, are always written as zero. The record is repeated
+across the data bus (a page entry in each 32-bit word, a line-map record in
+both 128-bit halves). In each position that a write can select, bit 31 of
+the words on byte lanes 8 to 11 and 12 to 15 of each half is therefore such
+a reserved bit.
 
 .. list-table:: Fixed AXI4 fields
    :header-rows: 1
@@ -634,7 +635,7 @@ on byte lanes 8 to 11 and 12 to 15 of each half is such a reserved bit.
      - because
    * - ``dram_awlen``, ``dram_arlen``
      - 0
-     - every transfer is a single beat
+     - each transfer is a single beat
    * - ``dram_awburst``, ``dram_arburst``
      - ``INCR`` (1)
      - single beats use the usual burst type
@@ -842,12 +843,12 @@ undefined.
 ECC error injection
 ~~~~~~~~~~~~~~~~~~~
 
-``ECC_INJECT`` damages one cache word in a known place, so firmware and the
-testbench can see correction and scrubbing work. The injection is applied to
+``ECC_INJECT`` damages one cache word in a known place, which lets firmware and
+the testbench see correction and scrubbing at work. The injection is applied to
 the next update of bank ``BANK`` that writes the chosen word kind with valid
-data, which is usually the next cache fill of that bank. The bits are
-flipped as the word is written, in the fields that make the device address,
-so a correction that fails shows as a wrong address and not only as a miss.
+data, which is usually the next cache fill of that bank. The bits are flipped
+as the word is written, in the fields that make the device address, so a
+correction that fails shows as a wrong address and not only as a miss.
 
 .. list-table:: Bits flipped by ``ECC_INJECT``
    :header-rows: 1
@@ -930,19 +931,21 @@ Other ports
      - ends of chains 0 and 1, each on its chain's clock
 
 A neighbour on ``clk_lite`` (the AXI4-Lite master) runs from ``clk`` and
-moves only in cycles where ``lite_phase`` is high, so its edges are the
+moves only in cycles where ``lite_phase`` is high. Its edges are then the
 block's ``clk_lite`` edges.
 
 Port timing
 -----------
 
 Each port has a budget outside the block, counted from the mean clock
-arrival at the block's port registers. The neighbour may use up to the
-budget before an input pin and must allow it after an output pin. The
-minimum delay is 0 ps, with 8 ps hold uncertainty. The block is timed with a
-``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. Inside the
-block, a port path has the period less the budget and the 30 ps setup
-uncertainty.
+arrival at the block's port registers of its clock. The neighbour may use up
+to the budget before an input pin and must allow it after an output pin. The
+minimum delay is 0 ps, with 8 ps hold uncertainty, so inputs must not change
+before that reference edge and outputs may change right at it. The block is
+timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
+output, and a weaker driver or a larger load comes out of the neighbour's
+budget. Inside the block, a port path has the period less the budget and the
+30 ps setup uncertainty.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -967,10 +970,15 @@ uncertainty.
      - clk_lite, 2.0 ns
      - 1.0 ns
      - 970 ps
-   * - ``rst_n``, ``lite_phase``, ``scan_``
+   * - ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[0]``,
+       ``scan_out[0]``
      - clk, 1.0 ns
      - 450 ps
      - 520 ps
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - clk_lite, 2.0 ns
+     - 450 ps
+     - 1,520 ps
    * - all ports in scan shift
      - clk, 10 ns (clk_lite, 20 ns)
      - 2.0 ns
@@ -980,9 +988,10 @@ Resets at the ports
 -------------------
 
 ``rst_n`` resets the whole block and is also the reset of the host link
-controller, the media front end and the DRAM controller's port. Every
-transfer, credit, tag and merge outstanding on ``host_req_``, ``media_`` and
-``dram_`` is dropped on both sides. ``ctl_aresetn`` resets the control
+controller, the media front end and the DRAM controller's port. All
+transfers, credits, tags and merges outstanding on ``host_req_``,
+``media_`` and ``dram_`` are dropped on both sides, and nothing carries over
+a reset in either direction. ``ctl_aresetn`` resets the control
 domain alone. The minimum lengths and the time from reset to ready are given
 in the specification's "Resets" section.
 
@@ -993,7 +1002,7 @@ in the specification's "Resets" section.
      - ``rst_n`` low
      - ``ctl_aresetn`` low alone
    * - ``host_req_ready``
-     - low, until every bank has swept its caches
+     - low, until all banks have swept their caches
      - unchanged
    * - ``media_req_valid``, ``media_cpl_valid``, ``media_merge_valid``
      - low
@@ -1018,16 +1027,15 @@ in the specification's "Resets" section.
      - high, because ``clk_lite`` runs at the core rate
      - unchanged
 
-``ctl_aresetn`` alone clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ECC_INJECT``
-(an armed injection not yet applied is cancelled) and the three counters,
-and drops the AXI4-Lite transfer in progress, whose master is reset by the
-same signal. ``L1_BASE_LO``,
-``L1_BASE_HI``, ``STATUS.FAILED`` and ``FAILED_PAGE`` are kept, because the
-walk engine and the host traffic go on. A frame push or merge request whose
-strobe has already reached the walk engine completes there even though its
-response is lost, and ``STATUS.FREE_FRAMES`` shows whether a pushed frame
-was taken. Events in other units while the control domain is in reset are
-not counted.
+``ctl_aresetn`` alone clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ECC_INJECT`` (an
+armed injection not yet applied is cancelled) and the three counters, and drops
+the AXI4-Lite transfer in progress, whose master is reset by the same signal.
+``L1_BASE_LO``, ``L1_BASE_HI``, ``STATUS.FAILED`` and ``FAILED_PAGE`` are kept,
+because the walk engine and the host traffic go on, and the last two are
+cleared only by ``rst_n``. A frame push or merge request whose strobe has
+already reached the walk engine completes there even though its response is
+lost, and ``STATUS.FREE_FRAMES`` shows whether a pushed frame was taken. Events
+in other units while the control domain is in reset are not counted.
 
 An access offered in the first cycle after either reset ends is held until
 the block takes it and is then handled normally.
