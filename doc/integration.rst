@@ -1,13 +1,12 @@
 Elbert-RME integration notes
 ============================
 
-Elbert-RME is the sub-page remap engine of the CXL memory expander. It
-takes 64-byte requests from the host link controller on its west edge and
-hands each one to the media front end on its east edge exactly eight cycles
-later, with a flash or DRAM address, or marked unresolved with a completion
-to follow. It reads and writes the page table in device DRAM through an AXI4
-master and is configured by firmware through an AXI4-Lite slave, both on the
-north edge.
+Elbert-RME is the sub-page remap engine of the CXL memory expander. It takes
+64-byte requests from the host link controller on its west edge and hands each
+one to the media front end on its east edge eight cycles later, with a flash or
+DRAM address, or marked unresolved with a completion to follow. It reads and
+writes the page table in device DRAM through an AXI4 master and is configured
+by firmware through an AXI4-Lite slave, both on the north edge.
 
 The block is delivered as one hard block in ASAP7 with one clock input, one
 supply pair and two synchronous resets. It holds the top ``rme``, four
@@ -16,11 +15,13 @@ copies of the bank partition ``rme_bank`` and the walk engine partition
 interface, and the floorplan, clocking, resets and power are derived in
 Elbert-RME specification.
 
-The block is not signed off yet. The bank passes (``bank-signoff-7``). The
-walk engine is open on its VSS drop and on the slew at the far loads of
-``scan_en`` (``walk-signoff-6``), and the top on four slew pins, the worst
-on the wire from a host input (``top-signoff-4``). Every measured figure
-below names the run it comes from.
+The block is not signed off. The measured figures below come from the
+second layout pass and name their runs. In that pass the bank passed
+(``bank-signoff-7``), the walk engine was open on its VSS drop and on the
+slew at the far loads of ``scan_en`` (``walk-signoff-6``), and the top was
+open on four slew pins, the worst on the wire from a host input
+(``top-signoff-4``). The clean run that followed is recorded in
+``runs/clean_run.rst`` and its figures are not repeated here.
 
 Outline and pins
 ----------------
@@ -51,7 +52,7 @@ on the north edge between the two upper banks.
    * - north
      - ``dram_``
      - 682
-     - M7, each pin right above the walk engine's own port
+     - M7, each pin right above the matching walk engine port
      - DRAM controller
    * - north
      - ``ctl_``
@@ -107,18 +108,17 @@ nothing is asynchronous.
      -
      - high in the core cycle that ends with a ``clk_lite`` rising edge
 
-``clk_lite`` rises with every second rising edge of ``clk`` and is high for
-half a core cycle. The AXI4-Lite master must run from ``clk`` and move only
-in cycles where ``lite_phase`` is high, so that its edges are the block's
-``clk_lite`` edges. During ``rst_n`` the divider's gate is held open,
+The AXI4-Lite master must run from ``clk`` and move only in cycles where
+``lite_phase`` is high, so that its edges are the block's ``clk_lite``
+edges. During ``rst_n`` the divider's gate is held open,
 ``clk_lite`` runs at the core rate and ``lite_phase`` stays high.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so the neighbours' registers on those paths should be clocked at
-that time. The chip's tree drives the ``clk`` pin and the block's own tree
+that time. The chip's tree drives the ``clk`` pin and the block's tree
 takes over from there. The hand-off Liberty views include that delay, and
 the chip's tree must be balanced to the ``clk`` pin with it. The figures
-below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in every mode of the
+below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in both modes of the
 sign-off.
 
 .. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-4``)
@@ -150,54 +150,28 @@ AXI4-Lite reset on ``clk_lite`` and resets the control domain alone, while
 host traffic, walks and merges go on. Both together act as ``rst_n``. No
 port accepts a transfer while the logic behind it is in reset.
 
-.. list-table:: Reset lengths and reset to ready
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - back to ready (specification)
-     - measured
-   * - ``rst_n``
-     - low at 8 rising edges of ``clk`` in a row
-     - ``host_req_ready`` high at most 300 ``clk`` cycles after the first
-       rising edge with ``rst_n`` high
-     - 263 cycles (testbench run ``+test=resets``)
-   * - ``ctl_aresetn``
-     - low at 2 rising edges of ``clk_lite`` in a row (4 ``clk`` cycles)
-     - the slave's ready outputs high at most 2 ``clk_lite`` cycles after
-       the first ``clk_lite`` edge with ``ctl_aresetn`` high
-     - no figure recorded
-
-Every valid and ready output reaches its reset level by the fourth rising
-edge of ``clk`` with ``rst_n`` low, and by the first ``clk_lite`` edge for
-``ctl_aresetn`` alone. Payload and status fields are not reset and mean
-something only while their valid is high. Of the 263 cycles, 256 are the
-banks' sweep, which writes every set of every cache invalid before
-``host_req_ready`` rises. After ``rst_n`` the free-frame list is empty and
-every register is at its reset value, so firmware must set the block up
-again. ``ctl_aresetn`` keeps ``L1_BASE_LO``, ``L1_BASE_HI``,
-``STATUS.FAILED`` and ``FAILED_PAGE``.
+The minimum lengths, the time from each reset to ready with the measured
+figure for ``rst_n``, and the reset levels of the outputs are given in the
+"Resets" section of Elbert-RME specification. What each port does during a
+reset, and which registers ``ctl_aresetn`` keeps, is in the "Resets at the
+ports" section of Elbert-RME interface. Most of the time from ``rst_n`` to
+ready is the banks' sweep of 256 sets, which writes each cache word invalid
+before ``host_req_ready`` rises. The time from ``ctl_aresetn`` to ready has
+not been measured. After ``rst_n`` the free-frame list is empty and the
+registers are at their reset values, and firmware must set the block up
+again as listed below.
 
 What the neighbours must do
 ---------------------------
 
 ``rst_n`` must be the same reset that the host link controller, the media
-front end and the DRAM controller's port receive. When it is asserted the
-block drops every transfer, credit, tag and merge outstanding on
-``host_req_``, ``media_`` and ``dram_``, and each neighbour must drop its
-own side of them. Nothing carries over a reset in either direction.
+front end and the DRAM controller's port receive. Each neighbour must drop
+its side of the transfers outstanding at the reset, as the interface's
+"Resets at the ports" section states.
 
-After ``rst_n`` the block holds 32 media credits (``MEDIA_CREDITS``), so the
-media front end must be able to take 32 requests before it returns any
-credit. It returns at most one credit for each request it has received,
-never more in total, and may return them in consecutive cycles.
-
-Requests that left before a merge's commit may still read the old flash
-page that the merge command named. The block sends a release message for
-that page (``media_merge_release`` set) once every such request has left.
-The media front end must keep the page readable until the release and may
-then erase or reuse it, and a read of a released page is an error. A merge
-done with an error sends no release, and the old flash page stays mapped.
+After ``rst_n`` the block holds 32 media credits (``MEDIA_CREDITS``), and
+the media front end must be able to take 32 requests before it returns any
+credit.
 
 .. list-table:: Rules for the neighbours
    :header-rows: 1
@@ -212,7 +186,9 @@ done with an error sends no release, and the old flash page stays mapped.
        leave the block. Merges the old flash line into the frame line on
        completions with ``media_cpl_fill`` set. Answers every merge command
        on ``media_mdone_`` with its id, in any order between ids. Follows
-       the credit and release rules above.
+       the credit rule above, and keeps a flash page named by a merge
+       command readable until its release message (Elbert-RME interface,
+       "Merge commands and flash page release").
    * - DRAM controller
      - Serves single-beat transfers of 4, 8 or 16 bytes on the 256-bit bus,
        completes the transfers of one ID in order, and returns the written
@@ -257,13 +233,13 @@ um apart for each net, running north to south across the core.
      - M1 and M2 rails and M5 straps, which also run over the SRAMs and are
        the partitions' supply pins
 
-The specification allows a static drop of 2% on each rail at the slow corner
-(12.6 mV of 0.63 V) and shares it as 1.2% for the top and 0.8% inside a
-partition. The top's run takes every M9 pin shape as an ideal source along
-its whole length, so any drop up to those straps and along them belongs to
-the chip. The drops of the two levels add. The top's worst points on both
-rails lie over the walk engine, and adding the walk engine's own worst
-point, which lies elsewhere in it, gives an upper bound for the block.
+The shares of the static-drop limit between the levels are derived in the
+"Power" section of Elbert-RME specification. The top's run takes each M9
+pin shape as an ideal source along its whole length, and any drop up to
+those straps and along them belongs to the chip. The drops of the two levels
+add. The top's worst points on both rails lie over the walk engine, and
+adding the walk engine's worst point, which lies elsewhere in it, gives an
+upper bound for the block.
 
 .. list-table:: Static IR drop at SS
    :header-rows: 1
@@ -305,8 +281,9 @@ The block draws 156.3 mW at SS on the testbench's workload
 Scan
 ----
 
-The block has two chains, each from its own ``scan_in`` pin to its own
-``scan_out`` pin, and neither changes clock, so no lockup latch is needed.
+The block has two chains. Each runs from one ``scan_in`` pin to the
+matching ``scan_out`` pin and stays on one clock, and no lockup latch is
+needed.
 
 .. list-table:: Scan chains (``own-3``)
    :header-rows: 1
@@ -324,17 +301,16 @@ The block has two chains, each from its own ``scan_in`` pin to its own
      - 230
      - 4.6 us (230 cycles of 20 ns)
 
-Chain 0 runs from ``scan_in[0]`` through the partitions' own chains in the
+Chain 0 runs from ``scan_in[0]`` through the partitions' chains in the
 order ``u_bank2``, ``u_bank0``, ``u_walk``, ``u_bank1``, ``u_bank3`` (4,809
 stages in each bank and 6,330 in the walk engine), and then through the
-top's own ``clk`` registers to ``scan_out[0]``. Chain 1 holds the
+top's ``clk`` registers to ``scan_out[0]``. Chain 1 holds the
 ``clk_lite`` registers. The divider keeps running while ``scan_en`` is
 high, so chain 1 shifts only on the ``clk`` edges that end a cycle with
 ``lite_phase`` high and is done well before chain 0. Chain 0 therefore sets
-the shift time, about 332 us for each pattern at 100 MHz. ASAP7's scan
-flip-flop has only an inverted output, so every stage inverts. ``make
-scan-shift`` shifts a random pattern through every chain of the final
-netlists and checks every bit and every length.
+the shift time. The ASAP7 scan flip-flop has only an inverted output, and
+each stage inverts. ``make scan-shift`` passed on the final netlists of
+these layouts (run ``own-3``).
 
 ``scan_en`` is low in function and high in shift. The sign-off holds it at
 that value in each mode, so no path from ``scan_en`` is timed at the core
@@ -347,57 +323,13 @@ input buffer see 0.3481 ns of slew at FF against the 0.32 ns limit
 Port budgets
 ------------
 
-Each port has a budget outside the block, counted from the mean clock
-arrival at the block's port registers of its clock (see "Clocks" for the
-figures). A neighbour may use up to the budget before an input pin and must
-allow it after an output pin. The minimum delay is 0 ps, so inputs must
-not change before that reference edge, and outputs may change right at it.
-The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF
-on each output, and a weaker driver or a larger load comes out of the
-neighbour's budget. Inside the block a port path has the period less the
-budget and the 30 ps setup uncertainty.
-
-.. list-table:: Port budgets
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - outside, in and out
-     - inside the block
-   * - ``host_req_``
-     - ``clk``, 1.0 ns
-     - 450 ps
-     - 520 ps
-   * - ``media_``
-     - ``clk``, 1.0 ns
-     - 400 ps
-     - 570 ps
-   * - ``dram_``
-     - ``clk``, 1.0 ns
-     - 550 ps
-     - 420 ps
-   * - ``ctl_``
-     - ``clk_lite``, 2.0 ns
-     - 1.0 ns
-     - 970 ps
-   * - ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[0]``,
-       ``scan_out[0]``
-     - ``clk``, 1.0 ns
-     - 450 ps
-     - 520 ps
-   * - ``scan_in[1]``, ``scan_out[1]``
-     - ``clk_lite``, 2.0 ns
-     - 450 ps
-     - 1,520 ps
-   * - every port in ``shift``
-     - ``clk``, 10 ns (``clk_lite``, 20 ns)
-     - 2.0 ns
-     - at least 7.97 ns
-
-Every port met its budget at SS, TT and FF in ``top-signoff-4``, and the
-worst port paths are below. The top's worst setup path starts at
-``media_cpl_ready``. The hold margin on host inputs at FF is only 3.2 ps,
-so the host link controller's registers must not be clocked ahead of the
+The budget of each port, the driver and load that it assumes, and the share
+left inside the block are given in the "Port timing" section of Elbert-RME
+interface. The budgets count from the mean clock arrival at the port registers
+that "Clocks" gives above. In ``top-signoff-4`` all ports met their budgets at
+SS, TT and FF, and the worst port paths are below. The top's worst setup path
+starts at ``media_cpl_ready``. The hold margin on host inputs at FF is only 3.2
+ps, so the host link controller's registers must not be clocked ahead of the
 reference edge by more than that.
 
 .. list-table:: Worst port paths in ``func`` (``top-signoff-4``)
@@ -424,9 +356,10 @@ reference edge by more than that.
      - +58.7 ps
      - ``u_walk`` to ``dram_arsize[1]``
 
-The SDC sets the budgets with ``at_mean_arrival`` from the sign-off tool's
-helpers (``/opt/signoff/sdc.tcl``), so a tool that reads the SDC must
-source them too.
+The flow's SDC sets the budgets with ``at_mean_arrival``, one of the
+procedures that the sign-off tool installs (``/opt/signoff/sdc.tcl``), and a
+tool that reads the flow's SDC must source them too. The hand-off SDC does
+not need them.
 
 Estimates
 ---------
@@ -438,11 +371,11 @@ macro. Every figure that depends on them is an estimate:
 
 * setup and hold on paths that start or end at a macro, in the bank
   (``bank-signoff-7``), the walk engine (``walk-signoff-6``) and flat timing
-  across the levels (``own-3``), where the macros' own delays carry a 10%
-  derate either way,
+  across the levels (``own-3``), where the macro delays carry a 10% derate
+  either way,
 * the block's power, 156.3 mW at SS (``top-signoff-4``), with the 14 macros
   counted at 24 mW,
-* the static IR drop of every level in the table above, which that power
+* the static IR drop of each level in the table above, which that power
   drives.
 
 Known behaviours
@@ -452,45 +385,32 @@ Fenced bank
 ~~~~~~~~~~~
 
 A burst of writes that change the mapping of more pages of one bank than its
-pending table has room for fences that bank. When fewer than three of its 16
-entries are free, the next such write sets the fence (``STATUS.FENCED``).
-While any bank is fenced, admission is closed for every bank, and
-``host_req_ready`` is low from the second cycle after the fence rises to the
-second cycle after it falls. Lookups already in the pipeline that reach the
-fenced bank and match no pending entry leave unresolved and complete after a
-walk. At the ports the fence shows only as ``host_req_ready`` held low and
-as more unresolved requests.
+pending table has room for fences that bank (``STATUS.FENCED``). While any
+bank is fenced, admission is closed for all banks. At the ports the fence
+shows only as ``host_req_ready`` held low and as more unresolved requests.
+Elbert-RME interface ("Fenced bank") gives the rules, and the specification
+("Errors, scrubs and the fence") bounds the time to the lift once DRAM
+answers.
 
-The fence lifts once the walk engine has opened every page that the fence
-turned into a miss. The specification bounds this at 1,200 cycles from the
-first write response, for a DRAM that answers every table access within 16
-cycles, a media front end that takes every completion at once and a
-free-frame list that is not empty. Its worst case comes to 999 cycles. In
+While DRAM holds back write responses the fence lasts until they come. In
 the testbench case ``fence_lift_bank0`` at a depth of 16,
 ``host_req_ready`` was high again 153 cycles after DRAM released its held
-write responses. While DRAM holds back write responses the fence lasts
-until they come, and a fence can come back at once when the requests
-admitted next change more pages of that bank than its table can hold.
-
-With the free-frame list empty, the fence cannot lift until firmware pushes
-a frame or a merge returns one, because the exposed pages wait for a walk
-context that never frees. Admission stays closed for every bank meanwhile,
-so firmware must keep frames in the list. Elbert-RME interface ("Fenced
-bank") and the specification ("Errors, scrubs and the fence") give the
-rules.
+write responses (record ``runs/fence_lift.rst``). With the free-frame list
+empty, the fence cannot lift until firmware pushes a frame or a merge
+returns one, and admission stays closed for all banks meanwhile. Firmware
+must therefore keep frames in the list.
 
 Merges with a full free-frame list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The free-frame list holds 32 frames. A firmware push is refused with
-``SLVERR`` unless the frames in the list, those held by walk contexts and
-those tied to a merge in progress number fewer than 32. A merge's frame is
-counted only once its merge is in progress. If firmware has filled the list
-before that, the merge finds no room for its frame when it ends. It keeps
-the frame, and with it the only merge context, until a split takes a frame
-from the list, and the next merge waits. While nothing splits, merges stall.
-Firmware that runs merges should therefore leave a place in the list for the
-frame that each one returns.
+A firmware push is refused unless the list has room beyond the merges in
+progress (Elbert-RME interface, "Free-frame push against a merge return"). A
+merge's frame is counted only once its merge is in progress. If firmware has
+filled the list before that, the merge finds no room for its frame when it
+ends. It keeps the frame, and with it the only merge context, until a split
+takes a frame from the list, and the next merge waits. While nothing splits,
+merges stall. Firmware that runs merges should therefore leave a place in the
+list for the frame that each one returns.
 
 Hand-off views
 --------------
@@ -506,26 +426,26 @@ file with its view, level, corner or mode and sha256.
      - contents
    * - GDS
      - the assembled layout with the partitions merged in (``rme.gds``), and
-       each partition's own
+       the layout of each partition
    * - LEF
      - the block's abstract: outline, pins, obstructions and power pins
    * - Liberty
      - timing of the block's ports at the slow, typical and fast corner,
-       each written in a session of its own from the SDC without a driving
+       each written in a separate session from the SDC without a driving
        cell
    * - netlist
-     - the final Verilog netlist of every level, with its scan chains, and
-       the synthesis netlist of every level (``*_noscan.v``). Scan flops are
+     - the final Verilog netlist of each level, with its scan chains, and
+       the synthesis netlist of each level (``*_noscan.v``). Scan flops are
        swapped in at the floorplan, so no placed netlist without scan exists.
    * - SPEF
-     - extracted parasitics of every level, one file for every corner
+     - extracted parasitics of each level, one file for each corner
        (ASAP7 has one set of RC rules)
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes of every level as
-       sign-off reads them, with their comments, and with every variable
-       and helper written out, so that they source no other file
+     - constraints of the ``func`` and ``shift`` modes of each level as
+       sign-off reads them, with their comments, and with all variables
+       and procedures written out, so that they source no other file
    * - port budgets
-     - the outside share, hold bound and inside share of every partition
+     - the outside share, hold bound and inside share of each partition
        port in each mode (``budgets/*.csv``)
    * - pin orders
      - the pins of each edge in order: west for the host link controller,
