@@ -20,10 +20,11 @@ checks both exhaustively with rumur.
   specification states.
 
 Both models follow the specification's sections on the pipeline, the bank, the
-walk engine, merges, frames and progress, the fence, and ordering at the media
-front end, with the three changes proposed below. Each rule that the checks
-depend on is a constant in the models. ``make -C model model-faults`` turns
-the rules off one at a time and fails unless each run fails with the
+walk engine, merges, frames and progress and the fence, and the interface's
+ordering rule at the media front end. The findings below changed the
+specification, which now contains each of their fixes. Each rule that the
+checks depend on is a constant in the models. ``make -C model model-faults``
+turns the rules off one at a time and fails unless each run fails with the
 counterexample given here.
 
 Size
@@ -70,8 +71,8 @@ and one for the merge.
      - any
      - 1, and any number while a walk waits for a frame
 
-The pending table has three entries because, with the change proposed in
-finding 2, a hold entry needs three free entries. With three entries, a
+The pending table has three entries because, with the rule of finding 2, a
+hold entry needs three free entries. With three entries, a
 change to one page while the other page holds an entry already finds too few
 free and fences the bank. At full size the same state needs 14 entries in
 use. The deadlock of finding 2 itself needs the specification's rule at two
@@ -91,11 +92,11 @@ were written into it. A released flash page and a returned frame hold garbage.
      - property
    * - ownership
      - at most one walk context per page, at most one pending entry per page,
-       a page is never valid in both ways, and a frame in the free-frame list
+       no page valid in both ways, and a frame in the free-frame list
        is named by no pending entry, line-map word, context or table record
    * - data
      - a write merges onto the previous version of its line, so writes to a
-       line execute in the order they entered, and a read returns exactly the
+       line execute in the order they entered, and a read returns the
        version of the newest write that entered before it
    * - order
      - a completion names a request that has left the block unresolved, and
@@ -106,7 +107,7 @@ were written into it. A released flash page and a returned frame hold garbage.
 
 The read property is the interface's ordering rule, that every read returns
 the data of the newest write to its line that the block took before the read.
-Both models meet it with the proposed changes.
+Both models meet it with the fixes of the findings.
 
 The walk engine raises an error for an echo that no context is waiting for,
 for a wait record on a page whose entry it does not know, and for a merge done
@@ -122,7 +123,7 @@ between admission and E5, decides it completely, and sends any record or echo
 into a second queue that stands for E5 to the walk engine's input register. A
 resolved request executes at the media front end at once. That is safe
 because the walk engine acts on a record only after the request has left
-(``ECHO_TO_EXIT``), and the cycle model checks that timing on its own.
+(``ECHO_TO_EXIT``), and the cycle model checks that timing separately.
 
 A walk context takes a page with every queued record of it. It reads the
 table, opens the page with ``PT_OPEN_SPLIT`` and that mapping, serves the
@@ -174,10 +175,11 @@ specification's, an invalid way first and else the least recently used.
 Findings
 --------
 
-Against the current specification the models found two faults and one rule
-that the text leaves too narrow, and the text contradicts itself once about
-merges. A and B are the two pages, and "fenced" means that the bank has set
-its fence because a change found too few free entries.
+Against the specification as it then stood, the models found two faults and one
+rule that the text left too narrow, and the text contradicted itself once about
+merges. The specification has since taken each change below. A and B are the
+two pages, and "fenced" means that the bank has set its fence because a change
+found too few free entries.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -206,9 +208,9 @@ its fence because a change found too few free entries.
 1. A merge opens an unmasked entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Merges section has the merge context serve and commit the page's waiting
-records "if it has any" before it pushes ``PT_OPEN_MERGE``. With none it
-opens the merge directly, and a new merge entry has an empty mask. A write
+The Merges section had the merge context serve and commit the page's waiting
+records "if it has any" before it pushed ``PT_OPEN_MERGE``. With none it
+opened the merge directly, and a new merge entry has an empty mask. A write
 that passed E5 just before, and is still on its way to the walk engine, is
 then not masked.
 
@@ -220,11 +222,12 @@ then not masked.
 #. Read R4 of A line 0 matches the merge entry, its line is not masked, and it
    resolves to A's old flash page before W3 has executed.
 
-The fence is not needed: a write miss to an uncached page in flight when the
-merge opens does the same. We propose that a merge always opens the page with
-``PT_OPEN_SPLIT``, serves and commits, and only then pushes ``PT_OPEN_MERGE``,
-which converts the committed entry. The RTL's merge context does this. A new
-merge entry with every line masked would also close it.
+The fence is not needed. A write miss to an uncached page in flight when the
+merge opens does the same. The fix is that a merge always opens the page
+with ``PT_OPEN_SPLIT``, serves and commits, and only then pushes
+``PT_OPEN_MERGE``, which converts the committed entry. The specification and
+the RTL's merge context now do this. A new merge entry with every line
+masked would also close it.
 
 2. An open waits behind hold entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,8 +249,8 @@ those pages could make.
    context that B holds. Nothing moves again.
 
 At full size the same happens when fifteen hold entries of pages without a
-context meet eleven walks of pages without an entry. We propose that a hold
-entry needs three free entries, so the bank keeps one entry that a walk's
+context meet eleven walks of pages without an entry. The fix is that a hold
+entry needs three free entries. The bank then keeps one entry that a walk's
 open can always take and one for the merge. The first open to find it runs
 to its retirement, and the others retry after it. The specification and the
 bank now follow this rule.
@@ -256,10 +259,11 @@ bank now follow this rule.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The text counted only the fenced writes, and protected only "a change that
-found no room". It now counts every fenced hit, read or write (``REC_MISS``
-with ``rs_hit``), and states the RTL's rule, which the models follow: every record that the fence turned from
-a hit into a miss, read or write, and every change that allocated nothing
-holds the fence until its page's walk has opened.
+found no room". It now counts each fenced hit, read or write (``REC_MISS``
+with ``rs_hit``), and states the RTL's rule, which the models follow. Each
+record that the fence turned from a hit into a miss, read or write, and each
+change that allocated nothing holds the fence until its page's walk has
+opened.
 
 With only changes holding the fence, both models pass within their bounds. A
 counterexample needs a split and cached page, an entry of the other page, a
@@ -277,10 +281,10 @@ interface's ordering rule. Both are argued, not checked.
 The Merges section returns the frame ``ECHO_TO_EXIT`` cycles after the merge
 commit's echo. The Frames and progress section returns it when the merge
 context closes, after its retirement, and lets writes that waited during the
-merge use it first. The models follow the second, and the first should be
-changed to match. With the frame returned at the commit, a walk can take it
-before the merge context's own waiting writes, as the first version of these
-models showed.
+merge use it first. The models follow the second, and the Merges section has
+since been changed to match. With the frame returned at the commit, a walk
+can take it before the waiting writes of the merge context, as the first
+version of these models showed.
 
 Rules the checks depend on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,7 +308,7 @@ Turning rules of the specification off shows what each one prevents.
   fills and the race needs five requests, as in finding 3.
 * With walk contexts free to take the last frame (``LAST_FRAME_FOR_MERGE``)
   the message model passes with one frame (6,113,841 states). The merge now
-  keeps its own frame, and firmware merges only split pages, whose waiting
+  keeps the frame it freed, and firmware merges only split pages, whose waiting
   writes need no new frame. The rule matters for a merge that finds its page
   unsplit and finishes as a walk, which the models do not start.
 
@@ -317,14 +321,14 @@ its walk engine was revised, when a read miss filled the cache with a
 commit, ``PT_UNFENCE`` cleared the fence unconditionally and a walk could take
 any frame. It found eight counterexamples there:
 
-* a fill that overtook a write miss;
-* a merge that gave away the frame its waiting writes needed;
-* a fenced miss that filled a cached page into its second way;
-* a merge entry opened while fenced that masked nothing;
-* a merge commit that cleared the mask over a fenced write;
-* the unfence race;
-* a hold entry allocated while fenced (through a change it proposed);
-* a later write that overtook an unresolved read.
+* a fill that overtook a write miss
+* a merge that gave away the frame its waiting writes needed
+* a fenced miss that filled a cached page into its second way
+* a merge entry opened while fenced that masked nothing
+* a merge commit that cleared the mask over a fenced write
+* the unfence race
+* a hold entry allocated while fenced (through a change it proposed)
+* a later write that overtook an unresolved read
 
 A second version, run against the first revision, found that an open came
 before the table read. The current text opens every walk after it reads the
@@ -338,8 +342,8 @@ Decisions the specification does not state
 The walk engine in the models follows these rules where the specification is
 silent.
 
-#. A batch is the list of records when serving starts: after an open, after
-   a failed commit or retirement, after a drain's echo and after a merge
+#. A batch is the list of records when serving starts, which is after an open,
+   after a failed commit or retirement, after a drain's echo and after a merge
    commit. A retirement may be pushed while records that arrived after the
    batch wait, and then fails.
 #. A commit fills the way that its open reported, else the way named by the
@@ -365,7 +369,7 @@ Results
 
 The runs below are those of ``make -C model model`` and ``make -C model
 model-faults``, on two threads, and on one thread for the fault runs, which
-then report the shortest counterexample. Times are wall clock on the shared
+then report the shortest counterexample. Times are wall-clock times on the
 build machine.
 
 .. list-table:: Runs that must pass
@@ -464,8 +468,8 @@ What the models leave out
   covers every latency but not the exact cycles. The cycle model is exact for
   the bank pipeline and admission, but lets the walk engine take any number
   of cycles between its steps, with table reads and writes completing at
-  once, and it makes no claim for the walk engine's own latency of four
-  cycles.
+  once, and it makes no claim for the four-cycle latency of the walk
+  engine.
 * Size. Four requests in the message model and three in the cycle model, one
   merge beyond those that frame shortage forces, two frames and two pages in
   one set. A drain needs two failed commits in a row, which these bounds reach
@@ -476,10 +480,10 @@ Directed cases
 --------------
 
 Each counterexample is written as a directed case of the testbench's
-``+test=cases`` run, in the command format of the test cases' own description,
-in ``tests/cases/model_*.txt``. Where a race window depends on latencies that
-the specification leaves to the RTL, a file holds one case for each gap in a
-range, so that some case lands in the window.
+``+test=cases`` run, in ``tests/cases/model_*.txt``, in the command format that
+``tests/cases/README.rst`` describes. Where a race window depends on latencies
+that the specification leaves to the RTL, a file holds one case for each gap in
+a range, so that some case lands in the window.
 
 .. list-table:: Cases
    :header-rows: 1
