@@ -2,18 +2,17 @@ Elbert-RME design review
 ========================
 
 The architecture was reviewed against its requirements before any design
-work, by working concrete cases through it. Every row below is a fault that
-was shown with a failing case, and the architecture in the specification
-already contains its fix. DR-1 to DR-15 come from the review of the first
-plan. DR-16 and DR-22 to DR-25 were found while the specification was written and tested. DR-17 to DR-21
-come from the review of the changed architecture. DR-26 to DR-28 come from
-the review of the admission rule of DR-25. The specification and the
-interface carry the fixes of DR-26 and DR-27, whose tests are still
-planned, and DR-28 lists the cases of
-that review that found no fault.
+work, by working concrete cases through it. Rows DR-1 to DR-27 are faults
+shown with a failing case, and the specification contains their fixes. DR-1
+to DR-15 come from the review of the first plan and DR-17 to DR-21 from the
+review of the changed architecture. DR-16 and DR-22 to DR-25 were found
+while the specification was written and tested. DR-26 to DR-28 come from the
+review of the admission rule of DR-25. The specification and the interface
+carry the fixes of DR-26 and DR-27, whose tests are still planned, and DR-28
+lists the cases of that review that found no fault.
 
-The last column names the testbench run (``+test=NAME``) that contains the
-case. A run marked planned does not exist yet.
+The last column names the testbench run (``+test=NAME``), check or layout
+run that contains the case. A run marked planned does not exist yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -94,8 +93,8 @@ case. A run marked planned does not exist yet.
        commits three cycles later. The scrub writes the old unsplit word
        back after that, and frame lines are read from flash.
      - medium
-     - A scrub writes the word invalid with correct check bits and never
-       writes data back. A double error is a miss.
+     - A scrub writes the word invalid with correct check bits and does not
+       write data back. A double error is a miss.
      - ``+test=banks``: a scrub racing a commit of the same page
    * - DR-8
      - The direct-mapped line-map cache kept the old frame and map after a
@@ -170,8 +169,10 @@ case. A run marked planned does not exist yet.
      - high
      - A partition's drop is computed with its sources where the top's via
        stacks land on its M5 straps.
-     - planned run: the partitions' IR runs with those sources, beside the
-       top's
+     - run ``walk-ir-probe``, which reads the walk engine's drop with
+       those sources and with the old ones, and the bank's drop read with
+       those sources on the ``bank-signoff-7`` database (record
+       ``runs/walk_ir.rst``)
    * - DR-15
      - A one-cycle DRAM error event falls in a core cycle without a
        ``clk_lite`` edge and is lost. A frame push strobe one ``clk_lite``
@@ -265,8 +266,8 @@ case. A run marked planned does not exist yet.
      - medium
      - The unfence carries the number of fenced hits, reads and writes,
        that the walk engine has seen, and the bank clears its fence only
-       when its own count matches. Counting writes alone let a fenced read
-       be overtaken by a later write (found by the walk engine's unit bench
+       when its count matches. Counting writes alone let a fenced read be
+       overtaken by a later write (found by the walk engine's unit testbench
        at depth 4).
      - ``+test=random +seed=9 +heavy``: a bank fenced under writes
    * - DR-25
@@ -323,28 +324,26 @@ case. A run marked planned does not exist yet.
        cached page of bank 1, and checks that the read waits until frames
        are pushed
    * - DR-28
-     - No fault found in these cases. A drain during a fence: both closures
-       feed one register, the drain's window ends when its owner's commit
-       or retire enters E1, which needs only that owner's completions, and
-       no unfence is pushed while the drain holds the update port, so
-       neither closure waits for the other. The fencing change reaches E5
-       at cycle t, ``st_fenced`` is registered again at t+1, and
-       ``host_req_ready`` is low from t+2, so up to seven later requests
-       are admitted and meet the fence. Each one that hits in the fenced
-       bank is counted there and in the walk engine, and an unfence pushed
-       before the last one arrives carries a smaller count, is refused and
-       is pushed again. An update bubble in the cycle the fence rises or
-       falls only adds a low cycle, because the bubble logic reads
-       ``host_req_ready`` itself, and with admission closed every update
-       enters E1 in the next cycle. Two
-       banks fenced together keep admission closed until both lift. A
-       fence that comes back after it lifts needs a request admitted after
-       the lift, so each reopening admits at least one. Completion and
-       update credits, miss-queue room and media credits never wait for
-       admission, so no completion that the lift needs can wait behind it.
-       Only a change without room sets the fence. Scrubs, ECC errors and
-       table errors do not, and the workload run still gives 8 cycles and
-       64.0 GB/s.
+     - No fault found in these cases. In a drain during a fence, both closures
+       feed one register, the drain's window ends when its owner's commit or
+       retire enters E1, which needs only that owner's completions, and no
+       unfence is pushed while the drain holds the update port, so neither
+       closure waits for the other. The fencing change reaches E5 at cycle t,
+       ``st_fenced`` is registered again at t+1, and ``host_req_ready`` is low
+       from t+2, so up to seven later requests are admitted and meet the fence.
+       Each one that hits in the fenced bank is counted there and in the walk
+       engine, and an unfence pushed before the last one arrives carries a
+       smaller count, is refused and is pushed again. An update bubble in the
+       cycle the fence rises or falls only adds a low cycle, because the bubble
+       logic reads ``host_req_ready`` itself, and with admission closed every
+       update enters E1 in the next cycle. Two banks fenced together keep
+       admission closed until both lift. A fence that comes back after it lifts
+       needs a request admitted after the lift, so each reopening admits at
+       least one. Completion and update credits, miss-queue room and media
+       credits do not wait for admission, and no completion that the lift needs
+       can wait behind it. Only a change without room sets the fence. Scrubs,
+       ECC errors and table errors do not, and the workload run with the rule
+       gave 8 cycles and 64.0 GB/s.
      - none
      - none needed
      - ``+test=cases``: ``fence_lift_bank0``, and by hand the same case
