@@ -211,9 +211,9 @@ and the fix.
      - 
 
 ``place-1`` and ``top-place-1`` were read in OpenROAD sessions on the
-placed and clock-tree databases, after the flow's own repair, at the commits
-that added the partition flow (2bf6bb0) and the top flow (d4a17fd). ``grt-1`` is the
-stock global-route report and the router's overflow table
+placed and clock-tree databases, after the flow's repair, at the commits
+that added the partition flow (2bf6bb0) and the top flow (d4a17fd).
+``grt-1`` is the stock global-route report and the router's overflow table
 (``5_1_grt.log``) on the RTL of commit 491f6f7. Top-level slack at
 placement rests on abstracts written from the partitions' clock-tree
 databases.
@@ -224,8 +224,8 @@ the final report's corner lines (both corners in one session for the
 partitions, one corner a session for the top, ``make top-report``), and the
 sign-off figures come from the runs below. ``flat-1`` is ``make
 flat-timing`` on the three final netlists with each level's extracted
-parasitics. Every slack here uses the kit's typical-only SRAM views, so
-these figures are estimates.
+parasitics. All slacks here use the kit's typical-only SRAM views and are
+therefore estimates.
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -265,16 +265,17 @@ these figures are estimates.
      - top, final, with its ECO stage and the renamed via cells
      - FAIL
      - electrical (24 slew pins at SS, 0.411 ns), slack (hold -1.5 ps at
-       FF on 5 host inputs), macros (walk engine LEF), clocks (80.3 ps);
-       LVS and DRC pass, setup +49.3 ps, IR 1.00%; these rows were added
+       FF on 5 host inputs), macros (walk engine LEF), clocks (80.3 ps).
+       LVS and DRC passed, setup +49.3 ps, IR 1.00%. These rows were added
        to ``signoff/pending`` after the run started, and
        ``signoff run signoff/rme.toml --only electrical,slack,macros,clocks``
-       on the same database then read all four as OPEN
+       on the same database then read all four as OPEN.
 
    * - ``bank-signoff-6``
      - bank, final (ECO stage run again, no change), with ``rme_bank_tb``
      - PASS
-     - nothing; mutants 28 of 30 and 19 of 20, 25 of 30 by ``rme_tb`` alone
+     - nothing (mutants 28 of 30 and 19 of 20, 25 of 30 by ``rme_tb``
+       alone)
    * - ``walk-signoff-5``
      - walk engine, ``route-3`` before the setup swaps, timing,
        electrical and IR only
@@ -283,16 +284,16 @@ these figures are estimates.
    * - ``walk-signoff-6``
      - walk engine, ``route-3`` final, with ``rme_walk_tb``
      - OPEN
-     - IR VSS 0.912%, slew 0.3481 ns on ``scan_en``'s far loads;
-       setup +9.9 ps, mutants 26 of 30 and 16 of 20
+     - IR VSS 0.912%, slew 0.3481 ns on the far loads of ``scan_en``.
+       Setup +9.9 ps, mutants 26 of 30 and 16 of 20.
    * - ``top-signoff-3``
      - top, ``top-route-3`` final
      - FAIL
-     - electrical OPEN (4 slew pins at SS, 0.3367 ns); hold, clock slew and
-       the walk engine's LEF passed, so their pending rows failed as
-       stale and were removed; levels failed because the bank's GDS had
-       been written again (same content apart from its date) after
-       ``bank-signoff-6``
+     - electrical OPEN (4 slew pins at SS, 0.3367 ns). Hold, clock slew and
+       the walk engine's LEF passed, and their pending rows failed as stale
+       and were removed. Levels failed because the bank's GDS had been
+       written again (same content apart from its date) after
+       ``bank-signoff-6``.
    * - ``bank-signoff-7``
      - bank, the same database with that GDS
      - PASS
@@ -301,8 +302,8 @@ these figures are estimates.
      - top, ``top-route-3`` final, the same database as ``top-signoff-3``
      - OPEN
      - electrical (4 slew pins at SS, 0.3367 ns) and levels (the walk
-       engine's run is OPEN); setup +47.3 ps, hold +3.2 ps at FF, clock
-       slew 28.5 ps, IR 0.95%, LVS and DRC pass, power 156.3 mW
+       engine's run is OPEN). Setup +47.3 ps, hold +3.2 ps at FF, clock
+       slew 28.5 ps, IR 0.95%, LVS and DRC passed, power 156.3 mW.
 
    * - ``bank-signoff-8``
      - bank, clean run (``clean_run.rst``)
@@ -316,39 +317,41 @@ these figures are estimates.
      - top, clean run
      - FAIL
      - hold -7.4 ps at FF (5 endpoints), slew 0.3331 ns (6 pins at SS),
-       clock slew 65.6 ps at one register; setup +24.3 ps, IR 0.863%
+       clock slew 65.6 ps at one register. Setup +24.3 ps, IR 0.863%.
    * - ``top-signoff-6``
      - top rebuilt from placement on commit 5aa7071 (``clean_run.rst``)
      - FAIL
      - hold -4.2 ps at FF on one ``clk_lite`` to ``clk`` path, clock slew
-       65.2 ps at one register; slews, IR, DRC, LVS and levels pass
+       65.2 ps at one register. Slews, IR, DRC, LVS and levels passed.
    * - ``bank-release-1``, ``walk-release-1``
      - partitions, clean run, ``--release``
      - FAIL
-     - mutants by ``rme_tb`` alone, 25 and 24 of 30; every other check
-       passed
+     - mutants by ``rme_tb`` alone, 25 and 24 of 30. The other checks
+       passed.
 
-The console lines of the last run at each level are in
-``signoff_rme_bank.txt`` (``bank-signoff-7``), ``signoff_rme_walk.txt``
-(``walk-signoff-6``) and ``signoff_rme.txt`` (``top-signoff-4``). Our own
-checks on these layouts are run ``own-3`` (``own_checks.rst``).
+The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
+``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and
+``signoff_rme.txt``. Our own checks ran on the second-pass layouts as ``own-3``
+(``own_checks.rst``) and on the clean run's layouts as ``own-4``
+(``clean_run.rst``).
 
-.. list-table:: Testbench runs
+.. list-table:: Testbench runs (the runs that gave the first three rows are
+   not recorded)
    :header-rows: 1
 
    * - run
      - result
    * - ``signoff run signoff/rme.toml --only lock,design,bench``
-     - 13 of 13 items, 64.0 GB/s on hits, latency 8 cycles in every run
+     - 13 of 13 items, 64.0 GB/s on hits, latency 8 cycles in each run
    * - the same at ``rme_bank`` and ``rme_walk`` (the top bench, with the
        partition as the design)
      - 13 of 13 items
-   * - coverage at every level
+   * - coverage at each level
      - bank 100% of lines and branches, walk engine and top above 90%
-   * - mutants at every level
-     - top 27 of 30 and 19 of 20; bank 28 and 19 and walk engine 26 and 16
-       with their own benches, 25 and 23 over all modules by ``rme_tb``
-       alone (``mutants.rst``)
+   * - mutants at each level, before the clean run
+     - top 27 of 30 and 19 of 20. Bank 28 and 19 and walk engine 26 and 16
+       with the partition testbenches, 25 and 23 over all modules by
+       ``rme_tb`` alone (the last ``rme_tb`` runs in ``mutants.rst``)
 
 Records
 -------
