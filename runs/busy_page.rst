@@ -1,19 +1,20 @@
-Busy pages that never finish a walk
-===================================
+Walks that do not finish on busy pages
+======================================
 
-The first top-level bench runs against the full RTL failed in two runs::
+The first top-level testbench runs on the full RTL failed in two of them::
 
     +test=walks   ERROR cycle 3917: page fcd3f8e read at one request per cycle
                   never resolved from the cache in 600 reads
     +test=merges  ERROR cycle 14021: merge of page 6dde79c not finished after
                   3000 cycles of reads to the page
 
-Every walk opens a pending entry that makes each access to its page wait
+Each walk opens a pending entry that makes each access to its page wait
 until the walk commits or retires, and a commit or retire succeeds only if
 no access has waited since the last one that the walk engine completed. A
 page read every one to five cycles always has a newer wait than the last
-completion, so each attempt failed and the walk never closed. The walk
-engine also never reached its commit while its record list kept growing.
+completion. Each attempt therefore failed and the walk did not close. The
+walk engine also did not reach its commit while its record list kept
+growing.
 
 Two changes followed. The walk engine now serves the records listed when
 serving starts and then commits, and after two failed commits or retires in
@@ -37,5 +38,7 @@ records the case.
      - pass
      - pass, 23 drains, windows of 12 to 49 cycles
 
-The drain counts and window lengths come from a trace of the signoff bench
-with a monitor on the admission logic.
+The drain counts and window lengths come from a trace of the sign-off
+testbench run with a monitor on the admission logic. The protocol models do
+not show the livelock that the drain prevents, because it needs an unbounded
+stream of requests (Protocol models, "What the models leave out").

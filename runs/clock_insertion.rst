@@ -14,18 +14,19 @@ The top's tree hangs each partition's ``clk`` pin early by the partition's
 insertion delay, and took that delay as the midpoint of the view's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Those two are the
 earliest and the latest sink at an ideal clock edge, and the earliest sink
-of a bank is an SRAM (``u_way1.u_macro/clk``). In sta on the bank's own
+of a bank is an SRAM (``u_way1.u_macro/clk``). In OpenSTA on the bank's
 netlist and SPEF, ``write_timing_model`` gives 136.27 and 175.53 ps at SS,
 a midpoint of 155.9 ps, while the bank's registers average 165.2 ps. The
-slew at the pin adds more: the view assumes an ideal edge, but the top's
+slew at the pin adds more. The view assumes an ideal edge, but the top's
 chain gives the pin 15 to 36 ps, and register insertion grows about 3 ps for
 every 10 ps of slew (165.2 ps at 0, 171.0 at 20, 175.6 at 40). Together
-these put every bank 15 to 18 ps early at both corners. The driving cell was
-ruled out: the views are written from an SDC without ``set_driving_cell``,
-and views written again came out byte for byte the same.
+these put each bank 15 to 18 ps early at both corners. The driving cell was
+ruled out, because the views are written from an SDC without
+``set_driving_cell`` and views written again came out byte for byte the
+same.
 
-Measured on the ``top-signoff-4`` database (SS, ps; register means less the
-top's register mean of 457.4):
+The table gives register means less the top's register mean of 457.4 ps,
+measured on the ``top-signoff-4`` database at SS (ps):
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +72,8 @@ against +8.0 to +22.1 ps for the old tree read with the new model. The cost
 is about 22 ps more latency at the top's registers, one more delay buffer on
 the register tree.
 
-A second gap remains and this change does not close it: between the CTS
+A second gap remains, which this change does not close. Between the CTS
 stage's placement estimates and the routed SPEF, the top's trunk reads 6 to
 14 ps differently at SS (the routed trunk nets carry 0.107 fF/um against
-the 0.172 of the M5 estimate). The figures after routing come from the
-clean run and stand in the README.
+the 0.172 of the M5 estimate). The skew after routing was measured in the
+clean run (``own-4``) and is given in the README.
