@@ -18,7 +18,7 @@ location. Loads are split in halves across their longer side until a group
 has at most 32 loads within 30 um, each group gets a BUFx4 at its centre,
 and the same is done on the new buffers a level up with twice the span,
 until one group is left. Repair, clock tree synthesis and routing then see
-the final tree. At the top, ``scan_en`` is kept out of the placer's own
+the final tree. At the top, ``scan_en`` is kept out of the placer's
 repair, whose rebuffering of that net stopped with RSZ-2008 once the stage
 regions were in place, and the tree is built under the port.
 
@@ -29,11 +29,12 @@ regions were in place, and the tree is built under the port.
     top          Fan-out tree: scan_en, 7842 loads, 0 buffers removed, 318 added in 4 levels
 
 The 25 nets with the most loads at each level were listed on the final
-databases of the last pass (60 to 103 loads each): every one is a leaf of a
-repair tree whose loads span at most 42 by 23 um, so none has the long
+databases of the last pass (60 to 103 loads each). Each is a leaf of a
+repair tree whose loads span at most 42 by 23 um, and none has the long
 first level that failed here.
 
-.. list-table:: Trials at global route, before the clean run
+.. list-table:: Trials at global route before the clean run
+   (``walk-trial-grt``, ``bank-trial-grt``)
    :header-rows: 1
 
    * - level
@@ -51,3 +52,7 @@ first level that failed here.
      - +38.2 ps
      - 38.9 ps
      - none
+
+The trials stopped at global route, so their slews after detailed routing
+were not read. In the clean run the walk engine's worst slew was 0.3013 ns
+and its sign-off passed (``walk-signoff-7``).
