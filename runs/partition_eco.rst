@@ -9,7 +9,7 @@ corner only:
 
    electrical  slew/func/FF: 6 pins over; worst _39024_/B1 0.3236 ns (at most 0.32), _38833_/A2 0.3235 ns
 
-The flow's final report reads slews at the slow corner, where its own
+The flow's final report reads slews at the slow corner, where the flow's
 extraction gave the same pin 0.307 ns, inside the limit. The net
 (``net7120``) is driven by one BUFx10 from placement repair.
 
@@ -18,14 +18,14 @@ The fix had to be a scripted stage on the routed database
 final). Three ways were tried:
 
 - ``repair_design`` on the extracted database found the net but changed
-  nothing, since it judges slews on its own estimates.
+  nothing, since it judges slews on its estimates.
 - Splitting the net with a second buffer and routing incrementally
   (``global_route -start_incremental``, the touched nets' wires destroyed,
   ``detailed_route``) made the router take up every net again (620,236
   violations in its first pass at 30%, 15 GB). It was stopped.
 - The driver swapped to its SLVT twin, which has the same footprint and
-  pins, so nothing is placed or routed again. This is the stage as it
-  stands: every net over the limit less the flow's 10% margin at any corner
+  pins, so nothing is placed or routed again. This is the stage in the
+  flow. Each net over the limit less the flow's 10% margin at any corner
   gets an SLVT driver.
 
 The first version of the stage wrote the database after

@@ -33,9 +33,10 @@ We synthesized the walk engine twice from the same RTL and ran
      - fail, the same 54 and 48 unpartnered registers
    * - ``-nofsm``
      - 6,330
-     - pass, 7 of 7 items; 1 of 20,223 points rests on 20,000 random cycles
+     - pass, 7 of 7 items (1 of 20,223 points rests on 20,000 random
+       cycles)
 
-Every level now synthesizes with ``-nofsm`` (flow/common/settings.mk and
-flow/rme/config.mk), so state registers keep their RTL encoding. The
-partitions and the top were rebuilt from synthesis with it; their sign-off
-runs are in ``README.rst``.
+All levels now synthesize with ``-nofsm`` (flow/common/settings.mk and
+flow/rme/config.mk), and state registers keep their RTL encoding. The
+partitions and the top were rebuilt from synthesis with it, and their
+sign-off runs are in ``README.rst``.

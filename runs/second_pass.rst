@@ -126,13 +126,13 @@ The four slew pins left are the wires from host port buffers, now at the
 pins, to entry registers that placement left in the middle of the die
 (``u_entry.e0_data[36]``), and two repair buffers on the crossbar's update
 nets. A further ECO stage put a buffer halfway along every net that the
-ECO session's own extraction read over 90% of the limit (126 nets, against
+ECO session's extraction read over 90% of the limit (126 nets, against
 the 4 pins that sign-off reads over it), and routed them incrementally.
 Its detailed route stopped on a pin that it had not touched::
 
     [ERROR DRT-1231] Pin u_exit.media_req_data\[476\]$_DFF_P_/D does not have access point
 
 It is not in the flow. A second try would destroy the wires of such nets
-too, as the router needs, and select nets by sign-off's own slew report.
+too, as the router needs, and select nets by the slew report of sign-off.
 Fencing the entry registers to the west end of the band, as the
 specification's pipeline puts them, would remove the long wires instead.

@@ -24,8 +24,8 @@ gives each partition (``PARTITION_MESH_ROWS_*``), and the top's power grid
 stops if a moved partition or mesh no longer matches them
 (flow/rme/mesh_rows.tcl, FLW-0960, seen to fail on a row 10 nm off).
 
-Before the rebuild, the effect was measured with the sign-off command's own
-IR script and power on the ``walk-signoff-6`` database, its macro straps
+Before the rebuild, the effect was measured with the IR script and power of
+the sign-off command on the ``walk-signoff-6`` database, its macro straps
 stripped and laid again by the new script (run ``walk-ir-probe``):
 
 .. list-table:: Drop at each macro's centre, ``walk-ir-probe`` (mV, VDD / VSS)
@@ -53,3 +53,7 @@ macros, and on ``bank-signoff-7``'s database it stayed at 0.47% / 0.40%
 under the north row's mesh and 0.49% / 0.39% under the south row's, with
 the new straps as without them. The bank's sign-off uses the south row's
 sources, the two mirrored copies (``u_bank2``, ``u_bank3``).
+
+The walk engine was then rebuilt with both changes. In the clean run its
+drop was 0.459% on VDD and 0.684% on VSS, inside the 0.8% share
+(``walk-signoff-7``).
