@@ -39,7 +39,7 @@ TOP_INPUTS_FLOORPLAN = $(TOP_ROOT)/flow/rme/config.mk $(TOP_ROOT)/flow/rme/floor
                        $(TOP_ROOT)/flow/rme/scan_swap.tcl $(TOP_VIEWS)
 TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/place_pre.tcl $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/common/fanout_tree.tcl $(TOP_ROOT)/flow/rme/port_buffers.tcl $(TOP_ROOT)/flow/rme/resize_pre.tcl \
                        $(TOP_ROOT)/flow/common/set_rc.tcl
-TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl \
+TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl $(TOP_ROOT)/flow/rme/cross_clock.tcl \
                        $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl \
                        $(foreach corner,slow fast,$(TOP_BANK_VIEWS)/rme_bank_$(corner)_insertion.txt \
                          $(TOP_WALK_VIEWS)/rme_walk_$(corner)_insertion.txt)
@@ -51,6 +51,18 @@ TOP_INPUTS_FINAL     = $(TOP_ROOT)/flow/rme/layer_rc.tcl $(TOP_ROOT)/flow/common
 TOP_SYNTH_VARS := DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_BLACKBOXES SYNTH_SCRIPT SYNTH_HDL_FRONTEND \
   ADDITIONAL_LIBS LIB_FILES ASAP7_USE_VT CORNER ADDER_MAP_FILE SYNTH_ARGS ABC_AREA
 top_synth_settings = $(shell $(TOP_ORFS) $(addprefix print-,$(TOP_SYNTH_VARS)))
+
+# Paths between clk and clk_lite with one corner loaded (cross_clock.tcl):
+# $(1) repair or report, $(2) corner, $(3) database and $(4) SDC in the
+# results folder, $(5) parasitics or nothing, $(6) name of the log and report
+define top_cross
+	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	  CORNERS=$(2) RME_CROSS_ACTION=$(1) RME_CROSS_ODB=$(3) RME_CROSS_SDC=$(4) RME_CROSS_SPEF=$(5) \
+	  RME_CROSS_REPORT=$(TOP_WORK)/reports/asap7/rme/base/$(6).txt \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/rme/cross_clock.tcl \
+	  > $(TOP_WORK)/logs/asap7/rme/base/$(6).log
+	grep '^CROSS' $(TOP_WORK)/logs/asap7/rme/base/$(6).log
+endef
 
 # Key of a stage: a hash of its input files and settings, rewritten only when
 # it changes. A missing input stops the build.
@@ -109,6 +121,9 @@ $(TOP_WORK)/stamps/place: $(TOP_WORK)/keys/place $(TOP_WORK)/stamps/floorplan
 
 $(TOP_WORK)/stamps/cts: $(TOP_WORK)/keys/cts $(TOP_WORK)/stamps/place
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) vars > /dev/null
+	$(call top_cross,repair,fast,4_cts.odb,4_cts.sdc,,4_2_cross_hold)
+	$(call top_cross,report,slow,4_cts.odb,4_cts.sdc,,4_2_cross_setup)
 	ln -sf $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
 	@touch $@
 
@@ -131,9 +146,12 @@ $(TOP_WORK)/stamps/final: $(TOP_WORK)/keys/final $(TOP_WORK)/stamps/route
 	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/common/eco.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
 	grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco.log
-	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
-	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/rme/eco_hold.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_hold.log
-	grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_hold.log
+	for pass in hold:fast setup:slow; do \
+	  (cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	    RME_ECO_PASS=$${pass%:*} CORNERS=$${pass#*:} openroad -no_splash -threads $(TOP_THREADS) -exit \
+	    $(TOP_ROOT)/flow/rme/eco_hold.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_$${pass%:*}.log) || exit 1; \
+	  grep '^ECO' $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_$${pass%:*}.log; \
+	done
 	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
 	  openroad -no_splash -no_init -exit $(TOP_ROOT)/flow/common/eco_apply.tcl > $(TOP_WORK)/logs/asap7/rme/base/6_0_eco_apply.log
 	# The GDS merge adds same-named cells together, and generated via cells of

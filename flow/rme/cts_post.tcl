@@ -430,6 +430,39 @@ if {$late > 10.0} {
 foreach pass {1 2} {
   utl::info FLW 946 "clock tree: [rme_hang_stragglers] leaves hung again"
 }
+
+# Registers out of the tree's reach
+# The reset's pin stage stands at its port on the south edge, and the
+# nearest leaf buffer was 95 um away: 65 ps of clock slew at TT against
+# 60 ps. A register still more than 50 um from its leaf buffer gets a chain
+# of its own, led to the registers' mean arrival, whose last buffer stands
+# within 40 um of it.
+proc rme_hang_far_registers {} {
+  set block [ord::get_db_block]
+  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set far {}
+  foreach net [rme_core_clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+      if {[string match ICG* [$master getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+        lappend far $iterm
+      }
+    }
+  }
+  set means [rme_means clk]
+  foreach iterm $far {
+    rme_hang $iterm [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _] $means
+  }
+  return [llength $far]
+}
+utl::info FLW 942 "clock tree: [rme_hang_far_registers] registers out of reach of their leaf given a chain"
 rme_hang_partitions
 
 # clk_lite gate

@@ -9,11 +9,15 @@
 #
 # Here the walk goes back through inverters and buffers to the first LVT
 # cell, usually the launching flip-flop, and swaps it to RVT with the same
-# footprint, unless setup at the slow corner would fall under its margin.
-# Endpoints still under the margin then get an RVT capturing flip-flop.
-# The swaps are added to eco_changes.tcl, which eco_apply.tcl makes on the
-# routed database, so nothing is placed or routed again. Each corner reads
-# the extraction on its own, as sign-off does.
+# footprint. Endpoints still under the margin then get an RVT capturing
+# flip-flop. The swaps are added to eco_changes.tcl, which eco_apply.tcl
+# makes on the routed database, so nothing is placed or routed again.
+#
+# With both corners in one session, clk_lite's latency mixes them, and a
+# hold miss from clk_lite to clk read as met (top-signoff-6). So each pass
+# loads one corner, as sign-off does: RME_ECO_PASS=hold (CORNERS=fast)
+# proposes the swaps, and RME_ECO_PASS=setup (CORNERS=slow) keeps those that
+# leave setup above its margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -31,21 +35,54 @@ proc rme_swap {name from to} {
 }
 source $::env(RESULTS_DIR)/eco_changes.tcl
 
-# Extracted parasitics, one corner at a time
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted parasitics, once for both passes
 set spef $::env(RESULTS_DIR)/eco_hold.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if {$::env(RME_ECO_PASS) eq "hold"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
 }
+read_spef $spef
 
-# Function mode, as sign-off times it
+# Function mode, as sign-off times it, with the hold checks between clk and
+# clk_lite that the flow's SDC leaves out
 set_case_analysis 0 [get_ports scan_en]
+foreach {from to} {clk clk_lite clk_lite clk} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
 set hold_margin 3.0
 set setup_margin 5.0
-set changes [open $::env(RESULTS_DIR)/eco_changes.tcl a]
-puts $changes "# Added by flow/rme/eco_hold.tcl: launching cells of hold misses slowed to RVT"
+set proposed_file $::env(RESULTS_DIR)/eco_hold_proposed.tcl
+
+# Setup pass: each proposed swap is kept while setup stays above its margin
+if {$::env(RME_ECO_PASS) eq "setup"} {
+  set changes [open $::env(RESULTS_DIR)/eco_changes.tcl a]
+  puts $changes "# Added by flow/rme/eco_hold.tcl: cells slowed to RVT for hold"
+  set kept 0
+  set refused 0
+  set channel [open $proposed_file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] != 4} continue
+    lassign $line command name from to
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $to]
+    set setup [sta::worst_slack -max]
+    if {$setup < $setup_margin} {
+      $inst swapMaster [$db findMaster $from]
+      incr refused
+      puts [format "ECO: %s kept as %s, setup would fall to %.1f ps" $name $from $setup]
+      continue
+    }
+    puts $changes $line
+    incr kept
+  }
+  close $channel
+  close $changes
+  puts "ECO: $kept swaps made, $refused refused for setup"
+  puts [format "ECO hold result: slow corner, setup WNS %.1f ps" [sta::worst_slack -max]]
+  return
+}
+set changes [open $proposed_file w]
 
 # The endpoints are read out first, since a swap invalidates the timer's
 # paths.
@@ -56,7 +93,6 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
 }
 
 set slowed 0
-set kept 0
 set seen {}
 foreach miss $misses {
   lassign $miss pin_name slack
@@ -96,14 +132,6 @@ foreach miss $misses {
   set rvt [$db findMaster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R]]
   if {$rvt eq "NULL"} continue
   $inst swapMaster $rvt
-  set setup [sta::worst_slack -corner slow -max]
-  if {$setup < $setup_margin} {
-    $inst swapMaster [$db findMaster $master]
-    incr kept
-    puts [format "ECO: hold %.1f ps at %s, %s kept as %s, setup would fall to %.1f ps" $slack \
-      $pin_name [$inst getName] $master $setup]
-    continue
-  }
   puts $changes [list rme_swap [$inst getName] $master [$rvt getName]]
   incr slowed
   puts [format "ECO: hold %.1f ps at %s, %s slowed from %s to %s" $slack $pin_name \
@@ -129,19 +157,10 @@ foreach miss $misses {
   set rvt [$db findMaster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R]]
   if {$rvt eq "NULL"} continue
   $inst swapMaster $rvt
-  set setup [sta::worst_slack -corner slow -max]
-  if {$setup < $setup_margin} {
-    $inst swapMaster [$db findMaster $master]
-    incr kept
-    continue
-  }
   puts $changes [list rme_swap [$inst getName] $master [$rvt getName]]
   incr captured
   puts [format "ECO: hold %.1f ps at %s, capturing flip-flop made %s" $slack $pin_name [$rvt getName]]
 }
 close $changes
-puts "ECO: $slowed launching cells slowed and $captured capturing flip-flops made RVT for hold, $kept kept for setup"
-foreach corner $::env(CORNERS) {
-  puts [format "ECO hold result: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
+puts "ECO: $slowed launching cells slowed and $captured capturing flip-flops made RVT for hold, proposed"
+puts [format "ECO hold result: fast corner, hold WNS %.1f ps with every proposed swap" [sta::worst_slack -min]]
