@@ -44,7 +44,7 @@ sign-off) gave "6 passed, 3 failed" and exit 1.
    * - early sign-off
      - 104
      - 184
-   * - total
+   * - total, with the three steps not listed
      - 2,031
      - 1,100
 
