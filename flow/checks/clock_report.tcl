@@ -53,6 +53,17 @@ if {![dict size $sinks]} {
   rme_fail "no clock reaches a register"
 }
 
+# Worst clock slew at register clock pins, by owner
+# Sign-off holds the slew at TT; this shows it at every corner.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set owner [rme_owner [get_full_name [$pin instance]]]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $slews $owner] || $slew > [lindex [dict get $slews $owner] 0]} {
+    dict set slews $owner [list $slew [get_full_name $pin]]
+  }
+}
+
 # {count min mean max} of a list of arrivals
 proc spread {times} {
   if {![llength $times]} {
@@ -154,6 +165,12 @@ dict for {clock entries} $sinks {
       puts $out [spread_row "  ${kind}s" $times]
     }
   }
+}
+
+puts $out ""
+puts $out "Worst clock slew at register clock pins (ps)"
+dict for {owner entry} $slews {
+  puts $out [format "%-16s %9.1f  %s" [expr {$owner eq "top" ? $::env(RME_LEVEL) : $owner}] {*}$entry]
 }
 
 if {[dict size $rme_partitions]} {
