@@ -163,6 +163,8 @@ module rme_tb;
   int                case_last_line [string];
   int                cases_read = 0;
   longint unsigned   writes_released_at = 0;
+  int unsigned       case_dram_delay_min = 0;
+  int unsigned       case_dram_delay_max = 0;
 
   // longest fence once DRAM answers again
   localparam int     FENCE_LIFT_CYCLES = 1200;
@@ -2177,6 +2179,16 @@ module rme_tb;
             if (status[16 + word[2].atoi()] != (word[3] == "on"))
               bench::error($sformatf("case file %s: STATUS %08h, bank %s should be %s", path, status, word[2],
                                      bench::choice(word[3] == "on", "fenced", "unfenced")));
+          end else if (word[1] == "held") begin
+            busy = host_presenting && u_host.item.page == case_pages[word[2]];
+            foreach (host_queue[i])
+              if (host_queue[i].page == case_pages[word[2]])
+                busy = 1;
+            if (!busy)
+              bench::error($sformatf("case file %s: every request to page %s has been taken", path, word[2]));
+            else if (host_presenting)
+              bench::note($sformatf("the request presented has waited %0d cycles for host_req_ready",
+                                    cycle - u_host.presented_at));
           end else if (word[1] == "frames") begin
             reg_read(REG_STATUS, status);
             if (int'(status[13:8]) != word[2].atoi())
@@ -2202,6 +2214,8 @@ module rme_tb;
           case_pages.delete();
           case_next_line.delete();
           case_last_line.delete();
+          dram_delay_min = case_dram_delay_min;
+          dram_delay_max = case_dram_delay_max;
           phase({"case ", word[1]});
           cases_read++;
         end
@@ -2249,6 +2263,10 @@ module rme_tb;
           end else begin
             bench::error($sformatf("case file %s: unknown failure %s", path, word[1]));
           end
+        "dram": begin
+          dram_delay_min = word[1].atoi();
+          dram_delay_max = word[1].atoi();
+        end
         "hold":
           dram_hold_writes = 1;
         "release": begin
@@ -2327,6 +2345,8 @@ module rme_tb;
     build_world(16, 30, 1);
     release_reset();
     bring_up(16);
+    case_dram_delay_min = dram_delay_min;
+    case_dram_delay_max = dram_delay_max;
     run_case_file(path);
     if (cases_read == 0)
       bench::error($sformatf("%s holds no case", path));
