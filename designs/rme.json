@@ -82,6 +82,7 @@
       "tests/cases/fence_count.txt",
       "tests/cases/fence_lift.txt",
       "tests/cases/fence_lift_traffic.txt",
+      "tests/cases/fence_no_frames.txt",
       "tests/cases/model_echo_to_exit.txt",
       "tests/cases/model_fenced_merge.txt",
       "tests/cases/model_fenced_miss_way.txt",
