@@ -8,8 +8,7 @@ already contains its fix. DR-1 to DR-15 come from the review of the first
 plan. DR-16 and DR-22 to DR-25 were found while the specification was written and tested. DR-17 to DR-21
 come from the review of the changed architecture. DR-26 to DR-28 come from
 the review of the admission rule of DR-25. The specification and the
-interface carry the fixes of DR-26 and DR-27, whose tests are still
-planned, and DR-28 lists the cases of
+interface carry the fixes of DR-26 and DR-27, and DR-28 lists the cases of
 that review that found no fault.
 
 The last column names the testbench run (``+test=NAME``) that contains the
@@ -298,10 +297,14 @@ case. A run marked planned does not exist yet.
        Take the rise of ``host_req_ready`` as the lift in ``wait unfence``,
        because a fence that lifts and comes back can be missed by the
        ``STATUS`` polls (at depth 8, 91 cycles against 482).
-     - planned: ``fence_lift_bank0`` with the DRAM at 16 cycles. By hand,
-       with the DRAM model set to 16 cycles, the fence lifted 119 cycles
-       after the release at depth 8 and 182 at depth 16, and with both
-       bank 0 and bank 1 fenced 175 cycles at depth 8.
+     - ``+test=cases``: ``fence_lift_bank0_dram16``, the traffic of
+       ``fence_lift_bank0`` with every table access answered after 16
+       cycles, at depth 16 and in the bench run alone at depth 8. In run
+       ``dr-bench-1`` (depth 16) ``host_req_ready`` rose 175 cycles after
+       the release and ``STATUS`` read unfenced at 178, and in run
+       ``dr-cover-1`` (depth 8) at 116 and 236. Bank 0 and bank 1 fenced
+       together at 16 cycles has no case yet (by hand, 175 cycles at
+       depth 8).
    * - DR-27
      - The free-frame list is empty and firmware pushes nothing. Writes to
        16 unsplit cached pages of bank 0 take all 11 walk contexts, which
@@ -319,9 +322,11 @@ case. A run marked planned does not exist yet.
        admission then stays closed for all banks until firmware pushes a
        frame or a merge returns one, so firmware must keep frames in the
        list.
-     - planned: a case that fences bank 0 with the list empty, reads a
-       cached page of bank 1, and checks that the read waits until frames
-       are pushed
+     - ``+test=cases``: ``fence_no_frames``, which fences bank 0 with the
+       list empty and checks that the bank stays fenced and a read of a
+       cached page of bank 1 is still not taken 2,000 cycles later, and
+       that every request completes and the fence lifts once frames are
+       pushed. It passed in run ``dr-bench-1``.
    * - DR-28
      - No fault found in these cases. A drain during a fence: both closures
        feed one register, the drain's window ends when its owner's commit
