@@ -349,6 +349,10 @@ checks on these layouts are run ``own-3`` (``own_checks.rst``).
      - top 27 of 30 and 19 of 20; bank 28 and 19 and walk engine 26 and 16
        with their own benches, 25 and 23 over all modules by ``rme_tb``
        alone (``mutants.rst``)
+   * - ``dr-bench-1``, ``dr-cover-1``: the top's bench, coverage and
+       mutants with the fence cases of DR-26 and DR-27
+     - 13 of 13 items; coverage 99.5% and 98.7%; mutants 26 of 30 and 19 of
+       20 (``dr_26_27.rst``)
 
 Records
 -------
@@ -357,6 +361,8 @@ Records
 - ``busy_page.rst``: the drain that lets a walk on a busy page finish.
 - ``fence_lift.rst``: admission closed while a bank is fenced, so the fence
   lifts once DRAM answers.
+- ``dr_26_27.rst``: fence cases at a 16-cycle DRAM and with the free-frame
+  list empty.
 - ``mutants.rst``: surviving mutants at every level and the tests that
   answer them.
 - ``rtl_compare.rst``: state registers kept in their RTL encoding, so that

@@ -80,5 +80,5 @@ DRAM model set to 16 cycles by hand, the fence lifted 119 cycles after the
 release at depth 8 and 182 at depth 16. With the free-frame list empty, a
 fence cannot lift until a frame comes, and admission stays closed for
 every bank meanwhile (a read of bank 1 waited 3,196 cycles in the review's
-case); the interface now says so. Cases for both with a settable DRAM
-latency are planned, not written.
+case); the interface now says so. The cases for both, with a settable DRAM
+latency, are in ``dr_26_27.rst``.
