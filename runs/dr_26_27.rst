@@ -68,7 +68,9 @@ and from the bench of ``fence_lift.txt`` at depth 8 in ``dr-cover-1``::
 
 At 16 cycles the lift is 116 to 175 cycles, about a seventh of the bound,
 and well under the 999 cycles that the specification's table gives as the
-worst case. In ``dr-cover-1`` coverage was 99.5% of lines and 98.7% of
+worst case. The same ``--only lock,design,bench`` at ``rme_bank`` and
+``rme_walk``, where ``rme_tb`` drives the partition through the top, passed
+13 of 13 items each with the new cases. In ``dr-cover-1`` coverage was 99.5% of lines and 98.7% of
 branches by the top's bench alone, and 26 of 30 mutants and 19 of 20 in
 control logic were caught::
 
