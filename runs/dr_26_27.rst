@@ -26,7 +26,7 @@ still held and the bank still fenced. It then pushes 16 frames, and the case
 must end with every request done and no bank fenced. No new bench run was
 needed, so the top still has ten runs in ``+test`` and one more bench in
 its sign-off configuration, and the runs took 7.9 s together in
-``dr-bench-1`` (8.0 s before).
+``dr-bench-1``, against 8.0 s for the same check on the commit before.
 
 Runs
 ----
