@@ -352,6 +352,10 @@ The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
      - top 27 of 30 and 19 of 20. Bank 28 and 19 and walk engine 26 and 16
        with the partition testbenches, 25 and 23 over all modules by
        ``rme_tb`` alone (the last ``rme_tb`` runs in ``mutants.rst``)
+   * - ``dr-bench-1``, ``dr-cover-1``: the top's testbench, coverage and
+       mutants with the fence cases of DR-26 and DR-27
+     - 13 of 13 items. Coverage 99.5% and 98.7%, mutants 26 of 30 and 19 of
+       20 (``dr_26_27.rst``)
 
 Records
 -------
@@ -360,6 +364,8 @@ Records
 - ``busy_page.rst``: the drain that lets a walk on a busy page finish.
 - ``fence_lift.rst``: admission closed while a bank is fenced, so the fence
   lifts once DRAM answers.
+- ``dr_26_27.rst``: fence cases at a 16-cycle DRAM and with the free-frame
+  list empty.
 - ``mutants.rst``: surviving mutants at every level and the tests that
   answer them.
 - ``rtl_compare.rst``: state registers kept in their RTL encoding, so that
