@@ -80,7 +80,7 @@ if {$::env(RME_ECO_PASS) eq "setup"} {
   close $changes
   puts "ECO: $kept swaps made, $refused refused for setup"
   puts [format "ECO hold result: slow corner, setup WNS %.1f ps" [sta::worst_slack -max]]
-  return
+  exit
 }
 set changes [open $proposed_file w]
 
