@@ -110,6 +110,7 @@ module rme_bank_tb;
   bit         fenced_model = 0;
   bit         checking = 0;
   bit         ready_held = 0;
+  bank_view_t last_view;
 
   // The crossbar holds each field between items, so a lookup meets the last
   // update's fields. The random run scrambles them instead, because the bank
@@ -238,6 +239,7 @@ module rme_bank_tb;
     else
       scramble_update();
     model.lookup(page, LINE_W'(line), write, view, care);
+    last_view = view;
     post(view, care, $sformatf("%s of page %h line %0d", write ? "write" : "read", page, line));
   endtask
 
@@ -864,6 +866,317 @@ module rme_bank_tb;
     idle(8);
   endtask
 
+  // Activity at the ports, counted from the pins in every cycle of the run
+  int              port_lookups = 0;
+  int              port_writes = 0;
+  int              port_updates = 0;
+  int              port_way_writes = 0;
+  int              port_map_writes = 0;
+  int              port_results = 0;
+  int              port_resolved = 0;
+  int              port_to_dram = 0;
+  int              port_misses = 0;
+  int              port_changes = 0;
+  int              port_waits = 0;
+  int              port_echo_ok = 0;
+  longint unsigned input_toggles = 0;
+  logic [255:0]    inputs_before = '0;
+  bit              recent_lookup[1000];
+  int              recent_lookups = 0;
+  int              peak_lookups = 0;
+
+  always @(posedge clk) begin
+    logic [255:0] inputs_now;
+    int           slot;
+    bit           taken;
+
+    inputs_now = {lk_valid, lk_page, lk_line, lk_write, up_valid, up_op, up_page, up_wr_pe, up_pe_valid, up_entry,
+                  up_wr_lm, up_lm_valid, up_map, up_frame, up_seq, up_wseq, up_inject, up_inject_lm};
+    if (cycle > 0)
+      input_toggles += $countones(inputs_now ^ inputs_before);
+    inputs_before = inputs_now;
+
+    taken = st_ready === 1'b1 && lk_valid && !up_valid;
+    port_lookups += int'(taken);
+    port_writes += int'(taken && lk_write);
+    if (st_ready === 1'b1 && up_valid) begin
+      port_updates++;
+      port_way_writes += $countones(up_wr_pe);
+      port_map_writes += int'(up_wr_lm);
+    end
+    if (rs_valid && !rs_echo) begin
+      port_results++;
+      port_resolved += int'(rs_resolved);
+      port_to_dram += int'(rs_resolved && rs_status == STATUS_OK && rs_target == TARGET_DRAM);
+      port_misses += int'(rs_kind == REC_MISS || rs_kind == REC_MISSLM);
+      port_changes += int'(rs_kind == REC_CHANGE);
+      port_waits += int'(rs_kind == REC_WAIT);
+    end
+    port_echo_ok += int'(rs_valid && rs_echo && rs_ok);
+
+    slot = int'(cycle % 1000);
+    recent_lookups += int'(taken) - int'(recent_lookup[slot]);
+    recent_lookup[slot] = taken;
+    if (recent_lookups > peak_lookups)
+      peak_lookups = recent_lookups;
+  end
+
+  // Sustained traffic of one bank. A walk (a fill after a miss, or a split
+  // after a change) takes three update slots, open, commit and retire, each
+  // about one DRAM access after the last, as the walk engine sends them.
+  typedef struct {
+    logic [PAGE_W-1:0]  page;
+    int                 step;
+    longint unsigned    due;
+    int                 way;
+    logic [PE_W-1:0]    entry;
+    logic [FRAME_W-1:0] frame;
+    logic [LINES-1:0]   map;
+    bit                 hold;
+  } walk_t;
+
+  localparam int WALK_STEP_CYCLES = 24;
+
+  logic [PAGE_W-1:0]  work_pages[$];
+  logic [PAGE_W-1:0]  held_pages[$];
+  bit                 work_busy[logic [PAGE_W-1:0]];
+  bit                 work_shared[logic [PAGE_W-1:0]];
+  int                 work_way[logic [PAGE_W-1:0]];
+  logic [PE_W-1:0]    work_entry[logic [PAGE_W-1:0]];
+  logic [FRAME_W-1:0] work_frame[logic [PAGE_W-1:0]];
+  logic [LINES-1:0]   work_map[logic [PAGE_W-1:0]];
+  walk_t              walks[$];
+  int                 cold_sets = 0;
+  int                 frames_used = 0;
+
+  function automatic logic [FRAME_W-1:0] new_frame();
+    frames_used++;
+    return FRAME_W'(32'h0C0_0000 + frames_used * 32'h1_0203);
+  endfunction
+
+  // Cold pages take sets that no page of the working set uses
+  function automatic logic [PAGE_W-1:0] cold_page();
+    int set;
+    set = 2 + 4 * (cold_sets % 64) - (cold_sets / 64) % 3;
+    cold_sets++;
+    return {CTAG_W'($urandom()), SET_W'(set)};
+  endfunction
+
+  function automatic int frame_line(logic [PAGE_W-1:0] page);
+    int line;
+    if (!work_entry[page][PE_SPLIT] || work_map[page] == '0)
+      return -1;
+    do
+      line = $urandom_range(LINES - 1);
+    while (!work_map[page][line]);
+    return line;
+  endfunction
+
+  function automatic int flash_line(logic [PAGE_W-1:0] page);
+    int line;
+    if (work_map[page] == '1)
+      return -1;
+    do
+      line = $urandom_range(LINES - 1);
+    while (work_entry[page][PE_SPLIT] && work_map[page][line]);
+    return line;
+  endfunction
+
+  function automatic void start_walk(logic [PAGE_W-1:0] page, int way, logic [PE_W-1:0] entry,
+                                     logic [FRAME_W-1:0] frame, logic [LINES-1:0] map, bit hold = 0);
+    walk_t walk;
+    walk.page = page;
+    walk.step = 0;
+    walk.due = cycle + WALK_STEP_CYCLES;
+    walk.way = way;
+    walk.entry = entry;
+    walk.frame = frame;
+    walk.map = map;
+    walk.hold = hold;
+    work_busy[page] = 1;
+    walks.push_back(walk);
+  endfunction
+
+  // a cold page, split one time in three
+  task automatic miss_page(logic [PAGE_W-1:0] page, int way, bit split, bit hold = 0);
+    logic [LINES-1:0] map;
+    map = split ? LINES'({$urandom(), $urandom()} & {$urandom(), $urandom()}) : '0;
+    read(page, $urandom_range(LINES - 1));
+    require(last_view.kind == REC_MISS, $sformatf("cold page %h misses", page));
+    start_walk(page, way, page_entry(1, split, FPAGE_W'($urandom())), split ? new_frame() : '0, map, hold);
+  endtask
+
+  // the oldest walk's next update
+  task automatic walk_step();
+    walk_t walk;
+    walk = walks.pop_front();
+    case (walk.step)
+      0: open(walk.page, 0, walk.entry, walk.frame, walk.map);
+      1: commit(walk.page, waits_of(walk.page), walk.entry, walk.frame, walk.map, 2'b01 << walk.way,
+                walk.entry[PE_SPLIT]);
+      default: retire(walk.page, seq_of(walk.page), waits_of(walk.page));
+    endcase
+    if (walk.step == 1) begin
+      if (!work_entry.exists(walk.page))
+        work_pages.push_back(walk.page);
+      work_way[walk.page] = walk.way;
+      work_entry[walk.page] = walk.entry;
+      work_frame[walk.page] = walk.frame;
+      work_map[walk.page] = walk.map;
+      if (!work_shared.exists(walk.page))
+        work_shared[walk.page] = 0;
+    end
+    if (walk.step == 1 && walk.hold) begin
+      work_busy[walk.page] = 0;
+      held_pages.push_back(walk.page);
+    end else if (walk.step == 2) begin
+      work_busy[walk.page] = 0;
+    end else begin
+      walk.step++;
+      walk.due = cycle + WALK_STEP_CYCLES;
+      walks.push_back(walk);
+    end
+  endtask
+
+  // One item per cycle: a due walk update in the bubble, else a lookup.
+  // Writes go to frame lines of split pages, as most host writes do, and a
+  // few write a flash line, which opens a split.
+  task automatic traffic(int count, int cold_per_mille, int change_per_mille);
+    logic [PAGE_W-1:0] page;
+    int                line;
+    int                issued;
+
+    issued = 0;
+    while (issued < count) begin
+      if (walks.size() > 0 && walks[0].due <= cycle) begin
+        walk_step();
+        continue;
+      end
+      page = work_pages[$urandom_range(work_pages.size() - 1)];
+      if (work_busy[page]) begin
+        idle();
+        continue;
+      end
+      issued++;
+      if ($urandom_range(999) < cold_per_mille && walks.size() < 8 && model.free_count() >= 4) begin
+        miss_page(cold_page(), $urandom_range(1), $urandom_range(2) == 0);
+      end else if ($urandom_range(999) < change_per_mille && !work_shared[page] && flash_line(page) >= 0
+                   && model.find(page) < 0 && model.free_count() >= 4) begin
+        line = flash_line(page);
+        write(page, line);
+        require(last_view.kind == REC_CHANGE && last_view.alloc, $sformatf("a write of page %h opens a split",
+                                                                             page));
+        start_walk(page, work_way[page], page_entry(1, 1, work_entry[page][PE_FPAGE_LSB +: FPAGE_W]),
+                   work_entry[page][PE_SPLIT] ? work_frame[page] : new_frame(),
+                   (work_entry[page][PE_SPLIT] ? work_map[page] : '0) | (LINES'(1) << line));
+      end else begin
+        line = frame_line(page);
+        if (line >= 0 && $urandom_range(99) < 30)
+          write(page, line);
+        else
+          read(page, $urandom_range(LINES - 1));
+      end
+    end
+  endtask
+
+  // the walk engine's contexts and the table's free entries bound the walks open
+  task automatic make_room(int walk_limit);
+    while (walks.size() >= walk_limit || model.free_count() < 4)
+      if (walks[0].due <= cycle)
+        walk_step();
+      else
+        idle();
+  endtask
+
+  task automatic finish_walks();
+    while (walks.size() > 0)
+      if (walks[0].due <= cycle)
+        walk_step();
+      else
+        idle();
+  endtask
+
+  // The top's workload run, measured at u_bank0's ports, sets the floor of
+  // every figure here: 3,069 lookups in 10,008 cycles, 1,000 in the busiest
+  // 1,000, 8.3% writes, 97.8% resolved, 11.9% to DRAM, 54 misses, 14 changes,
+  // 204 updates with 68 way and 24 line-map writes, and 9.81 input bits
+  // toggling per cycle.
+  task automatic run_workload();
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] loaded[12];
+    int                line;
+    real               cycles;
+    real               lookups;
+
+    note("warm 64 pages in 48 sets, 16 sets with both ways");
+    for (int k = 0; k < 48; k++)
+      for (int way = 0; way < (k < 16 ? 2 : 1); way++) begin
+        page = {CTAG_W'($urandom()), SET_W'(4 * k)};
+        work_shared[page] = k < 16;
+        make_room(8);
+        miss_page(page, way, way == 0 && k % 3 == 0);
+      end
+    finish_walks();
+    require(work_pages.size() == 64, "64 pages warm");
+
+    note("hit window at one lookup per cycle");
+    traffic(5000, 5, 4);
+    finish_walks();
+
+    note("12 pages held in the pending table with their retires withheld");
+    for (int i = 0; i < 12; i++) begin
+      loaded[i] = cold_page();
+      work_shared[loaded[i]] = 0;
+      make_room(8);
+      miss_page(loaded[i], i % 2, 0);
+    end
+    finish_walks();
+    foreach (loaded[i]) begin
+      line = flash_line(loaded[i]);
+      write(loaded[i], line);
+      require(last_view.kind == REC_CHANGE, "a write to a held page opens a split");
+      start_walk(loaded[i], work_way[loaded[i]], page_entry(1, 1, work_entry[loaded[i]][PE_FPAGE_LSB +: FPAGE_W]),
+                 new_frame(), LINES'(1) << line, 1);
+    end
+    finish_walks();
+    require_free(4, "with 12 entries held");
+
+    note("hit window with a loaded pending table");
+    traffic(2500, 0, 0);
+    foreach (held_pages[i])
+      retire(held_pages[i], seq_of(held_pages[i]), waits_of(held_pages[i]));
+    require_free(PT_DEPTH, "after the held retires");
+    idle(8);
+
+    // figures of the run, from the ports
+    cycles = real'(cycle);
+    lookups = real'(port_lookups);
+    $display("FIGURE workload_cycles %0d", cycle);
+    $display("FIGURE lookups_per_kcycle %.1f", 1000.0 * lookups / cycles);
+    $display("FIGURE peak_lookups_per_kcycle %0d", peak_lookups);
+    $display("FIGURE write_percent %.1f", 100.0 * port_writes / lookups);
+    $display("FIGURE resolved_percent %.2f", 100.0 * port_resolved / real'(port_results));
+    $display("FIGURE dram_target_percent %.1f", 100.0 * port_to_dram / lookups);
+    $display("FIGURE misses %0d", port_misses);
+    $display("FIGURE changes %0d", port_changes);
+    $display("FIGURE waits %0d", port_waits);
+    $display("FIGURE updates_per_kcycle %.1f", 1000.0 * port_updates / cycles);
+    $display("FIGURE way_writes %0d", port_way_writes);
+    $display("FIGURE line_map_writes %0d", port_map_writes);
+    $display("FIGURE input_toggles_per_cycle %.2f", real'(input_toggles) / cycles);
+
+    require(port_results == port_lookups, "every lookup has its result");
+    require(1000.0 * lookups / cycles >= 306.7, "lookup rate no lower than the top's workload");
+    require(peak_lookups >= 1000, "a stretch at one lookup per cycle");
+    require(100.0 * port_writes / lookups >= 8.3, "write share no lower than the top's workload");
+    require(100.0 * port_resolved / real'(port_results) >= 97.78, "resolved share no lower");
+    require(100.0 * port_to_dram / lookups >= 11.9, "DRAM share no lower");
+    require(port_misses >= 54 && port_changes >= 14, "no fewer misses and changes");
+    require(1000.0 * port_updates / cycles >= 20.4, "update rate no lower");
+    require(port_way_writes >= 68 && port_map_writes >= 24, "no fewer cache writes");
+    require(real'(input_toggles) / cycles >= 9.81, "input activity no lower");
+  endtask
+
   // The way that holds the page, else either, so no page is ever in both ways
   function automatic int way_for(logic [PAGE_W-1:0] page);
     for (int w = 0; w < 2; w++)
@@ -964,6 +1277,7 @@ module rme_bank_tb;
       void'($urandom(seed));
     reset_bank();
     case (test)
+      "workload": run_workload();
       "table":  run_table();
       "fence":  run_fence();
       "cache":  run_cache();
