@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=table",
+      "+test=masks",
       "+test=fence",
       "+test=cache",
       "+test=reset",

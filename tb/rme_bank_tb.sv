@@ -866,6 +866,73 @@ module rme_bank_tb;
     idle(8);
   endtask
 
+  // Every line of every entry's wait mask, and lookups that meet the fields
+  // of a refused retire. The crossbar holds the update fields between
+  // updates, so a lookup right behind a retire carries its op, sequence
+  // number and wait count into the table.
+  task automatic run_masks();
+    logic [PAGE_W-1:0] page[PT_DEPTH];
+    logic [PAGE_W-1:0] stranger;
+    logic [PE_W-1:0]   split_entry[PT_DEPTH];
+    int                written[PT_DEPTH];
+
+    for (int i = 0; i < PT_DEPTH; i++) begin
+      page[i] = page_at(i, 12);
+      split_entry[i] = page_entry(1, 1, flash_at(i, 12));
+      fill_split(page[i], i % 2, flash_at(i, 12), frame_at(i, 12), map_at(i));
+    end
+    stranger = page_at(PT_DEPTH, 12);
+
+    note("new splits mask every line");
+    for (int i = 0; i < PT_DEPTH; i++)
+      open(page[i], 0, split_entry[i], frame_at(i, 12), map_at(i), i == PT_DEPTH - 1);
+    require_free(0, "after the opens");
+    for (int line = 0; line < LINES; line++)
+      for (int i = 0; i < PT_DEPTH; i++)
+        read(page[i], line);
+
+    note("clean commits clear every line");
+    for (int i = 0; i < PT_DEPTH; i++)
+      commit(page[i], waits_of(page[i]), split_entry[i], frame_at(i, 12), map_at(i));
+    for (int line = 0; line < LINES; line++)
+      for (int i = 0; i < PT_DEPTH; i++)
+        read(page[i], line);
+    for (int i = 0; i < PT_DEPTH; i++)
+      retire(page[i], seq_of(page[i]), waits_of(page[i]));
+    require_free(PT_DEPTH, "after the retires");
+
+    note("hold entries mask only the written line");
+    for (int i = 0; i < PT_DEPTH - 2; i++) begin
+      written[i] = line_out(i);
+      write(page[i], written[i]);
+    end
+    require_free(2, "after the hold entries");
+    for (int line = 0; line < LINES; line++)
+      for (int i = 0; i < PT_DEPTH - 2; i++)
+        read(page[i], line);
+
+    note("a refused retire's fields held into the next lookups");
+    for (int i = 0; i < PT_DEPTH - 2; i++) begin
+      retire(stranger, seq_of(page[i]), waits_of(page[i]));
+      read(page[i], line_in(i));
+      read(page[i], written[i]);
+      read(page[i], written[i]);
+    end
+    for (int i = 0; i < PT_DEPTH - 2; i++) begin
+      retire(page[i], seq_of(page[i]) + 1, waits_of(page[i]));
+      read(page[i], written[i]);
+      retire(page[i], seq_of(page[i]), waits_of(page[i]) + 1);
+      read(page[i], written[i]);
+    end
+    require_free(2, "after the refused retires");
+    for (int i = 0; i < PT_DEPTH - 2; i++)
+      retire(page[i], seq_of(page[i]), waits_of(page[i]));
+    require_free(PT_DEPTH, "at the end");
+    for (int i = 0; i < PT_DEPTH - 2; i++)
+      read(page[i], written[i]);
+    idle(8);
+  endtask
+
   // Activity at the ports, counted from the pins in every cycle of the run
   int              port_lookups = 0;
   int              port_writes = 0;
@@ -1279,6 +1346,7 @@ module rme_bank_tb;
     case (test)
       "workload": run_workload();
       "table":  run_table();
+      "masks":  run_masks();
       "fence":  run_fence();
       "cache":  run_cache();
       "reset":  run_reset();
