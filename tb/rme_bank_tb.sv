@@ -947,21 +947,29 @@ module rme_bank_tb;
   int              port_waits = 0;
   int              port_echo_ok = 0;
   longint unsigned input_toggles = 0;
+  longint unsigned output_toggles = 0;
   logic [255:0]    inputs_before = '0;
+  bank_view_t      outputs_before = '0;
   bit              recent_lookup[1000];
   int              recent_lookups = 0;
   int              peak_lookups = 0;
 
   always @(posedge clk) begin
     logic [255:0] inputs_now;
+    bank_view_t   outputs_now;
     int           slot;
     bit           taken;
 
     inputs_now = {lk_valid, lk_page, lk_line, lk_write, up_valid, up_op, up_page, up_wr_pe, up_pe_valid, up_entry,
                   up_wr_lm, up_lm_valid, up_map, up_frame, up_seq, up_wseq, up_inject, up_inject_lm};
-    if (cycle > 0)
+    outputs_now = {rs_valid, rs_echo, rs_resolved, rs_status, rs_target, rs_base, rs_kind, rs_way, rs_hit, rs_ok,
+                   rs_alloc, rs_wseq, rs_seq, rs_scrub, st_fenced, st_ecc_single, st_ecc_double};
+    if (cycle > 0) begin
       input_toggles += $countones(inputs_now ^ inputs_before);
+      output_toggles += $countones(outputs_now ^ outputs_before);
+    end
     inputs_before = inputs_now;
+    outputs_before = outputs_now;
 
     taken = st_ready === 1'b1 && lk_valid && !up_valid;
     port_lookups += int'(taken);
@@ -1166,8 +1174,8 @@ module rme_bank_tb;
   // The top's workload run, measured at u_bank0's ports, sets the floor of
   // every figure here: 3,069 lookups in 10,008 cycles, 1,000 in the busiest
   // 1,000, 8.3% writes, 97.8% resolved, 11.9% to DRAM, 54 misses, 14 changes,
-  // 204 updates with 68 way and 24 line-map writes, and 9.81 input bits
-  // toggling per cycle.
+  // 204 updates with 68 way and 24 line-map writes, and 9.81 input and 2.36
+  // output bits toggling per cycle.
   task automatic run_workload();
     logic [PAGE_W-1:0] page;
     logic [PAGE_W-1:0] loaded[12];
@@ -1226,11 +1234,16 @@ module rme_bank_tb;
     $display("FIGURE dram_target_percent %.1f", 100.0 * port_to_dram / lookups);
     $display("FIGURE misses %0d", port_misses);
     $display("FIGURE changes %0d", port_changes);
-    $display("FIGURE waits %0d", port_waits);
     $display("FIGURE updates_per_kcycle %.1f", 1000.0 * port_updates / cycles);
     $display("FIGURE way_writes %0d", port_way_writes);
     $display("FIGURE line_map_writes %0d", port_map_writes);
     $display("FIGURE input_toggles_per_cycle %.2f", real'(input_toggles) / cycles);
+    $display("FIGURE output_toggles_per_cycle %.2f", real'(output_toggles) / cycles);
+    note($sformatf("at the ports: %0d lookups, %0d writes, %0d resolved, %0d to DRAM", port_lookups, port_writes,
+                   port_resolved, port_to_dram));
+    note($sformatf("at the ports: %0d misses, %0d changes, %0d waits", port_misses, port_changes, port_waits));
+    note($sformatf("at the ports: %0d updates, %0d echoes with rs_ok, %0d way writes, %0d line-map writes",
+                   port_updates, port_echo_ok, port_way_writes, port_map_writes));
 
     require(port_results == port_lookups, "every lookup has its result");
     require(1000.0 * lookups / cycles >= 306.7, "lookup rate no lower than the top's workload");
@@ -1242,6 +1255,7 @@ module rme_bank_tb;
     require(1000.0 * port_updates / cycles >= 20.4, "update rate no lower");
     require(port_way_writes >= 68 && port_map_writes >= 24, "no fewer cache writes");
     require(real'(input_toggles) / cycles >= 9.81, "input activity no lower");
+    require(real'(output_toggles) / cycles >= 2.36, "output activity no lower");
   endtask
 
   // The way that holds the page, else either, so no page is ever in both ways
