@@ -933,7 +933,9 @@ module rme_bank_tb;
     idle(8);
   endtask
 
-  // Activity at the ports, counted from the pins in every cycle of the run
+  // Activity at the ports, counted from the pins once the sweep has ended.
+  // The outputs mean nothing before the reset has acted, and a gate-level
+  // run starts them at random.
   int              port_lookups = 0;
   int              port_writes = 0;
   int              port_updates = 0;
@@ -964,22 +966,22 @@ module rme_bank_tb;
                   up_wr_lm, up_lm_valid, up_map, up_frame, up_seq, up_wseq, up_inject, up_inject_lm};
     outputs_now = {rs_valid, rs_echo, rs_resolved, rs_status, rs_target, rs_base, rs_kind, rs_way, rs_hit, rs_ok,
                    rs_alloc, rs_wseq, rs_seq, rs_scrub, st_fenced, st_ecc_single, st_ecc_double};
-    if (cycle > 0) begin
+    if (ready_held) begin
       input_toggles += $countones(inputs_now ^ inputs_before);
       output_toggles += $countones(outputs_now ^ outputs_before);
     end
     inputs_before = inputs_now;
     outputs_before = outputs_now;
 
-    taken = st_ready === 1'b1 && lk_valid && !up_valid;
+    taken = ready_held && lk_valid && !up_valid;
     port_lookups += int'(taken);
     port_writes += int'(taken && lk_write);
-    if (st_ready === 1'b1 && up_valid) begin
+    if (ready_held && up_valid) begin
       port_updates++;
       port_way_writes += $countones(up_wr_pe);
       port_map_writes += int'(up_wr_lm);
     end
-    if (rs_valid && !rs_echo) begin
+    if (ready_held && rs_valid && !rs_echo) begin
       port_results++;
       port_resolved += int'(rs_resolved);
       port_to_dram += int'(rs_resolved && rs_status == STATUS_OK && rs_target == TARGET_DRAM);
@@ -987,7 +989,7 @@ module rme_bank_tb;
       port_changes += int'(rs_kind == REC_CHANGE);
       port_waits += int'(rs_kind == REC_WAIT);
     end
-    port_echo_ok += int'(rs_valid && rs_echo && rs_ok);
+    port_echo_ok += int'(ready_held && rs_valid && rs_echo && rs_ok);
 
     slot = int'(cycle % 1000);
     recent_lookups += int'(taken) - int'(recent_lookup[slot]);
