@@ -16,10 +16,19 @@ rme,setup_slack_ns,0.023638
 rme,synth_cells,20988
 rme,timed_endpoints,36555
 rme,wire_length_um,674174
-rme_bank,bench_hit_gbytes_per_s,64
-rme_bank,bench_hit_window_end_ns,6842.5
-rme_bank,bench_hit_window_start_ns,2834.5
-rme_bank,bench_latency_cycles,8
+rme_bank,bench_changes,27
+rme_bank,bench_dram_target_percent,15
+rme_bank,bench_input_toggles_per_cycle,26.83
+rme_bank,bench_line_map_writes,51
+rme_bank,bench_lookups_per_kcycle,861.8
+rme_bank,bench_misses,95
+rme_bank,bench_output_toggles_per_cycle,13.49
+rme_bank,bench_peak_lookups_per_kcycle,1000
+rme_bank,bench_resolved_percent,98.39
+rme_bank,bench_updates_per_kcycle,41.6
+rme_bank,bench_way_writes,122
+rme_bank,bench_workload_cycles,8805
+rme_bank,bench_write_percent,10.8
 rme_bank,cell_area_um2,4088.86
 rme_bank,core_area_um2,12578.5
 rme_bank,die_area_um2,12969.4
@@ -27,7 +36,7 @@ rme_bank,excepted_endpoints,0
 rme_bank,exceptions,2
 rme_bank,hold_slack_ns,0.013078
 rme_bank,period_ns,1
-rme_bank,power_mw,25.2945
+rme_bank,power_mw,27.0655
 rme_bank,setup_slack_ns,0.127181
 rme_bank,synth_cells,24412
 rme_bank,timed_endpoints,19900
