@@ -327,6 +327,24 @@ these figures are estimates.
      - FAIL
      - mutants by ``rme_tb`` alone, 25 and 24 of 30; every other check
        passed
+   * - ``bank-bench-1``, ``bank-bench-2``
+     - bank RTL with ``rme_bank_tb`` as its bench and ``rme_tb`` as extra
+       bench, ``--only lock,design,bench,coverage,mutants``
+       (``bank_bench.rst``)
+     - PARTIAL
+     - nothing; mutants 28 of 30 and 19 of 20, by ``rme_bank_tb`` alone 26
+       then 28 of 30 and 19 of 20
+   * - ``bank-power-1``, ``bank-power-2``
+     - bank, clean run's layout, power on ``rme_bank_tb +test=workload``
+     - PARTIAL, FAIL
+     - power 27.07 mW, IR 0.787% / 0.387%; gatesim failed on the
+       workload's port count before the reset, passing 16 of 16 in
+       ``bank-gatesim-1`` after the fix
+   * - ``bank-release-2``
+     - bank, clean run's layout and hand-off views, ``--release``, mutants
+       and coverage by ``rme_bank_tb`` alone
+     - PASS
+     - nothing; mutants 28 of 30 and 19 of 20, lines and branches 100%
 
 The console lines of the last run at each level are in
 ``signoff_rme_bank.txt`` (``bank-signoff-7``), ``signoff_rme_walk.txt``
@@ -379,6 +397,8 @@ Records
 - ``ci_time.rst``: CI's steps side by side.
 - ``clean_run.rst``: the first ``make signoff`` from a clean checkout.
 - ``release_1.0.rst``: the release record.
+- ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
+  workload against the top's at ``u_bank0``, and the bank's power on it.
 
 Pictures
 --------

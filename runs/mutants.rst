@@ -9,8 +9,9 @@ top-level testbench ``rme_tb`` tests the bank and the walk engine where they
 stand, through the ports of the top. Each partition also has a testbench at
 its own ports (``rme_bank_tb``, ``rme_walk_tb``), listed as an extra bench in
 its sign-off configuration. The extra benches count in every run except a
-release, where ``rme_tb`` alone binds. The specification's bars are 26 of 30
-and 14 of 20 at each level.
+release, where ``rme_tb`` alone binds. The bank has since made
+``rme_bank_tb`` its own bench and ``rme_tb`` the extra one (last section).
+The specification's bars are 26 of 30 and 14 of 20 at each level.
 
 The first run used the testbench as it then stood in the checkout. The tests
 in the next section were written against its survivors, and the last
@@ -494,3 +495,67 @@ The release runs failed every check that needs a netlist or a layout, since
 none was built in their folder, so they say nothing about those checks. The
 top level was not run again after ``held_frame_counts`` was added. Its mutant
 figures above come from the ``rme_tb`` before that case.
+
+The bank's own bench
+--------------------
+
+``rme_bank_tb`` is now the bank's sign-off bench and ``rme_tb`` an extra bench
+(``bank_bench.rst``), so a release counts the bank's mutants by
+``rme_bank_tb`` alone. The draw is the one above. We ran the bench alone from
+a scratch copy of ``signoff/rme_bank.toml`` without the extra bench, on the
+same design file.
+
+.. list-table:: Bank mutants by ``rme_bank_tb`` alone
+   :header-rows: 1
+
+   * - run
+     - all
+     - control
+     - survivors
+   * - ``bank-bench-alone-1``, six runs before ``workload`` and ``masks``
+     - 26 of 30
+     - 19 of 20
+     - 2, 9, 23, 25; 92
+   * - ``bank-bench-alone-2``, all eight runs
+     - 28 of 30
+     - 19 of 20
+     - 2, 23; 92
+   * - ``bank-bench-2``, with ``rme_tb`` as extra bench
+     - 28 of 30
+     - 19 of 20
+     - 2, 23; 92
+   * - ``bank-release-2``, ``--release``
+     - 28 of 30
+     - 19 of 20
+     - 2, 23; 92
+
+Mutants 9 and 25 were caught only by ``rme_tb``'s cases. The new run
+``+test=masks`` now catches both at the bank's ports. It opens all 16
+entries as new splits and reads all 64 lines of every page, so a wait-mask
+bit stuck at 0 in any entry lets a read through (mutant 25, bit 62 of entry
+4). It commits them clean and reads every line again, then takes 14 hold
+entries, each masking one written line, and reads every line of those. Last,
+it sends for each hold entry a retire of a page with no entry, carrying that
+entry's sequence number and wait count, and reads the entry's page in the
+next cycle. The bank holds those fields into the lookup, so with mutant 9
+entry 0 retires there and the next read of the written line resolves::
+
+    ERROR cycle 3295:  read of page 5e71589 line 48: rs_kind is NONE, expected WAIT
+    ERROR cycle 1299:  read of page 5eee11d line 62: rs_kind is NONE, expected WAIT
+
+The first line is mutant 9 and the second mutant 25, each in the mutated
+netlist that ``signoff`` wrote for ``bank-bench-alone-1``, built with the new
+bench. Neither run fails without a mutant.
+
+The three survivors are equivalent at the bank's ports as well, since the
+arguments above rest on the bank's own logic and not on the top. The bank
+writes a cache word only from its encoders, or as zero during the sweep,
+which is a word with correct check bits. ``up_inject`` flips codeword bit 21
+alone or bits 21 and 22 after encoding, whatever the value of the port, so
+the line-map decoder sees only syndrome 0, 27 with odd parity and 7 with even
+parity. Mutant 2 needs syndrome 95 and mutant 23 a line whose map-bit
+position is 11 or 27 with odd parity, and only line 0 (position 27) has one,
+with bit 4 already set. The random words that the SRAMs return before the
+sweep has written them reach no output, because no lookup is taken before
+``st_ready``. Mutant 92 puts entry 8 in the merge state where it should be in
+the split state, and the entry reads its state only as hold or committed.
