@@ -1031,10 +1031,12 @@ module rme_bank_tb;
     return FRAME_W'(32'h0C0_0000 + frames_used * 32'h1_0203);
   endfunction
 
-  // Cold pages take sets that no page of the working set uses
+  // Cold pages take sets that no page of the warm set uses (4k + 2, then
+  // 4k + 1 and 4k + 3)
   function automatic logic [PAGE_W-1:0] cold_page();
+    int offset[3] = '{2, 1, 3};
     int set;
-    set = 2 + 4 * (cold_sets % 64) - (cold_sets / 64) % 3;
+    set = 4 * (cold_sets % 64) + offset[(cold_sets / 64) % 3];
     cold_sets++;
     return {CTAG_W'($urandom()), SET_W'(set)};
   endfunction
