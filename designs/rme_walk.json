@@ -24,68 +24,18 @@
     "sync": true
   },
   "bench": {
-    "top": "rme_tb",
+    "top": "rme_walk_tb",
     "files": [
-      "rtl/rme_pkg.sv",
-      "rtl/rme_secded_pkg.sv",
-      "rtl/rme_secded_enc.sv",
-      "rtl/rme_secded_dec.sv",
-      "rtl/rme_sram_256x64.sv",
-      "rtl/rme_sram_256x128.sv",
-      "rtl/rme_bank_lru.sv",
-      "rtl/rme_bank_entry.sv",
-      "rtl/rme_bank_table.sv",
-      "rtl/rme_bank.sv",
-      "rtl/rme_reset.sv",
-      "rtl/rme_clock_gate.sv",
-      "rtl/rme_lite_clock.sv",
-      "rtl/rme_delay_line.sv",
-      "rtl/rme_entry.sv",
-      "rtl/rme_port_queue.sv",
-      "rtl/rme_admission.sv",
-      "rtl/rme_crossbar.sv",
-      "rtl/rme_exit.sv",
-      "rtl/rme_merge_done.sv",
-      "rtl/rme_control.sv",
-      "rtl/rme.sv",
-      "tb/rme_tb_pkg.sv",
-      "tb/rme_tb_score.sv",
-      "tb/rme_tb_host.sv",
-      "tb/rme_tb_dram.sv",
-      "tb/rme_tb_media.sv",
-      "tb/rme_tb_lite.sv",
-      "tb/rme_tb.sv"
+      "tb/rme_walk_tb.sv"
     ],
     "inc": [],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=banks",
-      "+test=walks",
-      "+test=splits",
-      "+test=merges",
-      "+test=errors",
-      "+test=resets",
-      "+test=random +seed=8",
-      "+test=random +seed=9 +heavy",
-      "+test=cases"
-    ],
-    "instance": "dut.u_walk",
-    "data": [
-      "tests/cases/mapping_vectors.txt",
-      "tests/cases/cases.txt",
-      "tests/cases/pending_tables.txt",
-      "tests/cases/fence_count.txt",
-      "tests/cases/model_echo_to_exit.txt",
-      "tests/cases/model_fenced_merge.txt",
-      "tests/cases/model_fenced_miss_way.txt",
-      "tests/cases/model_hold_open_deadlock.txt",
-      "tests/cases/model_merge_frame_deadlock.txt",
-      "tests/cases/model_merge_unmasked.txt",
-      "tests/cases/model_open_before_walk.txt",
-      "tests/cases/model_read_write_order.txt",
-      "tests/cases/model_unfence_race.txt",
-      "tests/cases/model_write_miss_fill.txt"
+      "+test=fill",
+      "+test=frames",
+      "+test=batches",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",
