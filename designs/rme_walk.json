@@ -32,6 +32,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=fill",
       "+test=frames",
       "+test=batches",

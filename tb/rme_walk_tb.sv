@@ -132,6 +132,7 @@ module rme_walk_tb;
   longint          cycle_limit = 40000;
   int              error_count = 0;
   string           test;
+  int              seed;
   bit              trace;
 
   initial begin
@@ -364,6 +365,12 @@ module rme_walk_tb;
     mapping[page] = m;
     store(pe_addr(page), 4, 128'({1'b0, split, 1'b1, fpage}));
     store(lm_addr(page), 16, 128'({frame, map}));
+  endfunction
+
+  function automatic void set_unmapped(logic [PAGE_W-1:0] page);
+    mapping_t m = '{default: 0};
+    mapping[page] = m;
+    store(pe_addr(page), 4, '0);
   endfunction
 
   function automatic void cache_page(logic [PAGE_W-1:0] page, bit way);
@@ -981,6 +988,116 @@ module rme_walk_tb;
   end
 
   // ------------------------------------------------------------------
+  // Traffic at the walk engine's ports, for the workload's figures
+  // ------------------------------------------------------------------
+
+  longint count_records [8];
+  longint count_updates [8];
+  longint count_way_writes = 0;
+  longint count_lm_writes = 0;
+  longint count_completions = 0;
+  longint count_fills = 0;
+  longint count_commands = 0;
+  longint count_releases = 0;
+  longint count_mdone = 0;
+  longint count_pushes = 0;
+  longint count_pushes_taken = 0;
+  longint count_merge_asks = 0;
+  longint count_reads = 0;
+  longint count_writes = 0;
+  longint count_busy = 0;
+  longint window_records = 0;
+  longint window_start = 0;
+  longint peak_records = 0;
+
+  initial
+    for (int i = 0; i < 8; i++) begin
+      count_records[i] = 0;
+      count_updates[i] = 0;
+    end
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (miss_valid)
+        count_records[miss_kind]++;
+      if (miss_valid && miss_kind != REC_ECHO)
+        window_records++;
+      if (cycle - window_start >= 1000) begin
+        if (window_records > peak_records)
+          peak_records = window_records;
+        window_records = 0;
+        window_start   = cycle;
+      end
+      if (up_valid) begin
+        count_updates[up_op]++;
+        if (up_wr_pe != 2'b00)
+          count_way_writes++;
+        if (up_wr_lm)
+          count_lm_writes++;
+      end
+      if (cpl_valid) begin
+        count_completions++;
+        if (cpl_fill)
+          count_fills++;
+      end
+      if (merge_valid && merge_release)
+        count_releases++;
+      else if (merge_valid)
+        count_commands++;
+      if (mdone_valid)
+        count_mdone++;
+      if (frame_valid)
+        count_pushes++;
+      if (stat_frame_done && stat_frame_ok)
+        count_pushes_taken++;
+      if (cfg_merge_valid)
+        count_merge_asks++;
+      if (dram_arvalid && dram_arready)
+        count_reads++;
+      if (dram_awvalid && dram_awready)
+        count_writes++;
+      if (miss_valid || up_valid || cpl_valid || merge_valid || dram_arvalid || dram_awvalid || dram_rvalid ||
+          dram_bvalid)
+        count_busy++;
+    end
+
+  task automatic print_figures(longint first_cycle);
+    longint records;
+    longint span;
+    records = count_records[REC_MISS] + count_records[REC_MISSLM] + count_records[REC_CHANGE] +
+              count_records[REC_WAIT];
+    span    = cycle - first_cycle;
+    $display("FIGURE cycles %0d", span);
+    $display("FIGURE walk_records %0d", records);
+    $display("FIGURE walk_misses %0d", count_records[REC_MISS]);
+    $display("FIGURE walk_partial_misses %0d", count_records[REC_MISSLM]);
+    $display("FIGURE walk_changes %0d", count_records[REC_CHANGE]);
+    $display("FIGURE walk_waits %0d", count_records[REC_WAIT]);
+    $display("FIGURE walk_echoes %0d", count_records[REC_ECHO]);
+    $display("FIGURE walk_records_per_kcycle %.1f", 1000.0 * real'(records) / real'(span));
+    $display("FIGURE walk_peak_records_per_kcycle %0d", peak_records);
+    $display("FIGURE walk_updates %0d", count_updates[PT_OPEN_SPLIT] + count_updates[PT_OPEN_MERGE] +
+                                       count_updates[PT_COMMIT] + count_updates[PT_RETIRE] +
+                                       count_updates[PT_UNFENCE] + count_updates[PT_DRAIN] +
+                                       count_updates[PT_NONE]);
+    $display("FIGURE walk_opens %0d", count_updates[PT_OPEN_SPLIT] + count_updates[PT_OPEN_MERGE]);
+    $display("FIGURE walk_commits %0d", count_updates[PT_COMMIT]);
+    $display("FIGURE walk_retires %0d", count_updates[PT_RETIRE]);
+    $display("FIGURE walk_drains %0d", count_updates[PT_DRAIN]);
+    $display("FIGURE walk_cache_way_writes %0d", count_way_writes);
+    $display("FIGURE walk_cache_line_map_writes %0d", count_lm_writes);
+    $display("FIGURE walk_completions %0d", count_completions);
+    $display("FIGURE walk_split_completions %0d", count_fills);
+    $display("FIGURE walk_merge_commands %0d", count_commands);
+    $display("FIGURE walk_releases %0d", count_releases);
+    $display("FIGURE walk_frame_pushes %0d", count_pushes);
+    $display("FIGURE walk_frame_pushes_taken %0d", count_pushes_taken);
+    $display("FIGURE walk_table_reads %0d", count_reads);
+    $display("FIGURE walk_table_writes %0d", count_writes);
+    $display("FIGURE walk_busy_cycles %0d", count_busy);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test steps
   // ------------------------------------------------------------------
 
@@ -1069,6 +1186,103 @@ module rme_walk_tb;
     end
     if (stat_write_fail || stat_read_error)
       error("a table access failed");
+  endtask
+
+  // Sustained traffic over all four banks, for throughput and power. Cold
+  // walks of flash, split and unmapped pages, three pages to a set so that
+  // fills evict, writes that split or set map bits, reads that wait behind
+  // them, merges and frame pushes, all checked against the model.
+  task automatic test_workload();
+    logic [PAGE_W-1:0]  pool [$];
+    logic [PAGE_W-1:0]  written_page [$];
+    logic [LINE_W-1:0]  written_line [$];
+    logic [FRAME_W-1:0] next_frame = 28'h000_1000;
+    longint             start_cycle;
+    bit                 streaming = 1'b1;
+    int                 merges_asked = 0;
+
+    for (int index = 0; index < 3; index++)
+      for (int s = 0; s < 64; s++)
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          logic [PAGE_W-1:0] page = page_in(BANK_W'(bank), 8'(s * 4 + bank), index);
+          int                i = pool.size();
+          if (i % 8 == 5)
+            set_unmapped(page);
+          else if (i % 4 == 1)
+            set_page(page, 1, FPAGE_W'(29'h0010_000 + i), {$urandom, $urandom}, FRAME_W'(28'h000_0800 + i));
+          else
+            set_page(page, 0, FPAGE_W'(29'h0010_000 + i), '0, '0);
+          if (index == 0 && i % 8 != 5)
+            cache_page(page, 0);
+          pool.push_back(page);
+        end
+    push_frames(8, next_frame);
+    next_frame += FRAME_W'(8);
+    start_cycle = cycle;
+
+    fork
+      // host side: one lookup at a time, a third of them writes
+      begin
+        for (int n = 0; n < 2000; n++) begin
+          logic [PAGE_W-1:0] page;
+          int                line;
+          bit                write;
+          int                pick;
+          while (lookups.size() != 0)
+            @(posedge clk);
+          cycles($urandom_range(0, 3));
+          pick = $urandom_range(0, 99);
+          if (pick < 15 && written_page.size() != 0) begin
+            int k = $urandom_range(0, written_page.size() - 1);
+            page  = written_page[k];
+            line  = written_line[k];
+            write = 1'b0;
+          end
+          else begin
+            page  = pool[$urandom_range(0, pool.size() - 1)];
+            line  = $urandom_range(0, LINES - 1);
+            write = pick >= 67 && free_entries(bank_of(page)) >= 6;
+          end
+          lookup(page, line, write);
+          if (write) begin
+            written_page.push_back(page);
+            written_line.push_back(LINE_W'(line));
+            if (written_page.size() > 8) begin
+              void'(written_page.pop_front());
+              void'(written_line.pop_front());
+            end
+          end
+        end
+        streaming = 1'b0;
+      end
+
+      // firmware side: frames kept in the list, and a merge every 700 cycles
+      begin
+        longint last_merge = cycle;
+        while (streaming) begin
+          bit ok;
+          if (stat_frames < 6'd12) begin
+            push_frame(next_frame, ok);
+            require(ok, $sformatf("push of frame %h was refused", next_frame));
+            next_frame++;
+          end
+          else if (cycle - last_merge >= 700 && (merges_asked == 0 || releases_seen.exists(merge_page))) begin
+            logic [PAGE_W-1:0] page = pool[$urandom_range(0, pool.size() - 1)];
+            if (mapping[page].mapped && mapping[page].split && !merging.exists(page)) begin
+              if (releases_seen.exists(page))
+                releases_seen.delete(page);
+              request_merge(page);
+              merges_asked++;
+              last_merge = cycle;
+            end
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    settle(6000);
+    require(merges_asked >= 4, $sformatf("only %0d merges were asked for", merges_asked));
+    print_figures(start_cycle);
   endtask
 
   // A commit with no way reported by its open and no miss record must not
@@ -1265,6 +1479,8 @@ module rme_walk_tb;
     if (!$value$plusargs("test=%s", test))
       test = "fill";
     trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     write_l1();
     foreach (lru[b, s]) begin
       lru[b][s]     = 1'b0;
@@ -1279,6 +1495,7 @@ module rme_walk_tb;
     cycles(4);
 
     case (test)
+      "workload": test_workload();
       "fill":    test_fill();
       "frames":  test_frames();
       "batches": test_batches();
