@@ -36,7 +36,11 @@
       "+test=fill",
       "+test=frames",
       "+test=batches",
-      "+test=drain"
+      "+test=drain",
+      "+test=fence",
+      "+test=errors",
+      "+test=contexts",
+      "+test=reserve"
     ]
   },
   "spec": "doc/spec.rst",

@@ -111,10 +111,14 @@ module rme_walk_tb;
 
   rme_walk dut (.*);
 
-  // Device table: one level-1 entry covers every page below 2^14.
+  // Device table: the level-1 entry of region 0 covers the pages below 2^14
+  // and that of region 1 the next 2^14, with table bases that differ in
+  // every bit. Level-1 entries of higher regions are not present.
   localparam logic [ADDR_W-1:0] L1_BASE = 40'h00_0100_0000;
   localparam logic [ADDR_W-1:0] L2_BASE = 40'h00_0200_0000;
   localparam logic [ADDR_W-1:0] LM_BASE = 40'h00_0400_0000;
+  localparam logic [ADDR_W-1:0] L2_BASE_1 = 40'hFF_FDFF_0000;
+  localparam logic [ADDR_W-1:0] LM_BASE_1 = 40'hFF_FBFC_0000;
 
   assign cfg_l1_base = L1_BASE;
 
@@ -125,6 +129,14 @@ module rme_walk_tb;
   localparam int CPL_RETURN   = 2;
   localparam int MDONE_DELAY  = 12;
   localparam int ADMIT_WINDOW = 10;
+
+  // context numbers that the walk engine's own updates carry
+  localparam logic [CTX_W-1:0] SCRUB_CTX = 4'd14;
+
+  // Requests admitted up to this many cycles after a bank fences still meet
+  // the fence, as at the top, where host_req_ready falls two cycles after
+  // st_fenced and the pipeline holds the rest.
+  localparam int FENCE_LAG    = 6;
 
   // clock, cycle count and watchdog
   real             period_ns;
@@ -217,6 +229,7 @@ module rme_walk_tb;
     logic [RSEQ_W-1:0]  seq;
     logic [CTX_W-1:0]   ctx;
     logic [2:0]         op;
+    logic [2:0]         scrub;
   } item_t;
 
   typedef struct {
@@ -233,12 +246,14 @@ module rme_walk_tb;
     logic [FRAME_W-1:0] frame;
     logic [RSEQ_W-1:0]  seq;
     logic [WSEQ_W-1:0]  wseq;
+    longint             number;
   } update_t;
 
   typedef struct {
     logic [PAGE_W-1:0]  page;
     logic [LINE_W-1:0]  line;
     bit                 write;
+    logic [2:0]         scrub;
   } lookup_t;
 
   typedef struct {
@@ -260,12 +275,21 @@ module rme_walk_tb;
   bit        lru  [NUM_BANKS][256];
   lm_word_t  lms  [NUM_BANKS][256];
   pending_t  pending [logic [PAGE_W-1:0]];
+  bit        fenced_bank [NUM_BANKS];
+  int        fenced_hits [NUM_BANKS];
+  longint    fence_rise = 0;
+  int        fences_raised = 0;
+  int        opens_refused = 0;
+  int        unfences_refused = 0;
   item_t     scheduled [longint];
   update_t   up_queue [$];
   lookup_t   lookups [$];
   longint    entered [$];
+  // Admission closes at a drain's push until an update pushed after it
+  // enters E1; updates queued ahead of the drain do not reopen it.
   bit        drain_closed = 0;
-  bit        drain_entered = 0;
+  longint    pushes_made = 0;
+  longint    drain_number = 0;
   logic [TAG_W-1:0] next_tag = '0;
 
   function automatic int free_entries(logic [BANK_W-1:0] bank);
@@ -293,8 +317,28 @@ module rme_walk_tb;
   bit        free_frames [logic [FRAME_W-1:0]];
   bit        miss_seen [logic [PAGE_W-1:0]];
   int        known_way [logic [PAGE_W-1:0]];
+  logic [1:0] ways_named [logic [PAGE_W-1:0]];
   bit        merging [logic [PAGE_W-1:0]];
   logic [FPAGE_W-1:0] released_page [logic [PAGE_W-1:0]];
+  bit        error_pages [logic [PAGE_W-1:0]];
+
+  // a write that follows a page's next commit or retire into the pipeline
+  logic [LINE_W-1:0] chase_line [logic [PAGE_W-1:0]];
+  logic [LINE_W-1:0] chase_retire [logic [PAGE_W-1:0]];
+  logic [LINE_W-1:0] chase_read [logic [PAGE_W-1:0]];
+  lookup_t           chased [$];
+
+  // scrubs reported on miss_, in order; one reported while two are queued
+  // may be dropped
+  typedef struct {
+    logic [BANK_W-1:0] bank;
+    logic [PAGE_W-1:0] page;
+    logic [2:0]        bits;
+    bit                must;
+  } scrub_t;
+
+  scrub_t    scrubs_due [$];
+  int        scrubs_seen = 0;
 
   // batch rule: serving that starts after an open or a refused commit
   // ends in a commit or drain before any later record is served
@@ -326,11 +370,11 @@ module rme_walk_tb;
   bit         read_held [logic [ADDR_W-1:0]];
 
   function automatic logic [ADDR_W-1:0] pe_addr(logic [PAGE_W-1:0] page);
-    return L2_BASE + ADDR_W'({page[13:0], 2'b00});
+    return (page[14] ? L2_BASE_1 : L2_BASE) + ADDR_W'({page[13:0], 2'b00});
   endfunction
 
   function automatic logic [ADDR_W-1:0] lm_addr(logic [PAGE_W-1:0] page);
-    return LM_BASE + ADDR_W'({page[13:0], 4'b0000});
+    return (page[14] ? LM_BASE_1 : LM_BASE) + ADDR_W'({page[13:0], 4'b0000});
   endfunction
 
   function automatic void store(logic [ADDR_W-1:0] addr, int bytes, logic [127:0] value);
@@ -352,6 +396,9 @@ module rme_walk_tb;
     entry[L1_LMBASE_LSB +: 22] = LM_BASE[39:18];
     entry[L1_PRESENT]          = 1'b1;
     store(L1_BASE, 8, 128'(entry));
+    entry[L1_L2BASE_LSB +: 24] = L2_BASE_1[39:16];
+    entry[L1_LMBASE_LSB +: 22] = LM_BASE_1[39:18];
+    store(L1_BASE + 40'd8, 8, 128'(entry));
   endfunction
 
   function automatic void set_page(logic [PAGE_W-1:0] page, bit split, logic [FPAGE_W-1:0] fpage,
@@ -381,12 +428,13 @@ module rme_walk_tb;
       lms[bank][page[7:0]] = '{1'b1, page, m.map, m.frame};
   endfunction
 
-  // Pages below 2^14 share the level-1 entry; the six bits above the set
+  // Pages of a region share its level-1 entry; the six bits above the set
   // pick among the 16 pages of one bank and set.
-  function automatic logic [PAGE_W-1:0] page_in(logic [BANK_W-1:0] bank, logic [7:0] set, int index);
+  function automatic logic [PAGE_W-1:0] page_in(logic [BANK_W-1:0] bank, logic [7:0] set, int index,
+                                                int region = 0);
     int found = 0;
     for (int upper = 0; upper < 64; upper++) begin
-      logic [PAGE_W-1:0] page = PAGE_W'({upper[5:0], set});
+      logic [PAGE_W-1:0] page = PAGE_W'({region[13:0], upper[5:0], set});
       if (bank_of(page) == bank) begin
         if (found == index)
           return page;
@@ -415,6 +463,7 @@ module rme_walk_tb;
     r.hit   = hit_way >= 0;
     r.way   = hit_way == 1;
     r.kind  = REC_NONE;
+    r.scrub = l.scrub;
     next_tag++;
 
     if (hit_way >= 0)
@@ -439,6 +488,14 @@ module rme_walk_tb;
       end
       pending[l.page] = p;
     end
+    else if (fenced_bank[bank]) begin
+      // a fenced bank answers every lookup without a pending entry as a miss
+      r.kind = REC_MISS;
+      if (hit_way < 0)
+        r.way = !ways[bank][set][0].valid ? 1'b0 : !ways[bank][set][1].valid ? 1'b1 : lru[bank][set];
+      else
+        fenced_hits[bank] = (fenced_hits[bank] + 1) % 256;
+    end
     else if (hit_way >= 0) begin
       logic [PE_W-1:0] entry = ways[bank][set][hit_way].entry;
       lm_word_t        lm = lms[bank][set];
@@ -450,9 +507,15 @@ module rme_walk_tb;
         change = l.write & ~lm.map[l.line];
       else
         r.kind = REC_MISSLM;
-      if (change) begin
+      if (change && free_entries(bank) < 3) begin
+        if (!any_fenced())
+          fence_rise = cycle;
+        fenced_bank[bank] = 1'b1;
+        fences_raised++;
+        r.kind = REC_CHANGE;
+      end
+      else if (change) begin
         pending_t p;
-        require(free_entries(bank) >= 3, $sformatf("bank %0d would fence on page %h", bank, l.page));
         p.state = PS_HOLD;
         p.mask  = LINES'(1) << l.line;
         p.count = 1;
@@ -479,9 +542,18 @@ module rme_walk_tb;
       records[r.tag] = rec;
       if (r.kind == REC_MISS || r.kind == REC_MISSLM)
         miss_seen[l.page] = 1'b1;
+    end
+    if (r.kind != REC_NONE || r.scrub != 3'b000) begin
       r.valid = 1'b1;
       scheduled[cycle + PIPE_DELAY] = r;
     end
+  endfunction
+
+  function automatic bit any_fenced();
+    foreach (fenced_bank[b])
+      if (fenced_bank[b])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void enter_update(update_t u);
@@ -552,8 +624,17 @@ module rme_walk_tb;
             pending.delete(u.page);
         end
       end
-      PT_UNFENCE:
-        e.ok = 1'b1;
+      PT_UNFENCE: begin
+        if (!fenced_bank[u.bank])
+          error($sformatf("unfence of bank %0d, which is not fenced", u.bank));
+        e.ok = fenced_hits[u.bank] == int'(u.wseq);
+        if (e.ok) begin
+          fenced_bank[u.bank] = 1'b0;
+          fenced_hits[u.bank] = 0;
+        end
+        else
+          unfences_refused++;
+      end
       default: ;
     endcase
 
@@ -570,6 +651,24 @@ module rme_walk_tb;
   function automatic void check_update(update_t u);
     bit engine = u.ctx >= CTX_W'(NUM_CTX);
 
+    if (u.ctx == SCRUB_CTX) begin
+      while (scrubs_due.size() != 0 && !scrubs_due[0].must &&
+             !(scrubs_due[0].page == u.page && scrubs_due[0].bank == u.bank && scrubs_due[0].bits == {u.wr_lm, u.wr_pe}))
+        void'(scrubs_due.pop_front());
+      if (scrubs_due.size() == 0)
+        error($sformatf("scrub of page %h in bank %0d, which no record reported", u.page, u.bank));
+      else begin
+        scrub_t s = scrubs_due.pop_front();
+        scrubs_seen++;
+        if (u.op != PT_NONE || u.page != s.page || u.bank != s.bank || {u.wr_lm, u.wr_pe} != s.bits ||
+            u.pe_valid || u.lm_valid)
+          error($sformatf("scrub op %0d of page %h bank %0d writes %b valid %0d%0d; reported page %h bank %0d words %b",
+                          u.op, u.page, u.bank, {u.wr_lm, u.wr_pe}, u.lm_valid, u.pe_valid, s.page, s.bank, s.bits));
+      end
+    end
+    else if (engine && u.op != PT_UNFENCE)
+      error($sformatf("update from context %0d with op %0d", u.ctx, u.op));
+
     if (!engine && u.bank != bank_of(u.page))
       error($sformatf("update of page %h names bank %0d, not %0d", u.page, u.bank, bank_of(u.page)));
 
@@ -581,11 +680,25 @@ module rme_walk_tb;
           error($sformatf("commit of page %h writes ways %b, but the page is held in way %0d",
                           u.page, u.wr_pe, known_way[u.page]));
       end
+      else if (ways_named.exists(u.page)) begin
+        if (u.wr_pe == 2'b00 || (u.wr_pe & ~ways_named[u.page]) != 2'b00)
+          error($sformatf("commit of page %h writes ways %b, but its open found no way and its miss records named %b",
+                          u.page, u.wr_pe, ways_named[u.page]));
+      end
       else if (!miss_seen.exists(u.page) && u.wr_pe != 2'b00)
         error($sformatf("commit of page %h writes ways %b, but its open found no way and no miss record named one",
                         u.page, u.wr_pe));
       if (known_way.exists(u.page) || u.wr_pe != 2'b00)
         known_way[u.page] = u.wr_pe[1];
+    end
+
+    // Opens carry the mapping read from the table, and commits the mapping
+    // after the completions served.
+    if (!engine && (u.op == PT_OPEN_SPLIT || u.op == PT_OPEN_MERGE || u.op == PT_COMMIT)) begin
+      mapping_t m = mapping.exists(u.page) ? mapping[u.page] : '{default: 0};
+      if (u.entry != {1'b0, m.split, m.mapped, m.fpage} || (m.split && (u.map != m.map || u.frame != m.frame)))
+        error($sformatf("update op %0d of page %h carries entry %h map %h frame %h; the table holds %h map %h frame %h",
+                        u.op, u.page, u.entry, u.map, u.frame, {1'b0, m.split, m.mapped, m.fpage}, m.map, m.frame));
     end
 
     if ((u.op == PT_COMMIT || u.op == PT_DRAIN) && batch_armed.exists(u.page))
@@ -604,10 +717,22 @@ module rme_walk_tb;
 
     if (u.op == PT_DRAIN)
       drains_pushed[u.page] = drains_pushed.exists(u.page) ? drains_pushed[u.page] + 1 : 1;
+
+    if (u.op == PT_COMMIT && chase_line.exists(u.page)) begin
+      chased.push_back('{u.page, chase_line[u.page], 1'b1, 3'b000});
+      chase_read[u.page] = chase_line[u.page];
+      chase_line.delete(u.page);
+    end
+    if (u.op == PT_RETIRE && chase_retire.exists(u.page)) begin
+      chased.push_back('{u.page, chase_retire[u.page], 1'b1, 3'b000});
+      chase_retire.delete(u.page);
+    end
   endfunction
 
   // Echoes as the walk engine sees them, in pipeline order with the records
   function automatic void deliver_echo(item_t e);
+    if ((e.op == PT_OPEN_SPLIT || e.op == PT_OPEN_MERGE) && !e.ok)
+      opens_refused++;
     if (e.op == PT_OPEN_SPLIT && e.ok) begin
       batch_armed[e.page] = 1'b1;
       batch_start[e.page] = 0;
@@ -632,6 +757,8 @@ module rme_walk_tb;
     end
     if (e.op == PT_RETIRE && e.ok && known_way.exists(e.page))
       known_way.delete(e.page);
+    if (e.op == PT_RETIRE && e.ok && ways_named.exists(e.page))
+      ways_named.delete(e.page);
   endfunction
 
   // ------------------------------------------------------------------
@@ -673,7 +800,11 @@ module rme_walk_tb;
       if (records[tag].page == rec.page && records[tag].arrival < rec.arrival)
         error($sformatf("%s leaves ahead of tag %h of the same page", what, tag));
 
-    if (!m.mapped) begin
+    if (error_pages.exists(rec.page)) begin
+      if (cpl_status != STATUS_ERROR)
+        error($sformatf("%s has status %0d, not error", what, cpl_status));
+    end
+    else if (!m.mapped) begin
       if (cpl_status != STATUS_UNMAPPED)
         error($sformatf("%s has status %0d, not unmapped", what, cpl_status));
     end
@@ -719,6 +850,11 @@ module rme_walk_tb;
     if (drain_owed.exists(cpl_tag))
       drain_owed.delete(cpl_tag);
 
+    if (chase_read.exists(rec.page) && rec.write && rec.line == chase_read[rec.page]) begin
+      lookups.push_back('{rec.page, chase_read[rec.page], 1'b0, 3'b000});
+      chase_read.delete(rec.page);
+    end
+
     if (held_credit.exists(cpl_tag))
       credits_held++;
     else
@@ -749,6 +885,7 @@ module rme_walk_tb;
 
   longint             mdone_due = 0;
   bit                 mdone_pending = 0;
+  bit                 mdone_fail = 0;
   logic [CTX_W-1:0]   mdone_ctx = '0;
 
   // ------------------------------------------------------------------
@@ -759,7 +896,27 @@ module rme_walk_tb;
     logic [AXI_ID_W-1:0] id;
     logic [ADDR_W-1:0]   addr;
     longint              due;
+    logic [1:0]          resp;
   } burst_t;
+
+  // DRAM faults and stalls that tests set up
+  int  read_fails [logic [ADDR_W-1:0]];
+  int  write_fails [logic [ADDR_W-1:0]];
+  bit  write_hold = 0;
+  bit  dram_stall = 0;
+  int  read_error_pulses = 0;
+  int  write_fail_pulses = 0;
+  logic [PAGE_W-1:0] failed_page_seen;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (stat_read_error)
+        read_error_pulses++;
+      if (stat_write_fail) begin
+        write_fail_pulses++;
+        failed_page_seen = stat_fail_page;
+      end
+    end
 
   burst_t            dram_reads [$];
   burst_t            dram_writes [$];
@@ -775,6 +932,7 @@ module rme_walk_tb;
 
     if (!rst_n) begin
       miss_valid    <= 1'b0;
+      miss_scrub    <= 3'b000;
       up_credit     <= 1'b0;
       cpl_credit    <= 1'b0;
       merge_credit  <= 1'b0;
@@ -803,13 +961,16 @@ module rme_walk_tb;
         u.frame    = up_frame;
         u.seq      = up_seq;
         u.wseq     = up_wseq;
+        u.number   = ++pushes_made;
         if (trace)
           note($sformatf("update ctx %0d op %0d page %h ways %b lm %0d seq %0d wseq %0d", u.ctx, u.op, u.page,
                          u.wr_pe, u.wr_lm, u.seq, u.wseq));
         check_update(u);
         pushed.push_back(u);
-        if (u.op == PT_DRAIN)
+        if (u.op == PT_DRAIN) begin
           drain_closed = 1'b1;
+          drain_number = u.number;
+        end
         if (up_queue.size() + pushed.size() > 2)
           error("the walk engine pushed an update without a credit");
       end
@@ -826,19 +987,21 @@ module rme_walk_tb;
         enter_update(u);
         entered.push_back(cycle);
         up_credit <= 1'b1;
-        if (u.op == PT_DRAIN)
-          drain_entered = 1'b1;
-        else if (drain_entered) begin
-          drain_entered = 1'b0;
-          drain_closed  = 1'b0;
-        end
+        if (u.number > drain_number)
+          drain_closed = 1'b0;
       end
-      else if (lookups.size() != 0 && !drain_closed && int'(miss_room) > entered.size()) begin
+      else if (lookups.size() != 0 && !drain_closed && int'(miss_room) > entered.size() &&
+               !(any_fenced() && cycle > fence_rise + FENCE_LAG)) begin
         enter_lookup(lookups.pop_front());
         entered.push_back(cycle);
       end
       foreach (pushed[i])
         up_queue.push_back(pushed[i]);
+
+      // a chasing write enters behind the commit that started it
+      foreach (chased[i])
+        lookups.push_back(chased[i]);
+      chased.delete();
 
       // records and echoes leave E6
       if (scheduled.exists(cycle)) begin
@@ -859,14 +1022,21 @@ module rme_walk_tb;
         miss_wseq  <= r.wseq;
         miss_seq   <= r.seq;
         miss_ctx   <= r.ctx;
+        miss_scrub <= r.scrub;
+        if (r.scrub != 3'b000)
+          scrubs_due.push_back('{r.bank, r.page, r.scrub, scrubs_due.size() < 2});
         if (trace)
           note($sformatf("miss_ kind %0d page %h tag %h ok %0d alloc %0d hit %0d way %0d wseq %0d seq %0d ctx %0d",
                          r.kind, r.page, r.tag, r.ok, r.alloc, r.hit, r.way, r.wseq, r.seq, r.ctx));
         if (r.kind == REC_ECHO)
           deliver_echo(r);
+        if (r.kind == REC_MISS || r.kind == REC_MISSLM)
+          ways_named[r.page] = (ways_named.exists(r.page) ? ways_named[r.page] : 2'b00) | (2'b01 << r.way);
       end
-      else
+      else begin
         miss_valid <= 1'b0;
+        miss_scrub <= 3'b000;
+      end
 
       // completions, with credits back after a short delay
       if (cpl_valid && trace)
@@ -910,22 +1080,33 @@ module rme_walk_tb;
         mdone_valid      <= 1'b1;
         mdone_id         <= mdone_ctx;
         mdone_flash_page <= fresh;
-        mdone_error      <= 1'b0;
-        released_page[merge_page] = m.fpage;
-        free_frames[m.frame] = 1'b1;
-        m.split = 1'b0;
-        m.fpage = fresh;
-        m.map   = '0;
-        m.frame = '0;
-        mapping[merge_page] = m;
+        mdone_error      <= mdone_fail;
+        if (mdone_fail)
+          mdone_fail = 1'b0;
+        else begin
+          released_page[merge_page] = m.fpage;
+          free_frames[m.frame] = 1'b1;
+          m.split = 1'b0;
+          m.fpage = fresh;
+          m.map   = '0;
+          m.frame = '0;
+          mapping[merge_page] = m;
+        end
       end
 
       // DRAM read channel
-      dram_arready <= 1'b1;
+      dram_arready <= !dram_stall || $urandom_range(0, 2) != 0;
       if (dram_arvalid && dram_arready) begin
+        logic [1:0] resp;
+        resp = 2'b00;
         if (dram_arlen != 8'd0 || dram_arburst != 2'b01 || dram_araddr[1:0] != 2'b00)
           error($sformatf("table read at %h is not a single aligned INCR beat", dram_araddr));
-        dram_reads.push_back('{dram_arid, dram_araddr, cycle + DRAM_LATENCY});
+        if (read_fails.exists(dram_araddr) && read_fails[dram_araddr] > 0) begin
+          resp = 2'b10;
+          read_fails[dram_araddr]--;
+        end
+        dram_reads.push_back('{dram_arid, dram_araddr, cycle + DRAM_LATENCY + (dram_stall ? $urandom_range(0, 6) : 0),
+                               resp});
         if (trace)
           note($sformatf("table read id %0d at %h", dram_arid, dram_araddr));
       end
@@ -941,15 +1122,15 @@ module rme_walk_tb;
           block = {dram_reads[pick].addr[ADDR_W-1:5], 5'b0};
           dram_rid   <= dram_reads[pick].id;
           dram_rdata <= AXI_DATA_W'(load(block + 40'd16, 16)) << 128 | AXI_DATA_W'(load(block, 16));
-          dram_rresp <= 2'b00;
+          dram_rresp <= dram_reads[pick].resp;
           dram_rlast <= 1'b1;
           dram_reads.delete(pick);
         end
       end
 
       // DRAM write channels
-      dram_awready <= 1'b1;
-      dram_wready  <= 1'b1;
+      dram_awready <= !dram_stall || $urandom_range(0, 2) != 0;
+      dram_wready  <= !dram_stall || $urandom_range(0, 2) != 0;
       if (dram_awvalid && dram_awready) begin
         if (dram_awlen != 8'd0 || dram_awburst != 2'b01 || dram_awaddr[1:0] != 2'b00)
           error($sformatf("table write at %h is not a single aligned INCR beat", dram_awaddr));
@@ -966,22 +1147,29 @@ module rme_walk_tb;
       end
       if (aw_taken && w_taken) begin
         logic [ADDR_W-1:0] block;
+        logic [1:0]        resp;
         block = {aw_addr[ADDR_W-1:5], 5'b0};
-        for (int i = 0; i < 32; i++)
-          if (w_strb[i])
-            memory[block + ADDR_W'(i)] = w_data[i*8 +: 8];
-        dram_writes.push_back('{aw_id, aw_addr, cycle + DRAM_LATENCY});
+        resp  = 2'b00;
+        if (write_fails.exists(aw_addr) && write_fails[aw_addr] > 0) begin
+          resp = 2'b10;
+          write_fails[aw_addr]--;
+        end
+        else
+          for (int i = 0; i < 32; i++)
+            if (w_strb[i])
+              memory[block + ADDR_W'(i)] = w_data[i*8 +: 8];
+        dram_writes.push_back('{aw_id, aw_addr, cycle + DRAM_LATENCY, resp});
         aw_taken = 1'b0;
         w_taken  = 1'b0;
       end
       if (!dram_bvalid || dram_bready) begin
         dram_bvalid <= 1'b0;
-        if (dram_writes.size() != 0 && dram_writes[0].due <= cycle) begin
+        if (!write_hold && dram_writes.size() != 0 && dram_writes[0].due <= cycle) begin
           burst_t b;
           b = dram_writes.pop_front();
           dram_bvalid <= 1'b1;
           dram_bid    <= b.id;
-          dram_bresp  <= 2'b00;
+          dram_bresp  <= b.resp;
         end
       end
     end
@@ -1084,6 +1272,7 @@ module rme_walk_tb;
     $display("FIGURE walk_commits %0d", count_updates[PT_COMMIT]);
     $display("FIGURE walk_retires %0d", count_updates[PT_RETIRE]);
     $display("FIGURE walk_drains %0d", count_updates[PT_DRAIN]);
+    $display("FIGURE walk_scrubs %0d", count_updates[PT_NONE]);
     $display("FIGURE walk_cache_way_writes %0d", count_way_writes);
     $display("FIGURE walk_cache_line_map_writes %0d", count_lm_writes);
     $display("FIGURE walk_completions %0d", count_completions);
@@ -1105,8 +1294,8 @@ module rme_walk_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic lookup(logic [PAGE_W-1:0] page, int line, bit write);
-    lookups.push_back('{page, LINE_W'(line), write});
+  task automatic lookup(logic [PAGE_W-1:0] page, int line, bit write, logic [2:0] scrub = 3'b000);
+    lookups.push_back('{page, LINE_W'(line), write, scrub});
   endtask
 
   task automatic push_frame(logic [FRAME_W-1:0] number, output bit ok);
@@ -1186,12 +1375,20 @@ module rme_walk_tb;
     end
     if (stat_write_fail || stat_read_error)
       error("a table access failed");
+    foreach (scrubs_due[i])
+      if (scrubs_due[i].must)
+        error($sformatf("scrub of page %h in bank %0d was reported and never written", scrubs_due[i].page,
+                        scrubs_due[i].bank));
+    scrubs_due.delete();
+    if (any_fenced())
+      error("a bank is still fenced after the walks");
   endtask
 
   // Sustained traffic over all four banks, for throughput and power. Cold
   // walks of flash, split and unmapped pages, three pages to a set so that
   // fills evict, writes that split or set map bits, reads that wait behind
-  // them, merges and frame pushes, all checked against the model.
+  // them, scrubs, merges and frame pushes, with DRAM stalling its ready
+  // signals and answers, all checked against the model.
   task automatic test_workload();
     logic [PAGE_W-1:0]  pool [$];
     logic [PAGE_W-1:0]  written_page [$];
@@ -1204,9 +1401,13 @@ module rme_walk_tb;
     for (int index = 0; index < 3; index++)
       for (int s = 0; s < 64; s++)
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          logic [PAGE_W-1:0] page = page_in(BANK_W'(bank), 8'(s * 4 + bank), index);
+          logic [PAGE_W-1:0] page = page_in(BANK_W'(bank), 8'(s * 4 + bank), index == 2 ? 0 : index, index == 2);
           int                i = pool.size();
-          if (i % 8 == 5)
+          if (index == 2 && s % 8 == 3) begin
+            page = page_in(BANK_W'(bank), 8'(s * 4 + bank), 0, 2 + s);
+            mapping[page] = '{default: 0};
+          end
+          else if (i % 8 == 5)
             set_unmapped(page);
           else if (i % 4 == 1)
             set_page(page, 1, FPAGE_W'(29'h0010_000 + i), {$urandom, $urandom}, FRAME_W'(28'h000_0800 + i));
@@ -1219,6 +1420,7 @@ module rme_walk_tb;
     push_frames(8, next_frame);
     next_frame += FRAME_W'(8);
     start_cycle = cycle;
+    dram_stall  = 1'b1;
 
     fork
       // host side: one lookup at a time, a third of them writes
@@ -1243,7 +1445,7 @@ module rme_walk_tb;
             line  = $urandom_range(0, LINES - 1);
             write = pick >= 67 && free_entries(bank_of(page)) >= 6;
           end
-          lookup(page, line, write);
+          lookup(page, line, write, $urandom_range(0, 99) < 3 ? 3'($urandom_range(1, 7)) : 3'b000);
           if (write) begin
             written_page.push_back(page);
             written_line.push_back(LINE_W'(line));
@@ -1281,8 +1483,326 @@ module rme_walk_tb;
       end
     join
     settle(6000);
+    dram_stall = 1'b0;
     require(merges_asked >= 4, $sformatf("only %0d merges were asked for", merges_asked));
     print_figures(start_cycle);
+  endtask
+
+  // A bank fences when its pending table is full, here each bank in turn.
+  // Two cold pages of the bank wait for their page entries in contexts 0
+  // and 1. Writes to 14 cached pages of the bank then take hold entries and
+  // keep them while DRAM holds back the write responses, with contexts 2 to
+  // 10 waiting on their table writes and five pages in the queue, one of
+  // them a split page that a merge takes over. The next change finds two entries free and fences the
+  // bank. The lookups admitted behind it meet the fence: a read of the
+  // fencing page joins its waiting page as a miss, and hits are counted.
+  // When the page entries come, the first cold page takes an entry and the
+  // second one's open is refused until a retire. Once DRAM answers the
+  // writes, every exposed page is opened and the unfence carries the number
+  // of fenced hits.
+  task automatic fence_bank(logic [BANK_W-1:0] bank);
+    logic [PAGE_W-1:0] pages [20];
+    logic [PAGE_W-1:0] cold = page_in(bank, 8'd99, 3);
+    logic [PAGE_W-1:0] other = page_in(bank + 2'd1, 8'd99, 0);
+    logic [PAGE_W-1:0] first = page_in(bank, 8'd98, 0);
+    logic [PAGE_W-1:0] second = page_in(bank, 8'd97, 0);
+    int                waited = 0;
+    int                refused = 0;
+    int                fences = fences_raised;
+    longint            unfences = count_updates[PT_UNFENCE];
+
+    for (int i = 0; i < 20; i++) begin
+      pages[i] = page_in(bank, 8'(60 + i), 0);
+      if (i == 12)
+        set_page(pages[i], 1, FPAGE_W'(29'h0004_000 + i), 64'hFF00_0000_0000_0000, FRAME_W'(28'h000_0b00 + bank));
+      else
+        set_page(pages[i], 0, FPAGE_W'(29'h0004_000 + i), '0, '0);
+      cache_page(pages[i], 0);
+    end
+    set_page(cold, 0, 29'h0004_100, '0, '0);
+    set_page(other, 0, 29'h0004_101, '0, '0);
+    set_page(first, 0, 29'h0004_102, '0, '0);
+    set_page(second, 0, 29'h0004_103, '0, '0);
+    cache_page(other, 0);
+    push_frames(24 - int'(stat_frames), FRAME_W'(28'h000_0a00 + 32 * bank));
+
+    read_held[pe_addr(first)]  = 1'b1;
+    read_held[pe_addr(second)] = 1'b1;
+    lookup(first, 0, 0);
+    lookup(second, 0, 0);
+    cycles(30);
+    write_hold = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      lookup(pages[i], i, 1);
+      cycles(2);
+    end
+    while (!(dram_writes.size() >= 9 && free_entries(bank) == 2) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(free_entries(bank) == 2 && dram_writes.size() >= 9,
+            $sformatf("bank %0d has %0d free entries and %0d table writes held", bank, free_entries(bank),
+                      dram_writes.size()));
+
+    request_merge(pages[12]);
+    cycles(40);
+    require(fences_raised == fences, "the bank fenced before the change that should fence it");
+
+    lookup(pages[14], 3, 1);
+    lookup(pages[14], 5, 0);
+    lookup(pages[15], 1, 0);
+    lookup(pages[16], 2, 1);
+    lookup(cold, 0, 0);
+    lookup(other, 0, 0);
+    lookup(pages[17], 4, 0);
+    cycles(60);
+    require(fenced_bank[bank] && fences_raised == fences + 1, "the fifteenth change did not fence the bank");
+    require(fenced_hits[bank] >= 3, $sformatf("only %0d fenced hits were seen", fenced_hits[bank]));
+    require(lookups.size() != 0, "admission did not close while the bank was fenced");
+
+    refused = opens_refused;
+    read_held.delete(pe_addr(first));
+    read_held.delete(pe_addr(second));
+    cycles(100);
+    require(opens_refused > refused, "no open was refused while the bank had one free entry");
+    write_hold = 1'b0;
+    settle(8000);
+    require(count_updates[PT_UNFENCE] > unfences && !fenced_bank[bank], "the bank was never unfenced");
+    require(releases_seen.exists(pages[12]), "the merge of the waiting split page sent no release");
+  endtask
+
+  task automatic test_fence();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      fence_bank(BANK_W'(bank));
+  endtask
+
+  // Table errors and odd mappings, one page at a time. A failed read at each
+  // level completes the page's records with an error status, also the hold
+  // entry of a cached page, and the next walk of the page succeeds. Writes
+  // that fail once or twice are retried and land. A merge done with an error
+  // keeps the old mapping and sends no release, and a merge of an unsplit
+  // page sends nothing. A page past the level-1 entry is unmapped. Three
+  // scrubs reported back to back leave two in the queue. Last, a table write
+  // that fails four times marks its page failed for good.
+  task automatic test_errors();
+    logic [PAGE_W-1:0] flash = page_in(0, 8'd20, 0);
+    logic [PAGE_W-1:0] split = page_in(1, 8'd21, 0);
+    logic [PAGE_W-1:0] partial = page_in(2, 8'd22, 0);
+    logic [PAGE_W-1:0] cached = page_in(3, 8'd23, 0);
+    logic [PAGE_W-1:0] retried = page_in(0, 8'd24, 0);
+    logic [PAGE_W-1:0] merged = page_in(1, 8'd25, 0);
+    logic [PAGE_W-1:0] unsplit = page_in(2, 8'd26, 0);
+    logic [PAGE_W-1:0] outside = PAGE_W'(28'h00_4000) | PAGE_W'(page_in(3, 8'd27, 0));
+    logic [PAGE_W-1:0] doomed = page_in(3, 8'd28, 0);
+    longint            commands;
+    longint            releases;
+    int                scrubs;
+
+    set_page(flash, 0, 29'h0005_000, '0, '0);
+    set_page(split, 1, 29'h0005_001, 64'h0000_0000_FFFF_0000, 28'h000_0c01);
+    set_page(partial, 1, 29'h0005_002, 64'h0000_0000_0000_00F0, 28'h000_0c02);
+    set_page(cached, 0, 29'h0005_003, '0, '0);
+    set_page(retried, 0, 29'h0005_004, '0, '0);
+    set_page(merged, 1, 29'h0005_005, 64'h0F00_0000_0000_0000, 28'h000_0c05);
+    set_page(unsplit, 0, 29'h0005_006, '0, '0);
+    set_page(doomed, 0, 29'h0005_008, '0, '0);
+    mapping[outside] = '{default: 0};
+    cache_page(cached, 0);
+    cache_page(retried, 1);
+    cache_page(merged, 0);
+    cache_page(doomed, 0);
+    cache_page(partial, 1);
+    lms[2][22] = '{1'b0, '0, '0, '0};
+    push_frames(6, 28'h000_0d00);
+
+    // failed reads of the level-1 entry, the page entry and the line map
+    read_fails[L1_BASE] = 1;
+    error_pages[flash] = 1'b1;
+    lookup(flash, 3, 0);
+    lookup(flash, 4, 1);
+    settle(2000);
+    error_pages.delete(flash);
+    lookup(flash, 3, 0);
+    settle(2000);
+
+    read_fails[pe_addr(split)] = 1;
+    error_pages[split] = 1'b1;
+    lookup(split, 17, 0);
+    lookup(split, 2, 1);
+    settle(2000);
+    error_pages.delete(split);
+    lookup(split, 17, 0);
+    settle(2000);
+
+    read_fails[lm_addr(partial)] = 1;
+    error_pages[partial] = 1'b1;
+    lookup(partial, 5, 0);
+    settle(2000);
+    error_pages.delete(partial);
+    lookup(partial, 5, 1);
+    settle(2000);
+
+    read_fails[pe_addr(cached)] = 1;
+    error_pages[cached] = 1'b1;
+    lookup(cached, 9, 1);
+    lookup(cached, 9, 0);
+    settle(2000);
+    error_pages.delete(cached);
+    lookup(cached, 9, 1);
+    settle(2000);
+    require(read_error_pulses == 4, $sformatf("stat_read_error pulsed %0d times for 4 failed reads", read_error_pulses));
+
+    // table writes retried
+    write_fails[lm_addr(retried)] = 1;
+    write_fails[pe_addr(retried)] = 2;
+    lookup(retried, 6, 1);
+    settle(2000);
+    require(write_fails[lm_addr(retried)] == 0 && write_fails[pe_addr(retried)] == 0,
+            "the failing table writes of the split were not all tried");
+
+    // merges that change nothing
+    commands   = count_commands;
+    releases   = count_releases;
+    mdone_fail = 1'b1;
+    request_merge(merged);
+    settle(3000);
+    require(!mdone_fail && count_commands == commands + 1 && count_releases == releases,
+            "a merge done with an error sent a release or no command");
+    merging.delete(merged);
+    lookup(merged, 56, 0);
+    lookup(merged, 1, 1);
+    settle(2000);
+    request_merge(unsplit);
+    settle(2000);
+    require(count_commands == commands + 1 && count_releases == releases, "a merge of an unsplit page sent a command");
+
+    // unmapped past the level-1 entry
+    lookup(outside, 0, 0);
+    lookup(outside, 1, 1);
+    settle(2000);
+
+    // scrubs, spaced and back to back
+    scrubs = scrubs_seen;
+    lookup(cached, 1, 0, 3'b001);
+    cycles(30);
+    lookup(merged, 2, 0, 3'b110);
+    cycles(30);
+    lookup(flash, 3, 0, 3'b010);
+    lookup(split, 4, 0, 3'b100);
+    lookup(doomed, 5, 0, 3'b011);
+    settle(2000);
+    require(scrubs_seen == scrubs + 4, $sformatf("%0d scrubs written for 5 reported, 3 of them back to back",
+                                                 scrubs_seen - scrubs));
+
+    // a table write that fails on every try
+    write_fails[lm_addr(doomed)] = 4;
+    lookup(doomed, 7, 1);
+    cycles(300);
+    require(write_fail_pulses == 1 && failed_page_seen == doomed,
+            $sformatf("stat_write_fail pulsed %0d times, last for page %h", write_fail_pulses, failed_page_seen));
+    require(pending.exists(doomed), "the failed page's entry was retired");
+    error_pages[doomed] = 1'b1;
+    lookup(doomed, 8, 1);
+    cycles(100);
+    require(records.num() == 0, "a record of the failed page was not completed");
+    require(pending.exists(doomed), "the failed page's entry was retired");
+  endtask
+
+  // Every walk context in turn. Eleven cold pages, one for each of contexts
+  // 0 to 10, are read in rotation, one lookup per cycle, so records arrive
+  // while each context serves a batch. Eleven pages whose level-1 entry is
+  // not present then come after them in the same contexts. Last, eleven
+  // other cold pages are written while DRAM holds back write responses. The
+  // first table write of each fails once and is retried, a write to a
+  // second line follows each page's first commit, and a read of that line
+  // follows the write's completion, so the second commit is refused while
+  // the first commit's page entry is still to be written. A write to a
+  // third line follows the retire, so its record reaches the context in
+  // the cycle after the retire's echo, as the context would close.
+  task automatic test_contexts();
+    logic [PAGE_W-1:0] pages [11];
+    int                waited = 0;
+
+    for (int c = 0; c < 11; c++) begin
+      pages[c] = page_in(BANK_W'(c % 4), 8'(120 + c), 0, c % 2);
+      set_page(pages[c], c % 3 == 0, FPAGE_W'(29'h0006_000 + c), 64'h00FF_0000_FF00_00FF, FRAME_W'(28'h000_0e00 + c));
+    end
+    for (int n = 0; n < 440; n++) begin
+      lookup(pages[n % 11], (n * 7) % LINES, 1'b0);
+      @(posedge clk);
+    end
+    settle(3000);
+
+    for (int c = 0; c < 11; c++) begin
+      pages[c] = page_in(BANK_W'(c % 4), 8'(130 + c), 0, 5 + c);
+      mapping[pages[c]] = '{default: 0};
+      lookup(pages[c], c, c % 2);
+    end
+    settle(3000);
+
+    push_frames(12, 28'h000_0f00);
+    for (int c = 0; c < 11; c++) begin
+      pages[c] = page_in(BANK_W'(c % 4), 8'(140 + c), 0, c % 2);
+      set_page(pages[c], 0, FPAGE_W'(29'h0006_100 + c), '0, '0);
+      write_fails[lm_addr(pages[c])] = 1;
+      chase_line[pages[c]]   = 6'd2;
+      chase_retire[pages[c]] = 6'd3;
+    end
+    write_hold = 1'b1;
+    for (int c = 0; c < 11; c++)
+      lookup(pages[c], 1, 1'b1);
+    while (chase_line.num() != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(chase_line.num() == 0, $sformatf("%0d pages never committed", chase_line.num()));
+    cycles(60);
+    write_hold = 1'b0;
+    settle(4000);
+    foreach (pages[c])
+      require(write_fails[lm_addr(pages[c])] == 0, $sformatf("the failing table write of %h was never made", pages[c]));
+    require(chase_read.num() == 0 && chase_retire.num() == 0,
+            $sformatf("%0d chased writes never completed, %0d pages never retired", chase_read.num(),
+                      chase_retire.num()));
+    require(write_fail_pulses == 0, "a table write that failed once marked its page failed");
+  endtask
+
+  // Walk contexts leave the last frame in the list to the merge context
+  // while a merge waits to start or the merge context works outside a
+  // merge. With one frame in the list, the merge of page m waits in the
+  // merge context for its page entry, and a write that splits page w must
+  // wait for a frame meanwhile. Once the merge is under way, w's walk takes
+  // the frame, and the merge's frame comes back to the list at its close.
+  task automatic test_reserve();
+    logic [PAGE_W-1:0] m = page_in(0, 8'd180, 0);
+    logic [PAGE_W-1:0] w = page_in(2, 8'd181, 0);
+    logic [TAG_W-1:0]  w_tag;
+    int                waited = 0;
+
+    set_page(m, 1, 29'h0007_000, 64'h0000_0000_0000_F000, 28'h000_1100);
+    set_page(w, 0, 29'h0007_001, '0, '0);
+    cache_page(m, 0);
+    cache_page(w, 0);
+    push_frames(1, 28'h000_1200);
+
+    read_held[pe_addr(m)] = 1'b1;
+    request_merge(m);
+    cycles(10);
+    w_tag = next_tag;
+    lookup(w, 3, 1);
+    cycles(200);
+    require(records.exists(w_tag), "a walk took the last frame while the merge context was open outside a merge");
+    require(stat_frames == 6'd1, $sformatf("the list holds %0d frames, not 1", stat_frames));
+
+    read_held.delete(pe_addr(m));
+    while (!releases_seen.exists(m) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(releases_seen.exists(m), "the merge of m sent no release");
+    settle(3000);
+    require(!records.exists(w_tag), "w never took a frame");
+    require(stat_frames == 6'd1, $sformatf("the list holds %0d frames after the merge, not 1", stat_frames));
   endtask
 
   // A commit with no way reported by its open and no miss record must not
@@ -1496,6 +2016,10 @@ module rme_walk_tb;
 
     case (test)
       "workload": test_workload();
+      "fence":   test_fence();
+      "errors":  test_errors();
+      "contexts": test_contexts();
+      "reserve": test_reserve();
       "fill":    test_fill();
       "frames":  test_frames();
       "batches": test_batches();
