@@ -340,15 +340,19 @@ checks on these layouts are run ``own-3`` (``own_checks.rst``).
      - result
    * - ``signoff run signoff/rme.toml --only lock,design,bench``
      - 13 of 13 items, 64.0 GB/s on hits, latency 8 cycles in every run
-   * - the same at ``rme_bank`` and ``rme_walk`` (the top bench, with the
-       partition as the design)
+   * - the same at ``rme_bank`` (the top bench, with the partition as the
+       design)
      - 13 of 13 items
+   * - the same at ``rme_walk``, whose bench is now ``rme_walk_tb`` (nine
+       runs, ``walk_bench.rst``)
+     - 12 of 12 items
    * - coverage at every level
      - bank 100% of lines and branches, walk engine and top above 90%
    * - mutants at every level
      - top 27 of 30 and 19 of 20; bank 28 and 19 and walk engine 26 and 16
        with their own benches, 25 and 23 over all modules by ``rme_tb``
-       alone (``mutants.rst``)
+       alone (``mutants.rst``); walk engine 26 and 16 by ``rme_walk_tb``
+       alone (run ``a3``, ``walk_bench.rst``)
 
 Records
 -------
@@ -359,6 +363,8 @@ Records
   lifts once DRAM answers.
 - ``mutants.rst``: surviving mutants at every level and the tests that
   answer them.
+- ``walk_bench.rst``: ``rme_walk_tb`` as the walk engine's own bench, its
+  workload against the top's, and its power.
 - ``rtl_compare.rst``: state registers kept in their RTL encoding, so that
   the final netlist compares with the RTL.
 - ``partition_signoff_1.rst``: the first complete sign-off of the walk

@@ -9,8 +9,9 @@ top-level testbench ``rme_tb`` tests the bank and the walk engine where they
 stand, through the ports of the top. Each partition also has a testbench at
 its own ports (``rme_bank_tb``, ``rme_walk_tb``), listed as an extra bench in
 its sign-off configuration. The extra benches count in every run except a
-release, where ``rme_tb`` alone binds. The specification's bars are 26 of 30
-and 14 of 20 at each level.
+release, where ``rme_tb`` alone binds. The walk engine has since swapped the
+two, and its level now names ``rme_walk_tb`` (last section). The
+specification's bars are 26 of 30 and 14 of 20 at each level.
 
 The first run used the testbench as it then stood in the checkout. The tests
 in the next section were written against its survivors, and the last
@@ -479,6 +480,78 @@ busy past the writes that follow it, which then waited instead of being
 changes, and bank 22 and 93 (``is_change`` of entry 14) were no longer
 caught in a check against single mutants. The cases now wait for every
 request of the page before those writes.
+
+The walk engine by its own bench
+-------------------------------
+
+The walk engine's design now names ``rme_walk_tb`` as its bench, and
+``rme_tb`` is its extra bench, so a release counts ``rme_walk_tb`` alone.
+Its new runs and the scratch runs behind these figures are in
+``walk_bench.rst``. By ``rme_walk_tb`` alone the level reaches 26 of 30 and
+16 of 20 (run ``a3``), and with ``rme_tb`` as well the same
+(run ``s3``). Every mutant that ``rme_tb`` had caught at this level is now
+caught at the walk engine's ports too.
+
+The survivors are eight that no input at the ports can show. The bench's
+bank model follows the bank's specification, so "under the bank" below
+means for every bank that keeps to it. The walk engine's ports carry the
+records of every page in pipeline order, and each context waits for an
+update's echo before it pushes the next.
+
+.. list-table:: Walk engine, ``rme_walk_tb`` alone
+   :header-rows: 1
+
+   * - number
+     - change
+     - why no test at the ports sees it
+   * - 5
+     - page bit 6 of every miss-queue record stuck at 1 in the regfile
+     - Equivalent. Only record bits 31:0 are read back (wait count,
+       ``rs_alloc``, kind, write, line and tag). The page, bank and hit
+       reach the contexts through the waiting-page registers and the page
+       match, never through the record store.
+   * - 16
+     - context 0 may close with ``failed`` set
+     - Equivalent. ``failed`` is set only by a table write that failed on
+       every try, which happens between a commit and its retire, with
+       ``has_entry`` set. A failed context never asks to retire, so
+       ``has_entry`` stays set and ``quiet`` is already low.
+   * - 18
+     - context 4 keeps its frame after a push back
+     - Equivalent. ``keep`` is read only with a push. A walk context pops a
+       frame only when the write at the head of its list needs a split,
+       and the next examine of that write uses it, so contexts 0 to 10 never
+       push a frame back.
+   * - 22
+     - context 2 starts with ``last_wseq`` 4
+     - Equivalent under the bank. The value reaches the ports only as
+       ``up_wseq`` of a commit or retire. An open that allocates loads it
+       from the echo, and an open of a hold entry is followed by serving
+       the change that made the entry, which loads its count. The error path
+       serves its records before it retires as well.
+   * - 97 (control)
+     - context 8 never closes on a push back
+     - As 18: the push never happens in contexts 0 to 10.
+   * - 99 (control)
+     - the update fields load in every cycle
+     - Not visible to anything that keeps to the interface. ``up_valid``
+       is unchanged, and the fields change only in cycles with
+       ``up_valid`` low, where the specification defines none of them and
+       a bank ignores them. The bench reads them only with ``up_valid``,
+       as the crossbar does.
+   * - 100 (control)
+     - context 0 loads ``last_wseq`` from every open's echo
+     - Equivalent under the bank. The echo of an open of a hold entry
+       returns the count of the records that reached the walk engine
+       before it, and the first batch serves them all before the commit,
+       which leaves the same value.
+   * - 106 (control)
+     - context 5 keeps ``lm_changed`` after a successful commit and clears
+       it on a successful open or retire
+     - Equivalent under the bank. After a successful commit the entry masks
+       no line, so every record counted before the next commit is a change,
+       which sets the flag again. A write to a line in the frame resolves
+       in the bank and never reaches the walk engine.
 
 Unchecked
 ---------

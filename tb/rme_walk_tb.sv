@@ -1568,6 +1568,8 @@ module rme_walk_tb;
     write_hold = 1'b0;
     settle(8000);
     require(count_updates[PT_UNFENCE] > unfences && !fenced_bank[bank], "the bank was never unfenced");
+    note($sformatf("bank %0d fenced and lifted: %0d opens refused, %0d unfences refused so far", bank, opens_refused,
+                   unfences_refused));
     require(releases_seen.exists(pages[12]), "the merge of the waiting split page sent no release");
   endtask
 

@@ -1,0 +1,231 @@
+The walk engine's own testbench as its level's bench
+====================================================
+
+The walk engine's design named the top's testbench (``rme_tb``, with the
+walk engine tested where it stands as ``dut.u_walk``) as its bench, and
+``rme_walk_tb`` stood beside it as an extra bench. A release counts the
+design's own bench alone, so ``walk-release-1`` failed on mutants with 24 of
+30 (``mutants.rst``). The walk engine's design now names ``rme_walk_tb`` at
+the walk engine's own ports, and ``rme_tb`` with its ten runs has moved to
+an ``[[extra_bench]]`` in ``signoff/rme_walk.toml``, so it still counts for
+coverage and mutants in every run but a release.
+
+The extra bench
+---------------
+
+An ``[[extra_bench]]`` takes ``top``, ``files``, ``inc``, ``defines``,
+``timescale`` and ``plusargs`` only. We first wrote ``rme_tb``'s bench as
+it stood in the design, with its instance and its case files, and
+``signoff run signoff/rme_walk.toml --only lock,design,bench`` refused both
+keys::
+
+    SIGNOFF ERROR: unknown setting extra_bench[].instance (did you mean extra_bench[].inc?); 'signoff help settings' lists them
+    SIGNOFF ERROR: unknown setting extra_bench[].data (did you mean extra_bench[].top?); 'signoff help settings' lists them
+
+Without the two keys the table is accepted, although ``rme_tb`` is a
+bench of another top (``rme``, which holds the walk engine). The bench check
+runs the design's own bench only (run ``s1``: 4 runs of ``rme_walk_tb``),
+so ``rme_tb`` runs in coverage and mutants alone. There all ten of its runs
+pass with no mutant and count on the walk engine's modules inside ``rme``
+(run ``s2``: coverage 99.4% of lines and 98.4% of branches, and 13 of the
+26 mutants caught over all modules and 9 of the 16 in control caught first
+by an ``rme_tb`` run). Its runs read the
+case files from the project's root, as they did when the files were listed
+as the bench's data. The limit, then, is that an extra bench names no
+instance and no data files. It is simulated whole, and every copy of the
+module that it holds is mutated and measured.
+
+The workload
+------------
+
+Power takes its activity from the design's bench, in the run named
+``workload``. To compare the two workloads, we counted the handshakes at the
+walk engine's ports in ``rme_tb +test=workload`` with a monitor bound to
+``rme_walk`` in a local Verilator build of ``rme_tb`` (a scratch
+measurement, not part of the project). ``rme_walk_tb +test=workload``
+counts the same events at its own ports and prints them as ``FIGURE``
+lines, which signoff records as ``bench_walk_*`` figures.
+
+The new workload reads 768 pages of three kinds (flash, split and unmapped)
+over all four banks, three to a set so that fills evict, in two level-1
+regions whose table bases differ in every bit, plus pages whose level-1
+entry is not present. 2,000 lookups are issued, each zero to three cycles
+after the one before has entered, and the miss queue's room spaces them to
+about one in 7.5 cycles over the run. A third of them are writes, 15% are
+reads of a recently written line, and 3% carry scrub bits. Firmware asks
+for a merge every 700 cycles and pushes frames whenever the list holds
+fewer than 12. DRAM stalls its ready signals on a third of the
+cycles and adds up to 6 cycles to the read latency. Everything is checked
+against the bench's bank and DRAM models.
+
+.. list-table:: Traffic at the walk engine's ports
+   :header-rows: 1
+
+   * - event
+     - ``rme_tb +test=workload``
+     - ``rme_walk_tb +test=workload`` (run ``a3``)
+   * - cycles of the run (of the traffic)
+     - 10,008
+     - 15,181 (15,115)
+   * - records (misses, partial misses, changes, waits)
+     - 188 (174, 0, 14, 0)
+     - 1,404 (866, 175, 258, 105)
+   * - records per 1,000 cycles, over the run
+     - 18.8
+     - 92.9
+   * - records in the busiest 1,000 cycles
+     - 88
+     - 115
+   * - updates (opens, commits, retires, scrubs)
+     - 564 (188, 188, 188, 0)
+     - 3,522 (1,156, 1,167, 1,137, 62)
+   * - cache writes by updates (ways, line maps)
+     - 188, 56
+     - 1,204, 788
+   * - completions (of writes that split or set a bit)
+     - 188 (14)
+     - 1,404 (519)
+   * - merge commands and releases
+     - 0 and 0
+     - 20 and 20
+   * - frame pushes, all taken
+     - 24
+     - 304
+   * - table reads and writes on AXI4
+     - 418 and 28
+     - 2,661 and 855
+
+Every count is at least six times that of the top's workload, and the rate
+of records is five times higher over the run and 30% higher in the busiest
+window. The top's workload spends most of its time in hit windows that
+never reach the walk engine.
+
+Power of the walk engine on its final layout, from the clean run's
+database, changes little, because the clock tree and the two register
+files, which are counted at their stated 1.0 mW each, make up most of it:
+
+.. list-table:: Power at SS, mode ``func``
+   :header-rows: 1
+
+   * - figure
+     - ``walk-signoff-7``, ``rme_tb`` workload
+     - ``p1``, ``rme_walk_tb`` workload
+   * - total (mW)
+     - 26.80
+     - 27.68
+   * - internal, switching, leakage (mW)
+     - 21.32, 2.64, 0.84
+     - 21.62, 3.25, 0.81
+   * - clock, sequential, combinational, macros (mW)
+     - 6.43, 6.56, 0.79, 13.02
+     - 6.43, 6.59, 1.64, 13.03
+   * - run length (ns)
+     - 10,007.5
+     - 15,180.5
+
+``p1`` is ``signoff run signoff/rme_walk.toml --only power`` with
+``build/rme_walk`` linked to the clean run's walk engine, so it used that
+layout and netlist as they are and extracted its own parasitics. Both
+figures rest on the kit's typical-only register-file views and are
+estimates.
+
+Mutants and coverage
+--------------------
+
+By ``rme_walk_tb`` alone, its four earlier runs caught 13 of 30 mutants
+and 7 of 20 (``s2``), and 18 and 13 with the workload (``a1``). The bench's models
+gained what the walk engine's ports can see and ``rme_tb`` had reached
+through the top: a bank that fences when its pending table is full, scrub
+bits on records, DRAM reads and writes that fail, held write responses and
+stalled ready signals, and a merge done with an error. Opens and commits
+are now checked against the table's mapping, and a commit whose open found
+no way must write a way that a miss record named. Five runs were added:
+
+.. list-table:: Runs of ``rme_walk_tb``
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - survivors of ``a1`` it catches
+   * - ``workload``
+     - the traffic above
+     - 7 (a line-map base bit), 14 and 92 (scrub queue)
+   * - ``fence``
+     - each bank fenced by a change with two entries free, fenced hits
+       counted, opens refused until a retire, a merge that takes over a
+       waiting page, and the unfence
+     - 1 (a bank's unfence), 13
+   * - ``errors``
+     - failed reads of every table level, writes retried and failed for
+       good, a merge done with an error, merges of an unsplit page,
+       unmapped pages, scrubs back to back
+     - 14, 92
+   * - ``contexts``
+     - for each of contexts 0 to 10: a read stream through its batches,
+       a page whose level-1 entry is absent, a table write retried once, a
+       write between a commit and its table writes, and a record that
+       reaches the context in the cycle after its retire's echo
+     - 0, 8, 11, 29, 94
+   * - ``reserve``
+     - the last frame left to the merge context while a walk needs one
+     - 105
+
+A drain's window in the bench's admission model also closed too early: an
+update queued ahead of a second drain reopened admission, and the drain
+check then counted lookups that entered after the drain. The window now ends
+only at an update pushed after the drain.
+
+.. list-table:: Mutants and coverage of the walk engine
+   :header-rows: 1
+
+   * - run (``--out``)
+     - benches
+     - mutants, all and control
+     - lines and branches
+   * - ``s2``
+     - ``rme_walk_tb`` (fill, frames, batches, drain) and ``rme_tb``
+     - 26 of 30, 16 of 20; alone 13 and 7
+     - 99.4%, 98.4%; alone 88.0%, 83.1%
+   * - ``a1``
+     - ``rme_walk_tb`` alone, with ``workload``
+     - 18 of 30, 13 of 20
+     - 90.5%, 87.1%
+   * - ``a2``
+     - ``rme_walk_tb`` alone, nine runs, before the retire case
+     - 26 of 30, 15 of 20
+     - 99.2%, 98.1%
+   * - ``a3``
+     - ``rme_walk_tb`` alone, as committed
+     - 26 of 30, 16 of 20
+     - 99.2%, 98.1%
+   * - ``s3``
+     - ``rme_walk_tb`` and ``rme_tb``, as committed
+     - 26 of 30, 16 of 20; alone the same
+     - 99.4%, 98.4%; alone 99.2%, 98.1%
+
+The ``a`` runs used a copy of ``signoff/rme_walk.toml`` without the extra
+bench, run from the project's root, which is what a release counts. Each
+new case was first run against its mutants in the mutated netlist that
+signoff writes, and every run passed with no mutant from 12 seeds and
+random register starts. The survivors of ``a3`` (5, 16, 18, 22 over all
+modules, 97, 99, 100 and 106 in control) are argued in ``mutants.rst``.
+
+The bench's figures and the new power moved the level's record, so
+``signoff run signoff/rme_walk.toml --only bench,power --record`` (run
+``r1``, on the same linked layout) wrote them to ``runs/signoff.csv``:
+power 27.68 mW in place of 26.80, and 26 ``bench_walk_*`` figures. The four
+rows of ``rme_tb``'s figures under ``rme_walk`` (``bench_hit_*`` and
+``bench_latency_cycles``) stay in the file. The record check compares only
+the figures that a run gives, and it passed on them in run ``r2``.
+
+Not run
+-------
+
+``gatesim`` was not run with the new bench, so the nine runs have not been
+simulated on the synthesised or final netlists. The release run itself was
+not repeated, since it needs every layout check, and ``signoff run
+--release`` refuses ``--only``. The power figure was not taken again in a
+whole sign-off run, and the walk engine's ``report.json`` in the clean run
+still holds the top workload's 26.8 mW. No run refuses an unfence (the
+fenced lookups have all passed by the time the walk engine pushes it), so
+that retry is reached only by ``rme_tb``.
