@@ -218,12 +218,14 @@ rows of ``rme_tb``'s figures under ``rme_walk`` (``bench_hit_*`` and
 ``bench_latency_cycles``) stay in the file. The record check compares only
 the figures that a run gives, and it passed on them in run ``r2``.
 
+``signoff run signoff/rme_walk.toml --only gatesim`` (run ``g1``, the
+same linked layout) passed all nine runs on the synthesised and the final
+netlist, 18 of 18 items.
+
 Not run
 -------
 
-``gatesim`` was not run with the new bench, so the nine runs have not been
-simulated on the synthesised or final netlists. The release run itself was
-not repeated, since it needs every layout check, and ``signoff run
+The release run itself was not repeated, since it needs every layout check, and ``signoff run
 --release`` refuses ``--only``. The power figure was not taken again in a
 whole sign-off run, and the walk engine's ``report.json`` in the clean run
 still holds the top workload's 26.8 mW. No run refuses an unfence (the
