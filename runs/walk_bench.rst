@@ -29,11 +29,11 @@ so ``rme_tb`` runs in coverage and mutants alone. There all ten of its runs
 pass with no mutant and count on the walk engine's modules inside ``rme``
 (run ``s2``: coverage 99.4% of lines and 98.4% of branches, and 13 of the
 26 mutants caught over all modules and 9 of the 16 in control caught first
-by an ``rme_tb`` run). Its runs read the
-case files from the project's root, as they did when the files were listed
-as the bench's data. The limit, then, is that an extra bench names no
-instance and no data files. It is simulated whole, and every copy of the
-module that it holds is mutated and measured.
+by an ``rme_tb`` run). Its runs read the case files from the project's
+root, as they did when the files were listed as the bench's data. The
+limit, then, is that an extra bench names no instance and no data files.
+It is simulated whole, with the walk engine's modules mutated and measured
+where they stand inside ``rme``.
 
 The workload
 ------------
@@ -46,10 +46,10 @@ measurement, not part of the project). ``rme_walk_tb +test=workload``
 counts the same events at its own ports and prints them as ``FIGURE``
 lines, which signoff records as ``bench_walk_*`` figures.
 
-The new workload reads 768 pages of three kinds (flash, split and unmapped)
-over all four banks, three to a set so that fills evict, in two level-1
-regions whose table bases differ in every bit, plus pages whose level-1
-entry is not present. 2,000 lookups are issued, each zero to three cycles
+The new workload uses 768 pages over all four banks, three to a set so that
+fills evict: flash, split and unmapped pages in two level-1 regions whose
+table bases differ in every bit, and 32 pages whose level-1 entry is not
+present. 2,000 lookups are issued, each zero to three cycles
 after the one before has entered, and the miss queue's room spaces them to
 about one in 7.5 cycles over the run. A third of them are writes, 15% are
 reads of a recently written line, and 3% carry scrub bits. Firmware asks
@@ -70,7 +70,7 @@ against the bench's bank and DRAM models.
    * - records (misses, partial misses, changes, waits)
      - 188 (174, 0, 14, 0)
      - 1,404 (866, 175, 258, 105)
-   * - records per 1,000 cycles, over the run
+   * - records per 1,000 cycles (of the run, of the traffic)
      - 18.8
      - 92.9
    * - records in the busiest 1,000 cycles
@@ -101,8 +101,9 @@ window. The top's workload spends most of its time in hit windows that
 never reach the walk engine.
 
 Power of the walk engine on its final layout, from the clean run's
-database, changes little, because the clock tree and the two register
-files, which are counted at their stated 1.0 mW each, make up most of it:
+database, changes little. The clock network (6.43 mW) and the two register
+files (13.0 mW, from their Liberty views and stated power) make up 70% of
+it and hardly depend on the traffic:
 
 .. list-table:: Power at SS, mode ``func``
    :header-rows: 1
@@ -133,8 +134,8 @@ Mutants and coverage
 --------------------
 
 By ``rme_walk_tb`` alone, its four earlier runs caught 13 of 30 mutants
-and 7 of 20 (``s2``), and 18 and 13 with the workload (``a1``). The bench's models
-gained what the walk engine's ports can see and ``rme_tb`` had reached
+and 7 of 20 (``s2``), and 18 and 13 with the workload (``a1``). The bench's
+models gained what the walk engine's ports can see and ``rme_tb`` had reached
 through the top: a bank that fences when its pending table is full, scrub
 bits on records, DRAM reads and writes that fail, held write responses and
 stalled ready signals, and a merge done with an error. Opens and commits
@@ -172,8 +173,9 @@ no way must write a way that a miss record named. Five runs were added:
 
 A drain's window in the bench's admission model also closed too early: an
 update queued ahead of a second drain reopened admission, and the drain
-check then counted lookups that entered after the drain. The window now ends
-only at an update pushed after the drain.
+check then expected a lookup that entered after the drain to be served
+before the commit. The window now ends only at an update pushed after the
+drain.
 
 .. list-table:: Mutants and coverage of the walk engine
    :header-rows: 1
