@@ -362,14 +362,20 @@ The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
    * - ``signoff run signoff/rme.toml --only lock,design,bench``
      - 13 of 13 items, 64.0 GB/s on hits, latency 8 cycles in each run
    * - the same at ``rme_bank`` and ``rme_walk`` (the top bench, with the
-       partition as the design)
+       partition as the design), before each partition named its own
+       testbench
      - 13 of 13 items
+   * - the same at ``rme_walk``, whose bench is now ``rme_walk_tb`` (nine
+       runs, ``walk_bench.rst``)
+     - 12 of 12 items
    * - coverage at each level
      - bank 100% of lines and branches, walk engine and top above 90%
    * - mutants at each level, before the clean run
      - top 27 of 30 and 19 of 20. Bank 28 and 19 and walk engine 26 and 16
        with the partition testbenches, 25 and 23 over all modules by
-       ``rme_tb`` alone (the last ``rme_tb`` runs in ``mutants.rst``)
+       ``rme_tb`` alone (the last ``rme_tb`` runs in ``mutants.rst``).
+       Walk engine 26 and 16 by ``rme_walk_tb`` alone (run ``a3``,
+       ``walk_bench.rst``)
    * - ``dr-bench-1``, ``dr-cover-1``: the top's testbench, coverage and
        mutants with the fence cases of DR-26 and DR-27
      - 13 of 13 items. Coverage 99.5% and 98.7%, mutants 26 of 30 and 19 of
@@ -386,6 +392,8 @@ Records
   list empty.
 - ``mutants.rst``: surviving mutants at every level and the tests that
   answer them.
+- ``walk_bench.rst``: ``rme_walk_tb`` as the walk engine's own bench, its
+  workload against the top's, and its power.
 - ``rtl_compare.rst``: state registers kept in their RTL encoding, so that
   the final netlist compares with the RTL.
 - ``partition_signoff_1.rst``: the first complete sign-off of the walk
