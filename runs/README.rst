@@ -323,6 +323,14 @@ therefore estimates.
      - FAIL
      - hold -4.2 ps at FF on one ``clk_lite`` to ``clk`` path, clock slew
        65.2 ps at one register. Slews, IR, DRC, LVS and levels passed.
+   * - ``top-signoff-7``
+     - top rebuilt from the clock tree on commit aba4530, with the
+       crossings repaired at one corner and the pin stage's clock chain
+       (``top_cts_hold.rst``, ``reset_pin_clock.rst``)
+     - FAIL
+     - record only (cell area and wire length moved from
+       ``top-signoff-5``'s figures). Setup +33.5 ps, hold +3.6 ps at FF,
+       clock slew 26.5 ps, slew 0.2778 ns, IR 0.863%, DRC and LVS passed.
    * - ``bank-release-1``, ``walk-release-1``
      - partitions, clean run, ``--release``
      - FAIL
@@ -399,7 +407,12 @@ Records
 - ``partition_signoff_1.rst``: the first complete sign-off of the walk
   engine, and the fixes for IR drop, slack and slews.
 - ``partition_eco.rst``: the ECO stage on the routed partitions.
-- ``top_cts_hold.rst``: hold repair after the top's clock tree.
+- ``top_cts_hold.rst``: hold repair after the top's clock tree, and hold
+  between ``clk`` and ``clk_lite`` repaired at one corner, with every
+  crossing's slack in ``cross_clock/``.
+- ``delay_line_leaves.rst``: why the delay line's last stage saw its two
+  clock leaves 85 ps apart at FF.
+- ``reset_pin_clock.rst``: a clock chain for the reset's pin stage.
 - ``own_checks.rst``: our own checks on the final layouts.
 - ``second_pass.rst``: the taller walk engine, the top's port buffers,
   clock fixes and buffer ECO, and what each changed.
