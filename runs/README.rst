@@ -324,7 +324,7 @@ therefore estimates.
      - hold -4.2 ps at FF on one ``clk_lite`` to ``clk`` path, clock slew
        65.2 ps at one register. Slews, IR, DRC, LVS and levels passed.
    * - ``top-signoff-7``
-     - top rebuilt from the clock tree on commit aba4530, with the
+     - top rebuilt from the clock tree with the flow of commit 03e9b29, with the
        crossings repaired at one corner and the pin stage's clock chain
        (``top_cts_hold.rst``, ``reset_pin_clock.rst``)
      - FAIL

@@ -19,8 +19,8 @@ After the stragglers are hung again, ``flow/rme/cts_post.tcl`` looks for any
 register still more than 50 um from its leaf buffer and hangs it on a chain
 of its own with ``rme_hang``, led to the register tree's mean arrival. The
 chain places a buffer at least every 40 um, so its last buffer stands
-within 40 um of the register. On the top rebuilt from placement (commit
-aba4530, run ``top-signoff-7``) the step found this register alone:
+within 40 um of the register. On the top rebuilt from the clock tree (flow of commit
+03e9b29, run ``top-signoff-7``) the step found this register alone:
 
 .. code-block:: text
 

@@ -82,7 +82,7 @@ with the slow corner alone then reports their setup. The routed ECO
 alone with the crossings' hold checked, proposes its RVT swaps, and the
 second, at SS alone, keeps those that leave setup above 5 ps.
 
-On the top rebuilt from placement (commit aba4530) the repair after the
+On the top rebuilt from the clock tree with the flow of commit 03e9b29, the repair after the
 tree found four crossings under the margin and put in three buffers:
 
 .. code-block:: text
