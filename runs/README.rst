@@ -426,6 +426,8 @@ Records
   measured register insertion delay.
 - ``ci_time.rst``: CI's steps side by side.
 - ``clean_run.rst``: the first ``make signoff`` from a clean checkout.
+- ``release_candidate_1.rst``: the release runs on the first clean run,
+  not signed off.
 - ``release_1.0.rst``: the release record.
 - ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
   workload against the top's at ``u_bank0``, and the bank's power on it.

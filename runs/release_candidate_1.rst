@@ -1,9 +1,11 @@
-Release 1.0
-===========
+Release candidate 1
+===================
 
-Release 1.0 rests on the clean ``make signoff`` of commit 8a7ba0e
-(``clean_run.rst``), the release runs on its databases, and ``make
-handoff`` built from them. It is not signed off.
+Release candidate 1 rests on the first clean ``make signoff``, of commit
+8a7ba0e (``clean_run.rst``), the release runs on its databases, and ``make
+handoff`` built from them. It is not signed off, and is kept here as
+measured. That run was started three times in one build folder, so it does
+not count as a clean run either.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +31,6 @@ handoff`` built from them. It is not signed off.
        port budgets and pin orders equal the committed ones in
        ``handoff/``
 
-The misses, their causes and the attempts made stand in
-``signoff/pending``, ``clean_run.rst``, ``top_stages.rst`` and
+The misses, their causes and the attempts made stand in ``clean_run.rst``,
+``top_stages.rst``, ``top_cts_hold.rst``, ``reset_pin_clock.rst`` and
 ``mutants.rst``. The views in ``build/handoff/`` are built, not committed.

@@ -125,7 +125,7 @@ the check fails on it.
 
 Release 1.0 is the clean `make signoff` of commit 8a7ba0e, its release runs
 and the hand-off views that `make handoff` built from its databases
-(`runs/release_1.0.rst`). It is not signed off: the top fails its own
+(`runs/release_candidate_1.rst`). It is not signed off: the top fails its own
 sign-off on hold, slew and one clock pin, and a release run fails at both
 partitions on mutants counted by the top's bench alone. The hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, port budgets and
