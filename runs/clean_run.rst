@@ -105,9 +105,12 @@ top's levels check found both partitions' runs PASS on the same GDS.
 The top's misses
 ----------------
 
-Hold at FF misses by 7.4 ps on five hops of the delay line's last stage
-(``u_delay_line.data_chain[2988]`` to ``out_data[28]`` and four more): the
-two leaves stand 85 ps apart (257 against 342 ps at FF), and each launching
+Hold at FF misses by 7.4 ps at five endpoints. Four are hops of the delay
+line's last stage (``u_delay_line.data_chain[2988]`` to ``out_data[28]``
+and three more), and the fifth is the ``clk_lite`` to ``clk`` path from
+``u_control.request_merge`` to ``frame_valid`` (-1.3 ps). On the worst hop
+the two leaves stand 85 ps apart (257 against 342 ps at FF,
+``delay_line_leaves.rst``), and each launching
 flip-flop drives the capturing one through an RVT buffer and an RVT
 inverter, which the common ECO cannot slow. Six pins at SS are over the slew
 limit (0.3331 ns at ``_26530_/A`` and five more), each on a hop of the delay
@@ -121,8 +124,8 @@ each hold miss through inverters and buffers to the launching flip-flop
 and makes it RVT, and then the capturing flip-flop (on this run's routed
 top, FF hold -7.4 to +3.0 ps, SS setup unchanged at +34.7 ps), and 35% of
 slew kept in hand by repair. The reset register's clock pin needs a leaf
-near the south edge, or the register moved up to the nearest leaf, and has
-no fix yet.
+near the south edge, or the register moved up to the nearest leaf. It had
+no fix in this run (``reset_pin_clock.rst`` has the later one).
 
 Release runs
 ------------
@@ -150,8 +153,8 @@ Our own checks (run ``own-4``)
      - pass: 17 control outputs known after every reset, ``host_req_ready``
        260 to 262 cycles after
    * - flat timing
-     - func SS setup +8.6 ps, hold +30.2 ps; func and shift FF hold -7.4 ps
-       at the five delay-line hops above (fail)
+     - func SS setup +8.6 ps, hold +30.2 ps. Func and shift FF hold -7.4 ps
+       at the five endpoints above (fail)
    * - clock report
      - pass: worst boundary 39.6 ps (walk engine to top, SS) against 50 ps
    * - layout figures
@@ -167,11 +170,12 @@ The top rebuilt with the fixes (``top-signoff-6``)
 The top was built again from placement on commit 5aa7071, on the clean
 run's partitions, with the hold ECO and 35% of slew kept in hand, and
 signed off with the partitions' clean-run reports beside it. The slew
-misses are gone (no pin over at any corner) and so are the five delay-line
-hold misses; the ECO made two launching flip-flops RVT and read FF hold
-+4.6 ps. Sign-off found one new hold miss at FF, -4.2 ps from
+misses are gone (no pin over at any corner) and so are the four delay-line
+hold misses. The ECO made two launching flip-flops RVT and read FF hold
++4.6 ps. Sign-off still found the fifth miss at FF, now -4.2 ps from
 ``u_control.request_merge`` (``clk_lite``) to ``u_control.frame_valid``
-(``clk``), which the flow's session with both corners loaded read as met:
-there, the generated clock's latency mixes the corners. The clock slew at
+(``clk``), which the flow's session with both corners loaded read as met,
+because there the generated clock's latency mixes the corners
+(``top_cts_hold.rst`` has the fix). The clock slew at
 ``u_reset.pin_stage`` stays (65.2 ps). The run is FAIL on slack and clocks,
 with 28 checks passed, setup +23.6 ps at SS and IR 0.863% / 0.767%.
