@@ -17,9 +17,10 @@ The worst endpoints were ``clk_lite`` registers fed from ``clk``. With both
 corners loaded in one session, OpenSTA gives the generated clock the slow
 corner's latency up to its gate at the fast corner too, so every path from
 ``clk`` to ``clk_lite`` read about 110 ps short of hold at the fast corner.
-Sign-off loads one corner a session and does not see it. The flow's own
-repair now leaves hold between the two clocks out (``flow/rme/cts_post.tcl``);
-the SDC that sign-off and the flat timing read keeps those checks.
+Sign-off loads one corner per session and does not see it. The flow's
+repair now leaves hold between the two clocks out
+(``flow/rme/cts_post.tcl``). The SDC that sign-off and the flat timing read
+keeps those checks.
 
 ``top-cts-b`` still stopped at the cap, now on scan inputs:
 
@@ -28,9 +29,9 @@ the SDC that sign-off and the flat timing read keeps those checks.
    [INFO RSZ-0046] Found 9078 endpoints with hold violations.
        final |  0 | 6721 | 0 | +0.7% | -35.309 | -336.648 | u_crossbar.up_map[17]$_DFFE_PP_/SI
 
-Every scan input is a hold path from its neighbour in the chain, and the
+Each scan input is a hold path from its neighbour in the chain, and the
 flow leaves ``scan_en`` free so that these paths are repaired for the shift
-mode. With 7,838 flops of its own, the top needs more hold buffers than the
+mode. With 7,838 flops outside the partitions, the top needs more hold buffers than the
 stock cap of a fifth of its instances. The repair after the tree now allows
 half (``-max_buffer_percent 50``).
 
@@ -82,8 +83,9 @@ with the slow corner alone then reports their setup. The routed ECO
 alone with the crossings' hold checked, proposes its RVT swaps, and the
 second, at SS alone, keeps those that leave setup above 5 ps.
 
-On the top rebuilt from the clock tree with the flow of commit 03e9b29, the repair after the
-tree found four crossings under the margin and put in three buffers:
+The top was rebuilt from the clock tree with the flow of commit 03e9b29
+and signed off as ``top-signoff-7``. On it the repair after the tree found
+four crossings under the margin and put in three buffers:
 
 .. code-block:: text
 
@@ -103,8 +105,7 @@ kept all ten at SS:
    ECO: 10 swaps made, 0 refused for setup
    ECO hold result: slow corner, setup WNS 32.4 ps
 
-Sign-off of that top (``top-signoff-7``) passes slack at every corner in
-both modes, with hold at FF +3.6 ps on a delay-line hop and setup at SS
+``top-signoff-7`` passes slack at all corners in both modes, with hold at FF +3.6 ps on a delay-line hop and setup at SS
 +33.5 ps. Its only failure was the record check, because the build changed
 figures that ``runs/signoff.csv`` held from ``top-signoff-5``.
 
@@ -124,7 +125,7 @@ figures that ``runs/signoff.csv`` held from ``top-signoff-5``.
      - 1
      - 193.4 ps
 
-Every crossing with its slack is listed in ``cross_clock/``, one file for
+All crossings are listed with their slack in ``cross_clock/``, one file for
 each run and corner, as ``cross_clock.tcl`` wrote them from the final
 database and sign-off's SPEF. The eight worst at FF are:
 
@@ -169,13 +170,13 @@ database and sign-off's SPEF. The eight worst at FF are:
      - +39.6
 
 ``u_control.inject_done`` lost 2 ps between the two builds and ends under
-the 20 ps margin at +17.8 ps. The repair after the tree works on estimated
+the 20 ps margin. The repair after the tree works on estimated
 parasitics, and the routed ECO proposes swaps only under 3 ps.
 
 The delay line's hops that failed in ``top-signoff-5`` are a different
 case, written up in ``delay_line_leaves.rst``. Their two clock leaves were
 9.2 ps apart when the tree was balanced on placement estimates and 41 ps
-apart after routing, before derates. No hang chain or balancing target puts
-them there, so the routed ECO's RVT swaps stay their fix. Balancing the
+apart after routing, before derates. The routed ECO's RVT swaps stay their
+fix, because no hang chain or balancing target puts them there. Balancing the
 tree again on global-route parasitics, as that record proposes, has not
 been tried.
