@@ -2,7 +2,7 @@ Clock slew at the reset's pin stage
 ===================================
 
 ``u_reset.pin_stage`` is the register that first takes ``rst_n``. The
-placer puts it next to the reset pin on the south edge, at (239.5, 1.35 um),
+placer puts it next to the reset pin on the south edge, at (239.5, 1.35) um,
 where the top has no other registers. The tree builder left it on a leaf
 whose buffer stood 83 um away, and the step that moves stranded registers to
 the nearest leaf found none closer than 95 um. Sign-off read the slew at its
@@ -13,14 +13,15 @@ clock pin over the 60 ps limit at TT in both runs of the top before the fix:
    top-signoff-5  slew/func/TT  fail  65.6 ps (at most 60), u_reset.pin_stage$_DFF_P_/CLK; 1 of 7837 pins over
    top-signoff-6  slew/func/TT  fail  65.157 ps (at most 60), u_reset.pin_stage$_DFF_P_/CLK; 1 of 7837 pins over
 
-We gave the tree a branch there rather than moving the register. Its data
-comes from a pin with a 450 ps input delay, so it is best kept at the pin.
-After the stragglers are hung again, ``flow/rme/cts_post.tcl`` looks for any
-register still more than 50 um from its leaf buffer and hangs it on a chain
-of its own with ``rme_hang``, led to the register tree's mean arrival. The
-chain places a buffer at least every 40 um, so its last buffer stands
-within 40 um of the register. On the top rebuilt from the clock tree (flow of commit
-03e9b29, run ``top-signoff-7``) the step found this register alone:
+We gave the tree a branch there rather than moving the register, because
+its data comes from a pin with a 450 ps input delay and is best taken next
+to the pin. After the stragglers are hung again, ``flow/rme/cts_post.tcl``
+looks for any register still more than 50 um from its leaf buffer. It hangs
+such a register on a separate buffer chain with ``rme_hang``, led to the
+register tree's mean arrival. The chain places a buffer at least every 40
+um, and its last buffer stands within 40 um of the register. On the top
+rebuilt from the clock tree (flow of commit 03e9b29, run ``top-signoff-7``)
+the step found this register alone:
 
 .. code-block:: text
 
@@ -43,8 +44,9 @@ within 40 um of the register. On the top rebuilt from the clock tree (flow of co
      - ``u_crossbar.up_entry[16]``
      - 26.5 ps
 
-Sign-off reports only the worst pin, so the pin stage's own slew in
-``top-signoff-7`` is known only to be under 26.5 ps. Sign-off holds the
-clock slew at TT alone. The clock report (``make clock-report``) now gives
-the worst register clock pin of each level at SS and FF too. Those figures
-come from the clean run and stand in ``release_1.0.rst``.
+Sign-off reports only the worst pin. In ``top-signoff-7`` the slew at the
+pin stage is therefore known only to be under 26.5 ps. Sign-off checks the
+clock slew at TT alone. The clock report (``make clock-report``) now also
+gives the worst register clock pin of each level at SS and FF. It gained
+those figures after the clean run's checks (``own-4``), and no run of it
+that gives them is recorded yet.
