@@ -3,9 +3,9 @@ Clock slew at the reset's pin stage
 
 ``u_reset.pin_stage`` is the register that first takes ``rst_n``. The
 placer puts it next to the reset pin on the south edge, at (239.5, 1.35) um,
-where the top has no other registers. The tree builder left it on a leaf
-whose buffer stood 83 um away, and the step that moves stranded registers to
-the nearest leaf found none closer than 95 um. Sign-off read the slew at its
+where the top has no other registers. The step that moves stranded
+registers to the nearest leaf buffer found none closer than 95 um
+(``clknet_leaf_372_clk_regs``, 55 um above and 40 um beside it). Sign-off read the slew at its
 clock pin over the 60 ps limit at TT in both runs of the top before the fix:
 
 .. code-block:: text
