@@ -15,18 +15,25 @@ copies of the bank partition ``rme_bank`` and the walk engine partition
 interface, and the floorplan, clocking, resets and power are derived in
 Elbert-RME specification.
 
-The block is not signed off. The measured figures below come from the
-second layout pass and name their runs. In that pass the bank passed
-(``bank-signoff-7``), the walk engine was open on its VSS drop and on the
-slew at the far loads of ``scan_en`` (``walk-signoff-6``), and the top was
-open on four slew pins, the worst on the wire from a host input
-(``top-signoff-4``). The clean run that followed is recorded in
-``runs/clean_run.rst`` and its figures are not repeated here.
+These notes describe release 1.0, built from commit 213a50c by one
+``make signoff`` from a clean checkout. The measured figures below come from
+that build and name their runs. The sign-off passed at every level
+(``bank-signoff-9``, ``walk-signoff-8`` and ``top-signoff-8``). The release
+runs of the partitions (``bank-release-3`` and ``walk-release-2``) passed
+and give the same figures as their sign-off runs wherever these notes quote
+one. The top's figures are taken from ``top-signoff-8``, because its release
+run (``top-release-2``) had not finished when these notes were written.
+
+Our own checks in that build are run ``own-5``. All of them passed except
+the clock report, which found 53.7 ps at SS between the walk engine's port
+register ``up_wseq[3]`` and the top's update queue register that it feeds,
+over the 50 ps bar for the two sides of a partition port. That check made
+``make signoff`` end with an error.
 
 Outline and pins
 ----------------
 
-The die is 480 x 240 um (``top-signoff-4``), with the core at 0.216 to
+The die is 480 x 240 um (``top-signoff-8``), with the core at 0.216 to
 479.784 um by 0.27 to 239.49 um. The banks sit in two rows above and below
 a request band along the horizontal centre line, and the walk engine sits
 on the north edge between the two upper banks.
@@ -121,25 +128,25 @@ the chip's tree must be balanced to the ``clk`` pin with it. The figures
 below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in both modes of the
 sign-off.
 
-.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-4``)
+.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-8``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_lite``
    * - SS
-     - 457.4 ps
-     - 467.6 ps
+     - 433.9 ps
+     - 446.9 ps
    * - TT
-     - 359.4 ps
-     - 362.3 ps
+     - 341.5 ps
+     - 341.1 ps
    * - FF
-     - 304.7 ps
-     - 303.3 ps
+     - 289.9 ps
+     - 282.8 ps
 
-At SS every port register is within 21.5 ps of that mean on ``clk`` (1,903
-registers) and within 35.3 ps on ``clk_lite`` (203 registers), in
-``top-signoff-4``.
+At SS every port register is within 26.8 ps of that mean on ``clk`` (1,902
+registers) and within 12.6 ps on ``clk_lite`` (203 registers), in
+``top-signoff-8``.
 
 Resets
 ------
@@ -237,9 +244,10 @@ The shares of the static-drop limit between the levels are derived in the
 "Power" section of Elbert-RME specification. The top's run takes each M9
 pin shape as an ideal source along its whole length, and any drop up to
 those straps and along them belongs to the chip. The drops of the two levels
-add. The top's worst points on both rails lie over the walk engine, and
-adding the walk engine's worst point, which lies elsewhere in it, gives an
-upper bound for the block.
+add. The top's worst VDD point lies over a bank (``u_bank2``) and its worst
+VSS point over the walk engine. On each rail that partition also has the
+larger drop inside, so adding its worst point, which lies elsewhere in it,
+to the top's gives an upper bound for the block.
 
 .. list-table:: Static IR drop at SS
    :header-rows: 1
@@ -251,32 +259,32 @@ upper bound for the block.
      - run
    * - top, from the M9 pins to the partitions' straps
      - 1.2%
-     - 0.95%
-     - 0.86%
-     - ``top-signoff-4``
+     - 0.91%
+     - 0.79%
+     - ``top-signoff-8``
    * - bank, inside
      - 0.8%
-     - 0.46%
-     - 0.53%
-     - ``bank-signoff-7``
+     - 0.79%
+     - 0.39%
+     - ``bank-signoff-9``
    * - walk engine, inside
      - 0.8%
-     - 0.53%
-     - 0.91% (over its share)
-     - ``walk-signoff-6``
-   * - block, top and walk engine added
+     - 0.46%
+     - 0.68%
+     - ``walk-signoff-8``
+   * - block, top and bank added on VDD, top and walk engine on VSS
      - 2%
+     - 1.70%
      - 1.48%
-     - 1.77%
-     - ``top-signoff-4``, ``walk-signoff-6``
+     - ``top-signoff-8``, ``bank-signoff-9``, ``walk-signoff-8``
    * - left to the chip of the 2%
      -
+     - 0.30%
      - 0.52%
-     - 0.23%
-     - ``top-signoff-4``, ``walk-signoff-6``
+     - ``top-signoff-8``, ``bank-signoff-9``, ``walk-signoff-8``
 
-The block draws 156.3 mW at SS on the testbench's workload
-(``top-signoff-4``), an estimate (see "Estimates").
+The block draws 161.6 mW at SS on the testbench's workload
+(``top-signoff-8``), an estimate (see "Estimates").
 
 Scan
 ----
@@ -285,7 +293,7 @@ The block has two chains. Each runs from one ``scan_in`` pin to the
 matching ``scan_out`` pin and stays on one clock, and no lockup latch is
 needed.
 
-.. list-table:: Scan chains (``own-3``)
+.. list-table:: Scan chains (``own-5``)
    :header-rows: 1
 
    * - chain
@@ -310,15 +318,15 @@ high, so chain 1 shifts only on the ``clk`` edges that end a cycle with
 ``lite_phase`` high and is done well before chain 0. Chain 0 therefore sets
 the shift time. The ASAP7 scan flip-flop has only an inverted output, and
 each stage inverts. ``make scan-shift`` passed on the final netlists of
-these layouts (run ``own-3``).
+these layouts (run ``own-5``).
 
 ``scan_en`` is low in function and high in shift. The sign-off holds it at
 that value in each mode, so no path from ``scan_en`` is timed at the core
 clock. It must change only between shift and capture, at the tester's pace,
 and its pin has the same budget as the other south pins (450 ps in
-``func``, 2.0 ns in ``shift``). In the walk engine the far loads of its
-input buffer see 0.3481 ns of slew at FF against the 0.32 ns limit
-(``walk-signoff-6``).
+``func``, 2.0 ns in ``shift``). In ``walk-signoff-8`` no pin of the walk
+engine, the far loads of its input buffer included, is over the 0.32 ns
+slew limit (the worst is 0.3013 ns at FF).
 
 Port budgets
 ------------
@@ -326,13 +334,13 @@ Port budgets
 The budget of each port, the driver and load that it assumes, and the share
 left inside the block are given in the "Port timing" section of Elbert-RME
 interface. The budgets count from the mean clock arrival at the port registers
-that "Clocks" gives above. In ``top-signoff-4`` all ports met their budgets at
+that "Clocks" gives above. In ``top-signoff-8`` all ports met their budgets at
 SS, TT and FF, and the worst port paths are below. The top's worst setup path
-starts at ``media_cpl_ready``. The hold margin on host inputs at FF is only 3.2
-ps, so the host link controller's registers must not be clocked ahead of the
-reference edge by more than that.
+starts at ``media_merge_ready``. The hold margin on host inputs at FF is only
+8.3 ps, so the host link controller's registers must not be clocked ahead of
+the reference edge by more than that.
 
-.. list-table:: Worst port paths in ``func`` (``top-signoff-4``)
+.. list-table:: Worst port paths in ``func`` (``top-signoff-8``)
    :header-rows: 1
 
    * - check
@@ -341,20 +349,20 @@ reference edge by more than that.
      - path
    * - input setup
      - SS
-     - +47.3 ps
-     - ``media_cpl_ready`` into the completion queue
+     - +33.5 ps
+     - ``media_merge_ready`` into the merge queue
    * - output setup
      - SS
-     - +94.0 ps
-     - ``u_walk`` to ``dram_araddr[35]``
+     - +57.9 ps
+     - admission register to ``host_req_ready``
    * - input hold
      - FF
-     - +3.2 ps
-     - ``host_req_tag[10]`` into the entry register
+     - +8.3 ps
+     - ``host_req_addr[24]`` into the entry register
    * - output hold
      - FF
-     - +58.7 ps
-     - ``u_walk`` to ``dram_arsize[1]``
+     - +52.0 ps
+     - exit register to ``media_req_data[205]``
 
 The flow's SDC sets the budgets with ``at_mean_arrival``, one of the
 procedures that the sign-off tool installs (``/opt/signoff/sdc.tcl``), and a
@@ -366,15 +374,16 @@ Estimates
 
 The kit's SRAM and register file models (``fakeram_256x64``,
 ``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeregfile_32x46``) have a
-typical timing view only, and their power is a fixed figure for each
-macro. Every figure that depends on them is an estimate:
+typical timing view only, and their power is what that view states plus a
+fixed figure for each macro. Every figure that depends on them is an estimate:
 
 * setup and hold on paths that start or end at a macro, in the bank
-  (``bank-signoff-7``), the walk engine (``walk-signoff-6``) and flat timing
-  across the levels (``own-3``), where the macro delays carry a 10% derate
+  (``bank-signoff-9``), the walk engine (``walk-signoff-8``) and flat timing
+  across the levels (``own-5``), where the macro delays carry a 10% derate
   either way,
-* the block's power, 156.3 mW at SS (``top-signoff-4``), with the 14 macros
-  counted at 24 mW,
+* the block's power, 161.6 mW at SS (``top-signoff-8``), with the 14 macros
+  counted at 69.2 mW, which is 45.2 mW from their Liberty views and the
+  specification's fixed 24 mW (``bank-signoff-9``, ``walk-signoff-8``),
 * the static IR drop of each level in the table above, which that power
   drives.
 
