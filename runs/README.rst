@@ -354,6 +354,22 @@ therefore estimates.
        and coverage by ``rme_bank_tb`` alone
      - PASS
      - nothing; mutants 28 of 30 and 19 of 20, lines and branches 100%
+   * - ``bank-signoff-9``, ``walk-signoff-8``, ``top-signoff-8``
+     - every level, the release run: ``make signoff`` from an empty build
+       folder on commit 213a50c (``release_1.0.rst``)
+     - PASS, PASS, PASS
+     - nothing. Setup +127.2, +8.5 and +33.5 ps, hold at FF +13.1, +14.8
+       and +3.6 ps
+   * - ``own-5``
+     - our own checks in the same run
+     - FAIL
+     - clock report: 53.7 ps between the walk engine's and the top's port
+       registers at SS, against 50 ps. Scan shift, reset, flat timing and
+       layout figures pass
+   * - ``bank-release-3``, ``walk-release-2``, ``top-release-2``
+     - ``--release`` on the release run's databases
+     - PASS, PASS, running
+     - mutants and coverage by each level's own testbench: bank 28 and 19, walk engine 26 and 16, top 26 and 19
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and

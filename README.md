@@ -1,5 +1,10 @@
 # Elbert-RME
 
+**Release 1.0, commit 213a50c: SIGNOFF PASS at every level. Not signed off
+on one of our own checks**, the clock
+skew across the walk engine's boundary (53.7 ps against our 50 ps bar).
+The record is `runs/release_1.0.rst`.
+
 Elbert-RME is the sub-page remap engine of a CXL memory expander that keeps
 its data in NAND flash behind a DRAM tier. Every 64-byte host request enters
 on the west edge, is looked up in a cache of the device's two-level page
@@ -17,42 +22,53 @@ macros.
 
 ![Top level: the four banks, the walk engine on the north edge, and the request band between the bank rows](runs/img/rme_floorplan.png)
 
-**Status: not signed off.** The first `make signoff` from a clean checkout
-and an empty build folder (commit 8a7ba0e, `runs/clean_run.rst`) built every
-level from synthesis to GDS and ran `signoff run` in both modes at SS, TT
-and FF with extracted parasitics. The bank (`bank-signoff-8`) and the walk
-engine (`walk-signoff-7`) pass. The top (`top-signoff-5`) failed on hold at
-FF, slew at SS and the clock slew of one register. Rebuilt from placement
-with a hold ECO and more slew margin (commit 5aa7071, `top-signoff-6`), its
-slews pass and two misses remain: hold at FF on one `clk_lite` to `clk`
-path (-4.2 ps) and the clock slew at the reset's first register (65.6 ps
-in `top-signoff-5`), both in `signoff/pending`. A release run (`--release`)
-fails at both partitions on mutants by the top's bench alone (bank 25 and
-walk engine 24 of 30, bar 26).
+## Status
+
+One `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` from a clean
+checkout of commit 213a50c and an empty build folder built every level from
+synthesis to GDS, ran `signoff run` in both modes at SS, TT and FF with
+extracted parasitics, and then our own checks. It gave SIGNOFF PASS at
+`rme_bank` (`bank-signoff-9`), `rme_walk` (`walk-signoff-8`) and `rme`
+(`top-signoff-8`), and `signoff run --release` passes at the bank
+(`bank-release-3`) and the walk engine (`walk-release-2`). The top's
+release run (`top-release-2`) had passed every check it had reached when
+this was written. Of our own checks
+(`own-5`), scan shift, the four-state reset, flat timing and the layout
+figures pass. The clock report fails on one boundary: registers of the walk
+engine and of the top on the same port see the clock up to 53.7 ps apart at
+SS, against the 50 ps that the specification sets for port skew at each
+level. Flat timing across that boundary passes at every corner. The item
+stands in `signoff/pending`, and release 1.0 is not signed off on it.
 
 ## Targets and results
 
+Every figure comes from the release run on commit 213a50c: sign-off runs
+`bank-signoff-9`, `walk-signoff-8` and `top-signoff-8`, the release runs
+`bank-release-3`, `walk-release-2` and `top-release-2`, and our own checks
+in run `own-5`.
+
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup: bank +127.2 ps, walk engine +8.5 ps, top +24.3 ps (+23.6 ps rebuilt); hold at FF: bank +13.1 ps, walk engine +14.8 ps, top -7.4 ps on 5 delay-line hops, then -4.2 ps on one `clk_lite` to `clk` path rebuilt (missed) | `bank-signoff-8`, `walk-signoff-7`, `top-signoff-5`, `top-signoff-6` |
-| flat timing across the levels with extracted parasitics | func SS setup +8.6 ps, hold +30.2 ps; func and shift FF hold -7.4 ps on the same 5 hops (missed); shift SS passes | `make flat-timing`, run `own-4` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level; port skew at SS bank 5.2 ps, walk engine 15.5 ps, top 31.4 ps | sign-off runs above |
-| skew across the partition boundaries (our bar, 50 ps) | worst 39.6 ps (walk engine to top, SS) | `make clock-report`, run `own-4` |
-| one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload`, every sign-off run |
-| fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, all runs |
-| SLVT at most 25% of cells | bank 0.2%, walk engine 1.8%, top 0% | `make layout-figures`, run `own-4` |
-| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 55.7% | `make layout-figures`, run `own-4` |
-| plain channels at most 12 um | 8.16 um beside the walk engine | `make layout-figures`, run `own-4` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup at SS: bank +127.2 ps, walk engine +8.5 ps, top +33.5 ps. Hold at FF: bank +13.1 ps, walk engine +14.8 ps, top +3.6 ps | sign-off `slack` |
+| flat timing across the levels with extracted parasitics | func SS setup +8.5 ps and hold +35.8 ps, func FF setup +222.8 ps and hold +3.6 ps; shift passes at SS and FF | `make flat-timing` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level. Port skew at SS: bank 5.2 ps, walk engine 15.5 ps, top 26.8 ps | sign-off `clocks` |
+| skew across the partition boundaries (our bar, the port skew's 50 ps) | banks 39.8 ps at most; walk engine to top 53.7 ps at SS (missed), 38.3 ps at FF | `make clock-report` |
+| one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload`, top |
+| fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, top |
+| SLVT at most 25% of cells | bank 0.2%, walk engine 1.8%, top 0% | `make layout-figures` |
+| utilization 54% per bank, 55% walk engine | bank 55.1%, walk engine 55.7% | `make layout-figures` |
+| plain channels at most 12 um | 8.16 um beside the walk engine | `make layout-figures` |
 | outline 2:1, die areas fixed at RTL freeze | 480 x 240 um (115,200 um2), bank 12,969 um2, walk engine 11,388 um2, all within their goals | sign-off `goals` |
-| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | bank 0.749% / 0.387%, walk engine 0.459% / 0.684%, top 0.863% / 0.767% | sign-off runs above |
-| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 65.6 ps at one register (missed) | sign-off runs above |
-| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.3331 ns on 6 pins at SS, none over when rebuilt | sign-off runs above |
-| DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off runs above |
-| coverage 90% of lines and branches | bank 100% and 100%, walk engine 99.4% and 98.4%, top 99.5% and 98.7% | sign-off runs above |
-| mutants 26 of 30 and 14 of 20 | top 26 and 19; with each partition's own bench, bank 28 and 19, walk engine 26 and 16; by the top's bench alone, which is what a release counts, bank 25 and walk engine 24 (missed at release) | sign-off runs above, `bank-release-1`, `walk-release-1`, `runs/mutants.rst` |
-| scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top); 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x`, run `own-4` |
-| fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16, 91 to 118 at depths 8 and 11 | testbench `fence_lift_bank0`, `runs/fence_lift.rst` |
+| static IR drop at most 2% per rail (0.8% partition, 1.2% top) | VDD / VSS: bank 0.787% / 0.387%, walk engine 0.459% / 0.684%, top 0.911% / 0.792% | sign-off `ir` |
+| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 26.5 ps at TT. Worst register or macro clock pin at SS and FF: bank 25.9 and 21.9 ps, walk engine 43.3 and 33.1 ps (a register file's clock pin), top 30.3 and 25.8 ps | sign-off `clocks`, `make clock-report` |
+| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.2778 ns | sign-off `electrical` |
+| DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off `drc`, `lvs` |
+| coverage 90% of lines and branches, by each level's own testbench | bank 100% and 100% (`rme_bank_tb`), walk engine 99.2% and 98.1% (`rme_walk_tb`), top 99.5% and 98.7% (`rme_tb`) | release runs |
+| mutants 26 of 30 and 14 of 20, by each level's own testbench | bank 28 and 19, walk engine 26 and 16, top 26 and 19 | release runs |
+| scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top). 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x` |
+| fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16 with DRAM answering in 2 to 6 cycles, 175 cycles with DRAM at 16 cycles | testbench cases `fence_lift_bank0` and `fence_lift_bank0_dram16`, `runs/dr_26_27.rst` |
 | cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,988 top at synthesis | sign-off `size` |
+| power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 161.6 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
 on `host_req_` to the edge that drives it on `media_req_`. Every figure that
@@ -75,7 +91,7 @@ commit. One change has been made since, for the failing case
 | `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.7% |
 
 Utilization counts cells, taps and macros over the core on the final
-layouts (`make layout-figures`, run `own-4`).
+layouts (`make layout-figures`, run `own-5`).
 The walk engine's outline grew after the freeze, with no RTL change, to
 bring its utilization to the target (`runs/second_pass.rst`).
 
@@ -123,14 +139,17 @@ the check fails on it.
 
 ## Release
 
-Release 1.0 is the clean `make signoff` of commit 8a7ba0e, its release runs
-and the hand-off views that `make handoff` built from its databases
-(`runs/release_candidate_1.rst`). It is not signed off: the top fails its own
-sign-off on hold, slew and one clock pin, and a release run fails at both
-partitions on mutants counted by the top's bench alone. The hand-off views
-(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, port budgets and
-pin orders, with a manifest) are built in `build/handoff/`, and the text
-views are committed under `handoff/`.
+Release 1.0 is commit 213a50c. Its clean `make signoff`, the release runs
+on its databases and the hand-off views that `make handoff` built from them
+are recorded in `runs/release_1.0.rst`, with the verdicts by check, the worst
+paths of every level, the layout pictures and the hand-off manifest. It is
+signed off by `signoff` at every level and not on our clock report's
+boundary skew (see Open items). The
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, port
+budgets and pin orders, with a manifest) are built in `build/handoff/`, and
+the text views are committed under `handoff/`, equal to the built ones. The
+earlier record on commit 8a7ba0e is release candidate 1, not signed off
+(`runs/release_candidate_1.rst`).
 
 ## Documents
 
@@ -146,22 +165,33 @@ views are committed under `handoff/`.
 
 ## Open items
 
-Every row of `signoff/pending` names its figure and run; in short:
+One item stands in `signoff/pending`:
 
-- Top: hold at FF misses by 4.2 ps on one path from `clk_lite` to `clk`
-  (`u_control.request_merge` to `frame_valid`, `top-signoff-6`), which the
-  flow's ECO read as met because its session mixes the corners in the
-  generated clock's latency; and the reset's first register, at its pin on
-  the south edge, sees 65.6 ps of clock slew against 60 (`top-signoff-5`),
-  with no leaf of the register tree within 55 um. Neither has a fix yet.
-- Release: by the top's bench alone, which is what a release counts, the
-  bank catches 25 and the walk engine 24 of 30 mutants, against 26.
-  `runs/mutants.rst` gives each survivor's reason; each partition meets the
-  bar with its own bench.
-- DR-26 and DR-27 (the fence bound at a 16-cycle DRAM, and a fence with the
-  free-frame list empty) have their tests planned, not written.
+- The clock report reads 53.7 ps at SS between the walk engine's port
+  registers and the top's (`u_walk/up_wseq[3]` at 411.4 ps against
+  `u_update_queue.entry_data[180]` at 465.1 ps, run `own-5`), over the
+  50 ps bar. The walk engine's clock chain took one buffer fewer than in
+  the first clean run, and routing made the top's east half later. No fix
+  has been tried yet (`runs/release_1.0.rst`).
+
+Seen in the release run and left for a later release:
+
+- The top repairs hold with 9,807 buffers (9,144 after its clock tree, 3 on
+  the `clk_lite` crossings and 660 after global route), against 7,838
+  flip-flops of its own. The repair works to a 20 ps margin over the 8 ps
+  hold uncertainty, with `scan_en` free so that shift paths are repaired
+  too (`runs/top_cts_hold.rst`).
+- The top's registers on `clk` form one scan chain of 33,172 flip-flops.
+- The slot south of the walk engine, between the lower banks, holds no
+  partition (about 163 x 89 um).
+- Hold at FF on the top's delay line has 3.6 ps of margin after the routed
+  ECO. The two clock leaves of its last stage stood 85 ps apart at FF after
+  routing and derates in `top-signoff-5` and 82 ps in `top-signoff-6`
+  (`runs/delay_line_leaves.rst`). Balancing the tree on global-route
+  parasitics has not been tried.
 - Known behaviours, specified: a burst of changes to more pages of one bank
   than its pending table holds fences that bank, and admission closes for
   every bank until the fence lifts, within 1,200 cycles once DRAM answers
-  while the free-frame list has frames; merges stall when firmware keeps
-  the free-frame list full and nothing splits.
+  while the free-frame list has frames. With the list empty the fence waits
+  for a frame (DR-27, case `fence_no_frames`). Merges stall when firmware
+  keeps the free-frame list full and nothing splits.
