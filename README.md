@@ -45,7 +45,8 @@ stands in `signoff/pending`, and release 1.0 is not signed off on it.
 Every figure comes from the release run on commit 213a50c: sign-off runs
 `bank-signoff-9`, `walk-signoff-8` and `top-signoff-8`, the release runs
 `bank-release-3`, `walk-release-2` and `top-release-2`, and our own checks
-in run `own-5`.
+in run `own-5`. The fence-lift figures come from the testbench runs that
+their row names.
 
 | target (the specification's) | result | from |
 |---|---|---|
@@ -66,7 +67,7 @@ in run `own-5`.
 | coverage 90% of lines and branches, by each level's own testbench | bank 100% and 100% (`rme_bank_tb`), walk engine 99.2% and 98.1% (`rme_walk_tb`), top 99.5% and 98.7% (`rme_tb`) | release runs |
 | mutants 26 of 30 and 14 of 20, by each level's own testbench | bank 28 and 19, walk engine 26 and 16, top 26 and 19 | release runs |
 | scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top). 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x` |
-| fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16 with DRAM answering in 2 to 6 cycles, 175 cycles with DRAM at 16 cycles | testbench cases `fence_lift_bank0` and `fence_lift_bank0_dram16`, `runs/dr_26_27.rst` |
+| fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16 with DRAM answering in 2 to 6 cycles, 175 cycles with DRAM at 16 cycles | testbench cases `fence_lift_bank0` (`runs/fence_lift.rst`) and `fence_lift_bank0_dram16` (run `dr-bench-1`, `runs/dr_26_27.rst`) |
 | cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,988 top at synthesis | sign-off `size` |
 | power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 161.6 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
 
