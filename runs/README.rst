@@ -368,7 +368,7 @@ therefore estimates.
        layout figures pass
    * - ``bank-release-3``, ``walk-release-2``, ``top-release-2``
      - ``--release`` on the release run's databases
-     - PASS, PASS, running
+     - PASS, PASS, PASS
      - mutants and coverage by each level's own testbench: bank 28 and 19, walk engine 26 and 16, top 26 and 19
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and

@@ -21,12 +21,15 @@ its databases.
        walk engine and the top
    * - ``signoff run --release``
      - ``bank-release-3``, ``walk-release-2``, ``top-release-2``
-     - PASS at the bank and the walk engine. The top's run passed every check it had reached when this was written
+     - PASS at every level, with the record compared (the top's took 66 minutes)
    * - ``make handoff``
      - from the release run's final databases
      - 44 files, 638 MB, each with its sha256 in ``MANIFEST``. The resolved SDC, port budgets and pin orders equal the committed ones
 
-The run took 230 minutes to the end of our own checks. Each level's
+The run took 230 minutes to the end of our own checks, and ended with an
+error because the clock report failed. CI (``.ci/run``) on a fresh clone of
+the records' commit 0c17299 passed 9 of 9 steps in 872 s on 15 cores, beside
+the top's release run. Each level's
 figures went to ``runs/signoff.csv``, and the release runs compared their
 figures with it.
 

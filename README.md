@@ -1,7 +1,7 @@
 # Elbert-RME
 
-**Release 1.0, commit 213a50c: SIGNOFF PASS at every level. Not signed off
-on one of our own checks**, the clock
+**Release 1.0, commit 213a50c: SIGNOFF PASS at every level, in the sign-off
+run and at release. Not signed off on one of our own checks**, the clock
 skew across the walk engine's boundary (53.7 ps against our 50 ps bar).
 The record is `runs/release_1.0.rst`.
 
@@ -29,10 +29,8 @@ checkout of commit 213a50c and an empty build folder built every level from
 synthesis to GDS, ran `signoff run` in both modes at SS, TT and FF with
 extracted parasitics, and then our own checks. It gave SIGNOFF PASS at
 `rme_bank` (`bank-signoff-9`), `rme_walk` (`walk-signoff-8`) and `rme`
-(`top-signoff-8`), and `signoff run --release` passes at the bank
-(`bank-release-3`) and the walk engine (`walk-release-2`). The top's
-release run (`top-release-2`) had passed every check it had reached when
-this was written. Of our own checks
+(`top-signoff-8`), and `signoff run --release` passes at every level
+(`bank-release-3`, `walk-release-2`, `top-release-2`). Of our own checks
 (`own-5`), scan shift, the four-state reset, flat timing and the layout
 figures pass. The clock report fails on one boundary: registers of the walk
 engine and of the top on the same port see the clock up to 53.7 ps apart at
