@@ -15,25 +15,20 @@ copies of the bank partition ``rme_bank`` and the walk engine partition
 interface, and the floorplan, clocking, resets and power are derived in
 Elbert-RME specification.
 
-These notes describe release candidate 2, built from commit 213a50c by one
+These notes describe release 1.0, built from commit c9637ad by one
 ``make signoff`` from a clean checkout. The measured figures below come from
 that build and name their runs. The sign-off passed at every level
-(``bank-signoff-9``, ``walk-signoff-8`` and ``top-signoff-8``). The release
-runs of the partitions (``bank-release-3`` and ``walk-release-2``) passed
-and give the same figures as their sign-off runs wherever these notes quote
-one. The top's figures are taken from ``top-signoff-8``, because its release
-run (``top-release-2``) had not finished when these notes were written.
-
-Our own checks in that build are run ``own-5``. All of them passed except
-the clock report, which found 53.7 ps at SS between the walk engine's port
-register ``up_wseq[3]`` and the top's update queue register that it feeds,
-over the 50 ps bar for the two sides of a partition port. That check made
-``make signoff`` end with an error.
+(``bank-signoff-10``, ``walk-signoff-9`` and ``top-signoff-11``), and so did
+the release runs on the same databases (``bank-release-4``,
+``walk-release-3`` and ``top-release-3``), which give the same figures as
+the sign-off runs wherever these notes quote one. Our own checks in that
+build are run ``own-7``, and all of them passed, the clock report at every
+partition boundary included.
 
 Outline and pins
 ----------------
 
-The die is 480 x 240 um (``top-signoff-8``), with the core at 0.216 to
+The die is 480 x 240 um (``top-signoff-11``), with the core at 0.216 to
 479.784 um by 0.27 to 239.49 um. The banks sit in two rows above and below
 a request band along the horizontal centre line, and the walk engine sits
 on the north edge between the two upper banks.
@@ -128,25 +123,25 @@ the chip's tree must be balanced to the ``clk`` pin with it. The figures
 below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in both modes of the
 sign-off.
 
-.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-8``)
+.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-11``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_lite``
    * - SS
-     - 433.9 ps
-     - 446.9 ps
+     - 436.0 ps
+     - 459.1 ps
    * - TT
-     - 341.5 ps
-     - 341.1 ps
+     - 336.7 ps
+     - 348.5 ps
    * - FF
-     - 289.9 ps
-     - 282.8 ps
+     - 281.3 ps
+     - 286.9 ps
 
-At SS every port register is within 26.8 ps of that mean on ``clk`` (1,902
-registers) and within 12.6 ps on ``clk_lite`` (203 registers), in
-``top-signoff-8``.
+At SS every port register is within 13.1 ps of that mean on ``clk`` (1,902
+registers) and within 21.3 ps on ``clk_lite`` (203 registers), in
+``top-signoff-11``.
 
 Resets
 ------
@@ -261,30 +256,30 @@ to the top's gives an upper bound for the block.
      - 1.2%
      - 0.91%
      - 0.79%
-     - ``top-signoff-8``
+     - ``top-signoff-11``
    * - bank, inside
      - 0.8%
      - 0.79%
      - 0.39%
-     - ``bank-signoff-9``
+     - ``bank-signoff-10``
    * - walk engine, inside
      - 0.8%
      - 0.46%
      - 0.68%
-     - ``walk-signoff-8``
+     - ``walk-signoff-9``
    * - block, top and bank added on VDD, top and walk engine on VSS
      - 2%
      - 1.70%
      - 1.48%
-     - ``top-signoff-8``, ``bank-signoff-9``, ``walk-signoff-8``
+     - ``top-signoff-11``, ``bank-signoff-10``, ``walk-signoff-9``
    * - left to the chip of the 2%
      -
      - 0.30%
      - 0.52%
-     - ``top-signoff-8``, ``bank-signoff-9``, ``walk-signoff-8``
+     - ``top-signoff-11``, ``bank-signoff-10``, ``walk-signoff-9``
 
-The block draws 161.6 mW at SS on the testbench's workload
-(``top-signoff-8``), an estimate (see "Estimates").
+The block draws 160.2 mW at SS on the testbench's workload
+(``top-signoff-11``), an estimate (see "Estimates").
 
 Scan
 ----
@@ -293,7 +288,7 @@ The block has two chains. Each runs from one ``scan_in`` pin to the
 matching ``scan_out`` pin and stays on one clock, and no lockup latch is
 needed.
 
-.. list-table:: Scan chains (``own-5``)
+.. list-table:: Scan chains (``own-7``)
    :header-rows: 1
 
    * - chain
@@ -318,13 +313,13 @@ high, so chain 1 shifts only on the ``clk`` edges that end a cycle with
 ``lite_phase`` high and is done well before chain 0. Chain 0 therefore sets
 the shift time. The ASAP7 scan flip-flop has only an inverted output, and
 each stage inverts. ``make scan-shift`` passed on the final netlists of
-these layouts (run ``own-5``).
+these layouts (run ``own-7``).
 
 ``scan_en`` is low in function and high in shift. The sign-off holds it at
 that value in each mode, so no path from ``scan_en`` is timed at the core
 clock. It must change only between shift and capture, at the tester's pace,
 and its pin has the same budget as the other south pins (450 ps in
-``func``, 2.0 ns in ``shift``). In ``walk-signoff-8`` no pin of the walk
+``func``, 2.0 ns in ``shift``). In ``walk-signoff-9`` no pin of the walk
 engine, the far loads of its input buffer included, is over the 0.32 ns
 slew limit (the worst is 0.3013 ns at FF).
 
@@ -334,13 +329,17 @@ Port budgets
 The budget of each port, the driver and load that it assumes, and the share
 left inside the block are given in the "Port timing" section of Elbert-RME
 interface. The budgets count from the mean clock arrival at the port registers
-that "Clocks" gives above. In ``top-signoff-8`` all ports met their budgets at
+that "Clocks" gives above. In ``top-signoff-11`` all ports met their budgets at
 SS, TT and FF, and the worst port paths are below. The top's worst setup path
-starts at ``media_merge_ready``. The hold margin on host inputs at FF is only
-8.3 ps, so the host link controller's registers must not be clocked ahead of
-the reference edge by more than that.
+starts at ``media_merge_ready``. The hold margin on inputs at FF is only
+12.7 ps on the ``media_`` inputs and 15.2 ps on the host inputs, so the
+neighbours' registers must not be clocked ahead of the reference edge by
+more than that.
 
-.. list-table:: Worst port paths in ``func`` (``top-signoff-8``)
+.. list-table:: Worst port paths in ``func`` (``top-signoff-11``; the input
+   hold rows from an OpenSTA session on the same database, SPEF and SDC,
+   with ``report_checks -path_delay min -from`` each interface's inputs,
+   which gives sign-off's setup figures at SS to the printed digit)
    :header-rows: 1
 
    * - check
@@ -349,20 +348,28 @@ the reference edge by more than that.
      - path
    * - input setup
      - SS
-     - +33.5 ps
+     - +42.0 ps
      - ``media_merge_ready`` into the merge queue
    * - output setup
      - SS
-     - +57.9 ps
+     - +41.9 ps
      - admission register to ``host_req_ready``
-   * - input hold
+   * - input hold, ``media_`` inputs
      - FF
-     - +8.3 ps
-     - ``host_req_addr[24]`` into the entry register
+     - +12.7 ps
+     - into ``u_admission.credit_east``
+   * - input hold, ``host_req_`` inputs
+     - FF
+     - +15.2 ps
+     - into the entry register ``u_entry.e0_page[15]``
+   * - input hold, ``dram_`` and ``ctl_`` inputs
+     - FF
+     - +19.1 ps and +30.6 ps
+     - into the walk engine's ``dram_rid[1]`` and ``u_control.w_strb[1]``
    * - output hold
      - FF
-     - +52.0 ps
-     - exit register to ``media_req_data[205]``
+     - +46.3 ps
+     - exit register to ``media_req_data[47]``
 
 The flow's SDC sets the budgets with ``at_mean_arrival``, one of the
 procedures that the sign-off tool installs (``/opt/signoff/sdc.tcl``), and a
@@ -378,12 +385,12 @@ typical timing view only, and their power is what that view states plus a
 fixed figure for each macro. Every figure that depends on them is an estimate:
 
 * setup and hold on paths that start or end at a macro, in the bank
-  (``bank-signoff-9``), the walk engine (``walk-signoff-8``) and flat timing
-  across the levels (``own-5``), where the macro delays carry a 10% derate
+  (``bank-signoff-10``), the walk engine (``walk-signoff-9``) and flat timing
+  across the levels (``own-7``), where the macro delays carry a 10% derate
   either way,
-* the block's power, 161.6 mW at SS (``top-signoff-8``), with the 14 macros
+* the block's power, 160.2 mW at SS (``top-signoff-11``), with the 14 macros
   counted at 69.2 mW, which is 45.2 mW from their Liberty views and the
-  specification's fixed 24 mW (``bank-signoff-9``, ``walk-signoff-8``),
+  specification's fixed 24 mW (``bank-signoff-10``, ``walk-signoff-9``),
 * the static IR drop of each level in the table above, which that power
   drives.
 

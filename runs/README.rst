@@ -422,6 +422,22 @@ therefore estimates.
      - nothing. Setup +42.0 ps, hold at FF +3.4 ps (the delay line), clock
        slew 29.9 ps at TT, port skew 13.1 ps, IR 0.911% / 0.792%, power
        160.2 mW, DRC and LVS passed
+   * - ``bank-signoff-10``, ``walk-signoff-9``, ``top-signoff-11``
+     - every level, the release run: ``make signoff`` from an empty build
+       folder on commit c9637ad, release 1.0 (``release_1.0.rst``)
+     - PASS, PASS, PASS
+     - nothing. Setup +127.2, +8.5 and +41.9 ps, hold at FF +13.1, +14.8
+       and +3.4 ps
+   * - ``own-7``
+     - our own checks in the same run
+     - PASS
+     - nothing. Flat timing func SS +8.6 ps setup, func FF +3.4 ps hold;
+       clock report 33.9 ps at SS, 28.8 ps at FF at most; scan shift
+       through all four chains; reset; layout figures
+   * - ``bank-release-4``, ``walk-release-3``, ``top-release-3``
+     - ``--release`` on the release run's databases
+     - PASS, PASS, PASS
+     - nothing; record compared. Mutants and coverage by each level's own testbench: bank 28 and 19, walk engine 26 and 16, top 26 and 19
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and
@@ -504,6 +520,8 @@ Records
   not signed off.
 - ``release_candidate_2.rst``: the record of release candidate 2 on commit
   213a50c, not signed off on the clock report.
+- ``release_1.0.rst``: the record of release 1.0 on commit c9637ad,
+  signed off at every level with every own check.
 - ``clock_routing.rst``: the top's clock routes, the estimate that balances
   them, and the partitions' clock chains set on the routed top.
 - ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
@@ -512,6 +530,8 @@ Records
 Pictures
 --------
 
+- ``img/release_1.0/``: the release run's routed top, its clock routes, and
+  the routed bank and walk engine.
 - ``img/rme_final.png``: the top after routing, clean run.
 - ``img/rme_floorplan.png``: the top's partitions and their straps, clean run.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions

@@ -1,13 +1,11 @@
 # Elbert-RME
 
-**Not yet released. Release candidate 2 (commit 213a50c) passed sign-off at
-every level and at release, and missed our clock report on the walk
-engine's boundary (53.7 ps against our 50 ps bar). The top has since been
-rebuilt with its clock trunks on M6 and M7 (run `top-c`): every partition
-boundary now stands at 33.9 ps or less, and `top-signoff-10` gives
-SIGNOFF PASS. Release 1.0 waits for one clean `make signoff` on a landed
-commit.** The records are `runs/release_candidate_2.rst` and
-`runs/clock_routing.rst`.
+**Release 1.0, commit c9637ad, is signed off.** One clean
+`make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` on that commit gave
+SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-10`,
+`walk-signoff-9`, `top-signoff-11`), every own check passed (`own-7`), and
+`signoff run --release` passed at every level (`bank-release-4`,
+`walk-release-3`, `top-release-3`). The record is `runs/release_1.0.rst`.
 
 Elbert-RME is the sub-page remap engine of a CXL memory expander that keeps
 its data in NAND flash behind a DRAM tier. Every 64-byte host request enters
@@ -28,47 +26,40 @@ macros.
 
 ## Status
 
-Release candidate 2 was built by one `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` from a clean
-checkout of commit 213a50c and an empty build folder built every level from
-synthesis to GDS, ran `signoff run` in both modes at SS, TT and FF with
-extracted parasitics, and then our own checks. It gave SIGNOFF PASS at
-`rme_bank` (`bank-signoff-9`), `rme_walk` (`walk-signoff-8`) and `rme`
-(`top-signoff-8`), and `signoff run --release` passes at every level
-(`bank-release-3`, `walk-release-2`, `top-release-2`). Of our own checks
-(`own-5`), scan shift, the four-state reset, flat timing and the layout
-figures pass. The clock report fails on one boundary: registers of the walk
-engine and of the top on the same port see the clock up to 53.7 ps apart at
-SS, against the 50 ps that the specification sets for port skew at each
-level. Flat timing across that boundary passes at every corner.
+Release 1.0 was built by one `make -j3 -k signoff PARTITION_THREADS=7
+TOP_THREADS=7` from a fresh clone of commit c9637ad and an empty build
+folder, in 214 minutes. It built every level from synthesis to GDS, ran
+`signoff run` in both modes at SS, TT and FF with extracted parasitics, and
+then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-10`),
+`rme_walk` (`walk-signoff-9`) and `rme` (`top-signoff-11`), and our own
+checks (`own-7`: scan shift, the four-state reset, flat timing, the clock
+report and the layout figures) all pass. `signoff run --release` then
+passed at every level on the same databases (`bank-release-4`,
+`walk-release-3`, `top-release-3`), and `make handoff` built the hand-off
+views from them. `signoff/pending` holds no row.
 
-The cause was the top's clock estimate. Its trunk wires came out of routing
-faster than estimated, the east half of the tree later than the west, and
-the partitions later than the top's registers. The top's clock trunks now
-run on M6 and M7 at double spacing and are estimated at what extraction
-reads for them, and the routed ECO sets a partition's clock chain against
-the clock report where a boundary stands above 40 ps
-(`runs/clock_routing.rst`). The top was rebuilt from its clock tree with
-this flow (`top-c`, on the partitions of release candidate 2): the clock
-report reads 33.9 ps at SS and 28.8 ps at FF at worst, and the top's
-sign-off run `top-signoff-10` gives SIGNOFF PASS, and our other own checks
-pass on it (`own-6`). Every top build now prints
-its worst boundary at the end of its final stage. One clean `make signoff`
-on a landed commit has not yet run with this flow.
+The top's clock trunks run on M6 and M7 at double spacing and are estimated
+at what extraction reads for them, and the routed ECO sets a partition's
+clock chain against the clock report where a boundary stands above 40 ps
+(`runs/clock_routing.rst`). Every partition boundary stands at 33.9 ps or
+less at SS and 28.8 ps or less at FF. Release candidate 2 (commit 213a50c),
+which missed that report on the walk engine's boundary, is recorded in
+`runs/release_candidate_2.rst`.
 
 ## Targets and results
 
-Every figure comes from the release run on commit 213a50c: sign-off runs
-`bank-signoff-9`, `walk-signoff-8` and `top-signoff-8`, the release runs
-`bank-release-3`, `walk-release-2` and `top-release-2`, and our own checks
-in run `own-5`. The fence-lift figures come from the testbench runs that
+Every figure comes from the release run on commit c9637ad: sign-off runs
+`bank-signoff-10`, `walk-signoff-9` and `top-signoff-11`, the release runs
+`bank-release-4`, `walk-release-3` and `top-release-3`, and our own checks
+in run `own-7`. The fence-lift figures come from the testbench runs that
 their row names.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup at SS: bank +127.2 ps, walk engine +8.5 ps, top +33.5 ps. Hold at FF: bank +13.1 ps, walk engine +14.8 ps, top +3.6 ps | sign-off `slack` |
-| flat timing across the levels with extracted parasitics | func SS setup +8.5 ps and hold +35.8 ps, func FF setup +222.8 ps and hold +3.6 ps; shift passes at SS and FF | `make flat-timing` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level. Port skew at SS: bank 5.2 ps, walk engine 15.5 ps, top 26.8 ps | sign-off `clocks` |
-| skew across the partition boundaries (our bar, the port skew's 50 ps) | banks 39.8 ps at most; walk engine to top 53.7 ps at SS (missed), 38.3 ps at FF. Rebuilt top `top-c`: 33.9 ps at SS and 28.8 ps at FF at most (bank 2), walk engine 24.3 and 18.7 ps | `make clock-report`, `make top-clock-report` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup at SS: bank +127.2 ps, walk engine +8.5 ps, top +41.9 ps. Hold at FF: bank +13.1 ps, walk engine +14.8 ps, top +3.4 ps | sign-off `slack` |
+| flat timing across the levels with extracted parasitics | func SS setup +8.6 ps and hold +26.7 ps, func FF setup +214.1 ps and hold +3.4 ps; shift passes at SS and FF | `make flat-timing` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level. Port skew at SS: bank 5.2 ps, walk engine 15.5 ps, top 13.1 ps | sign-off `clocks` |
+| skew across the partition boundaries (our bar, the port skew's 50 ps) | 33.9 ps at SS and 28.8 ps at FF at most (bank 2); walk engine 24.3 and 18.7 ps | `make clock-report` |
 | one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload`, top |
 | fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, top |
 | SLVT at most 25% of cells | bank 0.2%, walk engine 1.8%, top 0% | `make layout-figures` |
@@ -76,15 +67,15 @@ their row names.
 | plain channels at most 12 um | 8.16 um beside the walk engine | `make layout-figures` |
 | outline 2:1, die areas fixed at RTL freeze | 480 x 240 um (115,200 um2), bank 12,969 um2, walk engine 11,388 um2, all within their goals | sign-off `goals` |
 | static IR drop at most 2% per rail (0.8% partition, 1.2% top) | VDD / VSS: bank 0.787% / 0.387%, walk engine 0.459% / 0.684%, top 0.911% / 0.792% | sign-off `ir` |
-| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 26.5 ps at TT. Worst register or macro clock pin at SS and FF: bank 25.9 and 21.9 ps, walk engine 43.3 and 33.1 ps (a register file's clock pin), top 30.3 and 25.8 ps | sign-off `clocks`, `make clock-report` |
-| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.2778 ns | sign-off `electrical` |
+| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 29.9 ps at TT. Worst register or macro clock pin at SS and FF: bank 25.9 and 21.9 ps, walk engine 43.3 and 33.1 ps (a register file's clock pin), top 34.3 and 28.3 ps | sign-off `clocks`, `make clock-report` |
+| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.2578 ns | sign-off `electrical` |
 | DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off `drc`, `lvs` |
 | coverage 90% of lines and branches, by each level's own testbench | bank 100% and 100% (`rme_bank_tb`), walk engine 99.2% and 98.1% (`rme_walk_tb`), top 99.5% and 98.7% (`rme_tb`) | release runs |
 | mutants 26 of 30 and 14 of 20, by each level's own testbench | bank 28 and 19, walk engine 26 and 16, top 26 and 19 | release runs |
 | scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top). 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x` |
 | fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16 with DRAM answering in 2 to 6 cycles, 175 cycles with DRAM at 16 cycles | testbench cases `fence_lift_bank0` (`runs/fence_lift.rst`) and `fence_lift_bank0_dram16` (run `dr-bench-1`, `runs/dr_26_27.rst`) |
 | cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,988 top at synthesis | sign-off `size` |
-| power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 161.6 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
+| power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 160.2 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
 on `host_req_` to the edge that drives it on `media_req_`. Every figure that
@@ -101,13 +92,13 @@ commit. One change has been made since, for the failing case
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
-| die `rme` | 480 x 240 (2:1) | | 60.2% of the core, partitions included (`top-signoff-5`) |
+| die `rme` | 480 x 240 (2:1) | | 60.0% of the core, partitions included (release 1.0, final stage report) |
 | core `rme` | 0.216 to 479.784 by 0.27 to 239.49 | | |
 | `rme_bank` (4) | 146.448 x 88.56 | (12.144, 150.93) R0, (321.384, 150.93) MY, (12.144, 0.27) MX, (321.384, 0.27) R180 | 55.1% |
 | `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.7% |
 
 Utilization counts cells, taps and macros over the core on the final
-layouts (`make layout-figures`, run `own-5`).
+layouts (`make layout-figures`, run `own-7`).
 The walk engine's outline grew after the freeze, with no RTL change, to
 bring its utilization to the target (`runs/second_pass.rst`).
 
@@ -157,17 +148,15 @@ the check fails on it.
 
 ## Release
 
-Release 1.0 will be the commit of one clean `make signoff` that passes at
-every level with every own check. Release candidate 2 (commit 213a50c) is
-recorded in `runs/release_candidate_2.rst`, with its clean run, release
-runs, verdicts by check, worst paths, layout pictures and hand-off
-manifest. It is signed off by `signoff` at every level and not on our clock
-report's boundary skew. The
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, port
-budgets and pin orders, with a manifest) are built in `build/handoff/`, and
-the text views are committed under `handoff/`, equal to the built ones. The
-earlier record on commit 8a7ba0e is release candidate 1, not signed off
-(`runs/release_candidate_1.rst`).
+Release 1.0 is commit c9637ad, recorded in `runs/release_1.0.rst` with its
+clean run, release runs, verdicts by check, worst paths, clock report,
+layout pictures and hand-off manifest. The hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF, SDC, port budgets and pin orders,
+with a manifest) are built in `build/handoff/` by `make handoff`, and the
+text views are committed under `handoff/`, equal to the built ones. The
+earlier records are release candidate 2 on commit 213a50c, not signed off on
+our clock report (`runs/release_candidate_2.rst`), and release candidate 1
+on commit 8a7ba0e, not signed off (`runs/release_candidate_1.rst`).
 
 ## Documents
 
@@ -183,28 +172,28 @@ earlier record on commit 8a7ba0e is release candidate 1, not signed off
 
 ## Open items
 
-`signoff/pending` holds no row. The clock report's miss on release
-candidate 2 is fixed on the rebuilt top (`top-c`, above), and one clean
-`make signoff` on a landed commit has still to show it with every level.
+`signoff/pending` holds no row.
 
 Seen in the builds and left for a later release:
 
-- The top repairs hold with 9,270 buffers in `top-c` (8,845 after its clock
-  tree, 4 on the `clk_lite` crossings and 421 after global route; 9,807 in
-  release candidate 2), against 7,838 flip-flops of its own. The repair works to a 20 ps margin over the 8 ps
-  hold uncertainty, with `scan_en` free so that shift paths are repaired
-  too (`runs/top_cts_hold.rst`).
-- The top's registers on `clk` form one scan chain of 33,172 flip-flops.
-- The slot south of the walk engine, between the lower banks, holds no
-  partition (about 163 x 89 um).
-- Hold at FF on the top's delay line has 3.4 ps of margin in `top-c`
+- The top repairs hold with 9,270 buffers in release 1.0 (8,845 after its
+  clock tree, 4 on the `clk_lite` crossings and 421 after global route;
+  9,807 in release candidate 2), against 7,837 flip-flops of its own. The
+  repair works to a 20 ps margin over the 8 ps hold uncertainty, with
+  `scan_en` free so that shift paths are repaired too
+  (`runs/top_cts_hold.rst`).
+- The top's registers on `clk` form one scan chain with the partitions'
+  chains, 33,172 flip-flops long.
+- The slot south of the request band between the lower banks (162.8 x
+  88.6 um) holds no partition, and 1.8% of its area holds top cells.
+- Hold at FF on the top's delay line has 3.4 ps of margin
   (3.6 ps in release candidate 2), at `u_delay_line.out_data[280]`, the
   top's worst hold endpoint. The tree no longer drifts east in routing
   (`runs/clock_routing.rst`), but the margin did not grow.
-- The partitions still come out of routing 10 to 17 ps later against the
-  top's registers than the tree stage set them in `top-c`. The routed ECO
-  can move a partition later and not earlier, since the top's libraries
-  hold LVT and RVT only.
+- The partitions still come out of routing 9.8 to 16.7 ps later against
+  the top's registers than the tree stage set them (release 1.0, SS and
+  FF). The cause was not traced. The routed ECO can move a partition later
+  and not earlier, since the top's libraries hold LVT and RVT only.
 - Known behaviours, specified: a burst of changes to more pages of one bank
   than its pending table holds fences that bank, and admission closes for
   every bank until the fence lifts, within 1,200 cycles once DRAM answers
