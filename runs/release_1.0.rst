@@ -655,8 +655,8 @@ Measured in the release run, for the jobs after release 1.0:
   of the top's flip-flops.
 - Scan chains: chain 0 has 33,172 flip-flops (the four banks' 4,809 each,
   the walk engine's 6,330 and the top's 7,606 on ``clk``), and chain 1 has
-  230 on ``clk_lite``. Chain 0 sets the shift time, 133,532 cycles for the
-  two patterns of ``make scan-shift``.
+  230 on ``clk_lite``. Chain 0 sets the shift time; one simulation run of
+  ``make scan-shift`` takes 133,532 cycles.
 - The slot south of the request band between the lower banks, x from
   158.6 to 321.4 um and y from 0.27 to 88.83 um, is 162.8 x 88.6 um
   (14,417 um2), and 1,595 of the top's cells (263.5 um2, 1.8% of it) stand
