@@ -41,7 +41,8 @@ once their sign-off runs had ended, and the top's release run beside our
 own checks. Pictures, leaf tables and the stage reports of this record
 were made from the build's databases by scripts that write outside it. CI (``.ci/run``) on a fresh clone of the same commit, pinned to
 3 of the 15 cores with ``taskset`` and an empty ``HOME``, passed 9 of 9
-steps in 2,943 s beside the partitions' build. Each level's figures went to
+steps in 2,943 s beside the partitions' build, and on the record's first
+commit b629f48 with all 15 cores in 996 s. Each level's figures went to
 ``runs/signoff.csv``, and the release runs compared their figures with it.
 
 Against release candidate 2
