@@ -129,7 +129,7 @@ and Icarus Verilog as installed on the `chip` machine image.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
+| `.ci/run` | the landing checks: the hand-off SDC comparison's self-test, lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
 | `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks; the partitions build side by side, and their sign-off runs (4 threads each) beside the top's build |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
 | `make top-clock-report` | the clock report on the top's final layout at SS and FF, with its worst boundary (also run at the end of every top build) |
@@ -143,8 +143,8 @@ and Icarus Verilog as installed on the `chip` machine image.
 Each stage keeps its database and runs again only when the content of its
 inputs changes. Every own check has a self-test target (`scan-shift-selftest`,
 `reset-x-selftest`, `flat-timing-selftest`, `clock-report-selftest`,
-`layout-figures-selftest`) that feeds it a spoiled input and passes only if
-the check fails on it.
+`layout-figures-selftest`, `handoff-sdc-selftest`) that feeds it a spoiled
+input and passes only if the check fails on it.
 
 ## Release
 
