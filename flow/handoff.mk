@@ -31,7 +31,7 @@ handoff_written = RME_LIBERTY="$$libraries" RME_ODB=$(call handoff_results,$(1))
 # The timer must hold the resolved copy exactly as it holds the project's, or
 # the build stops. write_sdc writes some commands in an order that it does
 # not fix from one process to the next, so the two written files are compared
-# as sets of commands (flow/handoff/sdc_same.sh). $(1) level
+# as sets of commands (flow/handoff/sdc_same.py). $(1) level
 define handoff_sdc
 	rm -rf $(HANDOFF_CHECK)/$(1)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_CHECK)/$(1)/project $(HANDOFF_CHECK)/$(1)/resolved
@@ -43,19 +43,21 @@ define handoff_sdc
 	  RME_PORTS=$(HANDOFF_CHECK)/$(1)/ports \
 	    $(call handoff_written,$(1),flow/sdc/$$sdc,$(HANDOFF_CHECK)/$(1)/project/$$sdc) || exit 1; \
 	  $(call handoff_written,$(1),$(HANDOFF)/sdc/$$sdc,$(HANDOFF_CHECK)/$(1)/resolved/$$sdc) || exit 1; \
-	  flow/handoff/sdc_same.sh $(HANDOFF_CHECK)/$(1)/project/$$sdc $(HANDOFF_CHECK)/$(1)/resolved/$$sdc || \
+	  flow/handoff/sdc_same.py $(HANDOFF_CHECK)/$(1)/project/$$sdc $(HANDOFF_CHECK)/$(1)/resolved/$$sdc || \
 	    { echo "$(HANDOFF)/sdc/$$sdc is not read as flow/sdc/$$sdc is"; exit 1; }; \
 	done
 endef
 
 # The comparison passes on the same constraints in another order and fails
-# on a changed value, a missing or an added command, and on a missing file.
+# on a changed value, a missing or an added command or list member, and on a
+# missing or cut file.
 HANDOFF_SDC_CASES = tests/cases/handoff_sdc
 handoff-sdc-selftest:
 	@status=0; \
-	for case in derate_order:0 changed_value:1 missing_line:1 added_line:1 absent:2; do \
+	for case in derate_order:0 list_order:0 changed_value:1 missing_line:1 added_line:1 list_member_missing:1 \
+	    truncated:2 absent:2; do \
 	  name=$${case%:*}; expected=$${case#*:}; \
-	  flow/handoff/sdc_same.sh $(HANDOFF_SDC_CASES)/written.sdc $(HANDOFF_SDC_CASES)/$$name.sdc; got=$$?; \
+	  flow/handoff/sdc_same.py $(HANDOFF_SDC_CASES)/written.sdc $(HANDOFF_SDC_CASES)/$$name.sdc; got=$$?; \
 	  if [ $$got -eq $$expected ]; then echo "handoff-sdc-selftest $$name: exit $$got as expected"; \
 	  else echo "handoff-sdc-selftest $$name: exit $$got, expected $$expected, FAIL"; status=1; fi; \
 	done; \

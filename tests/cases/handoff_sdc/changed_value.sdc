@@ -13,6 +13,10 @@ set_input_delay 550.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {l
 set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {rs_alloc}]
 set_output_delay 550.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {rs_alloc}]
 set_case_analysis 0 [get_ports {scan_en}]
+set_false_path\
+    -through [list [get_pins {u_bank0/scan_in}]\
+           [get_pins {u_bank1/scan_in}]\
+           [get_pins {u_walk/scan_in}]]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]

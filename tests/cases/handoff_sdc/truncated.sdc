@@ -1,0 +1,17 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design rme_bank
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 1000.0000 [get_ports {clk}]
+set_clock_uncertainty -setup 30.0000 clk
+set_clock_uncertainty -hold 8.0000 clk
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {lk_line[0]}]
+set_input_delay 550.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {lk_line[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {rs_alloc}]
+set_output_delay 550.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {rs_alloc}]
+set_case_analysis 0 [get_ports {scan_en}]
+set_false_path\
+    -through [list [get_pins {u_bank0/scan_in}]\
