@@ -71,6 +71,7 @@
       "+test=merges",
       "+test=errors",
       "+test=resets",
+      "+test=scan",
       "+test=random +seed=8",
       "+test=random +seed=9 +heavy",
       "+test=cases"

@@ -2,14 +2,15 @@ Elbert-RME design review
 ========================
 
 The architecture was reviewed against its requirements before any design
-work, by working concrete cases through it. Rows DR-1 to DR-27 are faults
-shown with a failing case, and the specification contains their fixes. DR-1
+work, by working concrete cases through it. Every row but DR-28 is a fault
+shown with a failing case, and the specification contains its fix. DR-1
 to DR-15 come from the review of the first plan and DR-17 to DR-21 from the
 review of the changed architecture. DR-16 and DR-22 to DR-25 were found
 while the specification was written and tested. DR-26 to DR-28 come from the
 review of the admission rule of DR-25. The specification and the interface
 carry the fixes of DR-26 and DR-27, and DR-28 lists the cases of that review
-that found no fault.
+that found no fault. DR-29 and DR-30 come from the review of the scan chains
+of release 1.1, and the integration notes also carry the fix of DR-30.
 
 The last column names the testbench run (``+test=NAME``), check or layout
 run that contains the case. A run marked planned does not exist yet.
@@ -360,3 +361,36 @@ run that contains the case. A run marked planned does not exist yet.
        passes with 11,606,589 states, and the pipeline model is unchanged
        because at its size the fence never rises while a request is still
        to come.
+   * - DR-29
+     - Chains 0 to 4 end in a top register that loads the partition's
+       ``scan_out`` pin every cycle. That pin is the last flip-flop of the
+       released chain, which can be a band-edge port register without
+       reset. After ``rst_n`` no request is taken until every bank has
+       swept its sets, so the register and ``scan_out[k]`` stay unknown
+       and the four-state reset check fails.
+     - medium
+     - The tail register of every chain loads only while ``scan_en`` is
+       high and is cleared by reset otherwise, chain 7's by ``rst_n`` or
+       ``ctl_aresetn``. Every ``scan_out`` is then 0 in function mode
+       after every reset.
+     - ``make reset-x``: all eight ``scan_out`` ports read after each
+       reset, with each partition's ``scan_out`` unknown after reset.
+       ``make reset-x-selftest``: the tail registers load every cycle
+       without reset, and the check must fail. ``rme_tb``: ``scan_out``
+       stays 0 in every functional run
+   * - DR-30
+     - The top is stitched against the partitions' abstracts, so its
+       stitching counts only its own registers on chains 0 to 4 and reports
+       2 where the shift measures 4,811. A comparison loosened until it
+       passes would let a break inside a partition through. Chain 7 shifts
+       on ``clk_lite`` edges, so a count of ``clk`` cycles reads 464 for
+       its 232 stages.
+     - low
+     - The expected count of chains 0 to 4 is the partition's own count
+       from its release 1.0 stitching plus the head and tail registers.
+       Chains 5 and 6 take theirs from the top's stitching report, and
+       chain 7 is counted in ``clk_lite`` edges. The integration notes
+       ("Scan") give the counts.
+     - ``make scan-shift``: every chain of the final netlists against its
+       expected count. ``make scan-shift-selftest``: one chain broken
+       inside a partition, and the check must fail

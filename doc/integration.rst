@@ -15,15 +15,16 @@ copies of the bank partition ``rme_bank`` and the walk engine partition
 interface, and the floorplan, clocking, resets and power are derived in
 Elbert-RME specification.
 
-These notes describe release 1.0, built from commit c9637ad by one
-``make signoff`` from a clean checkout. The measured figures below come from
-that build and name their runs. The sign-off passed at every level
-(``bank-signoff-10``, ``walk-signoff-9`` and ``top-signoff-11``), and so did
-the release runs on the same databases (``bank-release-4``,
-``walk-release-3`` and ``top-release-3``), which give the same figures as
-the sign-off runs wherever these notes quote one. Our own checks in that
-build are run ``own-7``, and all of them passed, the clock report at every
-partition boundary included.
+These notes describe release 1.1, which changes only the scan chains of the
+top (see "Scan"), and the partitions are built as released. The measured
+figures below come from release 1.0, built from commit c9637ad by one
+``make signoff`` from a clean checkout, and name their runs. The sign-off
+passed at every level (``bank-signoff-10``, ``walk-signoff-9`` and
+``top-signoff-11``), and so did the release runs on the same databases
+(``bank-release-4``, ``walk-release-3`` and ``top-release-3``), which give
+the same figures as the sign-off runs wherever these notes quote one. Our
+own checks in that build are run ``own-7``, and all of them passed, the
+clock report at every partition boundary included.
 
 Outline and pins
 ----------------
@@ -62,9 +63,9 @@ on the north edge between the two upper banks.
      - M7, 0.256 um pitch, east of the ``dram_`` pins
      - control interconnect
    * - south
-     - ``clk``, ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[1:0]``,
-       ``scan_out[1:0]``
-     - 8
+     - ``clk``, ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 20
      - M7, 1.024 um pitch, ``clk`` on the die's vertical centre line
      - chip clock, reset and test
 
@@ -75,6 +76,11 @@ therefore crosses the die in a straight line. The completion and merge pins
 are on the east edge below the request pins. The neighbours should take
 their pins in the same order, from the hand-off pin orders, so that the wide
 buses cross the abutment straight. Every pin is 0.3 um deep.
+
+From west to east the south pins are ``scan_in[0]`` to ``scan_in[7]``,
+``scan_en``, ``rst_n``, ``clk``, ``lite_phase`` and ``scan_out[0]`` to
+``scan_out[7]``, one every 1.024 um, with ``clk`` on the centre line. The
+west and east pin orders are the same as in release 1.0.
 
 The block routes signals up to M7 and carries its power mesh on M8 and M9.
 Its abstract blocks M1 to M9 over the whole die, so chip wires are routed
@@ -284,36 +290,75 @@ The block draws 160.2 mW at SS on the testbench's workload
 Scan
 ----
 
-The block has two chains. Each runs from one ``scan_in`` pin to the
-matching ``scan_out`` pin and stays on one clock, and no lockup latch is
-needed.
+The block has eight scan chains. Each runs from ``scan_in[k]`` to
+``scan_out[k]`` and stays on one clock, so no lockup latch is needed. Every
+chain enters through a head register of the top and leaves through a tail
+register, which add two stages to the flip-flops that the chain holds. The
+specification's "Scan chains" section describes them.
 
-.. list-table:: Scan chains (``own-7``)
+.. list-table:: Scan chains, expected stage counts
    :header-rows: 1
 
    * - chain
+     - ports
      - clock
+     - holds
      - stages
      - shift time per pattern at 100 MHz
-   * - 0
+   * - 0 to 3
+     - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
      - ``clk``
-     - 33,172
-     - 331.7 us (33,172 cycles of 10 ns)
-   * - 1
+     - the chain of ``u_bank0`` to ``u_bank3``, 4,809 flip-flops each
+     - 4,811 each
+     - 48.11 us
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - the chain of ``u_walk``, 6,330 flip-flops
+     - 6,332
+     - 63.32 us
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - the top's ``clk`` flip-flops in the west half of the die
+     - about 3,805
+     - about 38.05 us
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - the top's ``clk`` flip-flops in the east half of the die
+     - about 3,805
+     - about 38.05 us
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_lite``
-     - 230
-     - 4.6 us (230 cycles of 20 ns)
+     - the top's 230 ``clk_lite`` flip-flops
+     - 232
+     - 4.64 us (464 ``clk`` cycles)
 
-Chain 0 runs from ``scan_in[0]`` through the partitions' chains in the
-order ``u_bank2``, ``u_bank0``, ``u_walk``, ``u_bank1``, ``u_bank3`` (4,809
-stages in each bank and 6,330 in the walk engine), and then through the
-top's ``clk`` registers to ``scan_out[0]``. Chain 1 holds the
-``clk_lite`` registers. The divider keeps running while ``scan_en`` is
-high, so chain 1 shifts only on the ``clk`` edges that end a cycle with
-``lite_phase`` high and is done well before chain 0. Chain 0 therefore sets
-the shift time. The ASAP7 scan flip-flop has only an inverted output, and
-each stage inverts. ``make scan-shift`` passed on the final netlists of
-these layouts (run ``own-7``).
+The table gives the expected counts, which the scan shift check
+(``make scan-shift``) compares with the lengths that it measures on the
+final netlists. For chains 0 to 4 that is the partition's chain as released
+plus the head and tail registers. The top stitches chains 5 and 6 itself and
+splits its 7,606 ``clk`` flip-flops between them by location, so their
+counts are about 3,805, and the check takes their expected counts from the
+top's stitching report. The measured counts of every chain, those of chains
+5 and 6 included, will come from the scan shift check of the release 1.1
+run and are recorded with that run.
+
+All chains shift together, and the longest, the walk engine's with 6,332
+stages, sets the load time at 63.3 us. In release 1.0 one chain of 33,172
+stages ran through all the partitions and the top's ``clk`` flip-flops, and
+a load took 331.7 us.
+
+The divider keeps running while ``scan_en`` is high, so chain 7 shifts only
+on the ``clk`` edges that end a cycle with ``lite_phase`` high, and its 232
+stages take 464 ``clk`` cycles. The ASAP7 scan flip-flop has only an
+inverted output, so each scan stage inverts. The head and tail registers do
+not.
+
+In function mode every ``scan_out`` is 0 after each reset, as the "Other
+ports" section of Elbert-RME interface states.
 
 ``scan_en`` is low in function and high in shift. The sign-off holds it at
 that value in each mode, so no path from ``scan_en`` is timed at the core

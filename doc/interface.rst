@@ -10,7 +10,8 @@ on ``media_merge_`` and are answered on ``media_mdone_``. The block reads and
 writes its page table in device DRAM over an AXI4 master (``dram_``) and is
 configured by firmware over an AXI4-Lite slave (``ctl_``).
 
-All ports are on ``clk`` except the ``ctl_`` group, which is on ``clk_lite``.
+All ports are on ``clk`` except the ``ctl_`` group and the ends of scan chain
+7 (``scan_in[7]``, ``scan_out[7]``), which are on ``clk_lite``.
 Outputs are driven straight from registers. Widths and encodings below
 are the constants of ``rtl/rme_pkg.sv``.
 
@@ -917,22 +918,31 @@ Other ports
      - in
      - 1
      - clk
-     - scan shift enable, low in function
+     - scan shift enable, low in function and high in shift
    * - ``scan_in``
      - in
-     - 2
-     - clk, clk_lite
-     - chain 0 (registers on ``clk``, timed on ``clk``) and chain 1
-       (registers on ``clk_lite``, timed on ``clk_lite``)
+     - 8
+     - clk, bit 7 clk_lite
+     - bit k enters chain k through its head register
    * - ``scan_out``
      - out
-     - 2
-     - clk, clk_lite
-     - ends of chains 0 and 1, each on its chain's clock
+     - 8
+     - clk, bit 7 clk_lite
+     - bit k leaves chain k from its tail register, 0 in function mode
 
 A neighbour on ``clk_lite`` (the AXI4-Lite master) runs from ``clk`` and
 moves only in cycles where ``lite_phase`` is high. Its edges are then the
-block's ``clk_lite`` edges.
+block's ``clk_lite`` edges. The same holds for the tester on chain 7, which
+in shift moves once every two ``clk`` cycles. The chains are described in
+the "Scan chains" section of Elbert-RME specification.
+
+In function mode every ``scan_out`` is 0 from each reset on. Its tail
+register loads only while ``scan_en`` is high and is cleared by reset
+otherwise, by ``rst_n`` for bits 6 to 0 and by ``rst_n`` or ``ctl_aresetn``
+for bit 7. The value is therefore 0 even when a partition's chain ends in a
+register without reset. While ``scan_en`` is high no reset clears a tail
+register. After a shift each ``scan_out`` keeps the last bit shifted out
+until the next reset.
 
 Port timing
 -----------
@@ -970,19 +980,24 @@ budget. Inside the block, a port path has the period less the budget and the
      - clk_lite, 2.0 ns
      - 1.0 ns
      - 970 ps
-   * - ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[0]``,
-       ``scan_out[0]``
+   * - ``rst_n``, ``lite_phase``, ``scan_en``, ``scan_in[6:0]``,
+       ``scan_out[6:0]``
      - clk, 1.0 ns
      - 450 ps
      - 520 ps
-   * - ``scan_in[1]``, ``scan_out[1]``
+   * - ``scan_in[7]``, ``scan_out[7]``
      - clk_lite, 2.0 ns
      - 450 ps
      - 1,520 ps
-   * - all ports in scan shift
-     - clk, 10 ns (clk_lite, 20 ns)
+   * - in scan shift, all ports but ``ctl_``, ``scan_in[7]`` and
+       ``scan_out[7]``
+     - clk, 10 ns
      - 2.0 ns
-     - at least 7.97 ns
+     - 7.97 ns
+   * - in scan shift, ``ctl_``, ``scan_in[7]`` and ``scan_out[7]``
+     - clk_lite, 20 ns
+     - 2.0 ns
+     - 17.97 ns
 
 Resets at the ports
 -------------------
@@ -1026,6 +1041,13 @@ in the specification's "Resets" section.
    * - ``lite_phase``
      - high, because ``clk_lite`` runs at the core rate
      - unchanged
+   * - ``scan_out[6:0]``, with ``scan_en`` low
+     - 0 from the third rising edge of ``clk`` with ``rst_n`` low
+     - unchanged
+   * - ``scan_out[7]``, with ``scan_en`` low
+     - 0 from the first ``clk_lite`` edge at or after the third rising
+       edge of ``clk`` with ``rst_n`` low, so by the fourth
+     - 0 from the first ``clk_lite`` edge with ``ctl_aresetn`` low
 
 ``ctl_aresetn`` alone clears ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ECC_INJECT`` (an
 armed injection not yet applied is cancelled) and the three counters, and drops

@@ -13,7 +13,9 @@ CHECKS_LAYOUTS ?= $(CHECKS_ROOT)/build/rme_bank/stamps/final $(CHECKS_ROOT)/buil
 
 .PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest
 
-# Every level runs, and any failure fails the target
+# Every level runs, and any failure fails the target. SCAN_ODB_<design>=FILE
+# checks that database of a design in place of its 6_final.odb (for a placed
+# top, SCAN_ODB_rme=.../3_place.odb with CHECKS_LAYOUTS=).
 scan-shift: $(CHECKS_LAYOUTS)
 	@status=0; \
 	for level in rme_bank rme_walk rme; do \
@@ -21,33 +23,78 @@ scan-shift: $(CHECKS_LAYOUTS)
 	done; \
 	exit $$status
 
-# The bank's netlist with one flop taken out of its chain must fail the
-# shift, and for that reason alone
-scan-shift-selftest: $(filter %/rme_bank/stamps/final,$(CHECKS_LAYOUTS))
+# Each spoiled input must fail the check, and for its own reason: a flop
+# taken out of the bank's own chain, the same in u_bank2 alone at the top
+# (chain 2 one stage short, every other chain passing), and the place logs in
+# tests/cases/scan_shift with a stitching report missing or a partition's
+# count changed
+SCAN_SELFTEST = $(CHECKS_BUILD)/scan_shift_selftest
+SCAN_CASES    = $(CHECKS_ROOT)/tests/cases/scan_shift
+
+scan-shift-selftest: $(filter %/rme_bank/stamps/final %/rme_walk/stamps/final %/rme/stamps/final,$(CHECKS_LAYOUTS))
 	@mkdir -p $(CHECKS_BUILD)
-	@$(CHECKS_ENV) SCAN_BREAK=1 $(CHECKS_ROOT)/flow/checks/scan_shift.sh rme_bank > $(CHECKS_BUILD)/scan_shift_selftest.log; \
+	@result=0; \
+	$(CHECKS_ENV) SCAN_BREAK=1 $(CHECKS_ROOT)/flow/checks/scan_shift.sh rme_bank > $(SCAN_SELFTEST)_bank.log; \
 	status=$$?; \
-	cat $(CHECKS_BUILD)/scan_shift_selftest.log; \
-	if [ $$status -eq 1 ] && grep -q '^run [12]: SCAN CHAIN 0 FAIL' $(CHECKS_BUILD)/scan_shift_selftest.log; then \
-	  echo "scan-shift-selftest: the broken chain is caught, PASS"; \
+	cat $(SCAN_SELFTEST)_bank.log; \
+	if [ $$status -eq 1 ] && grep -q '^run [12]: SCAN CHAIN 0 FAIL' $(SCAN_SELFTEST)_bank.log; then \
+	  echo "scan-shift-selftest: the stage skipped in the bank is caught, PASS"; \
 	else \
-	  echo "scan-shift-selftest: the broken chain is not caught (status $$status), FAIL"; \
-	  exit 1; \
-	fi
+	  echo "scan-shift-selftest: the stage skipped in the bank is not caught (status $$status), FAIL"; \
+	  result=1; \
+	fi; \
+	$(CHECKS_ENV) SCAN_BREAK=u_bank2 $(CHECKS_ROOT)/flow/checks/scan_shift.sh rme > $(SCAN_SELFTEST)_top.log; \
+	status=$$?; \
+	cat $(SCAN_SELFTEST)_top.log; \
+	misses=$$(grep -c '^run [12]: SCAN CHAIN 2 FAIL 4810 stages .*expected 4811;' $(SCAN_SELFTEST)_top.log); \
+	passes=$$(grep -c '^run [12]: SCAN CHAIN [013-7] PASS' $(SCAN_SELFTEST)_top.log); \
+	if [ $$status -eq 1 ] && [ $$misses -eq 2 ] && [ $$passes -eq 14 ]; then \
+	  echo "scan-shift-selftest: the stage skipped in u_bank2 is caught as chain 2's miss, PASS"; \
+	else \
+	  echo "scan-shift-selftest: the stage skipped in u_bank2 is not caught as chain 2's miss (status $$status, $$misses of 2 misses, $$passes of 14 other chains pass), FAIL"; \
+	  result=1; \
+	fi; \
+	for case in 'rme missing_report no stitching report of chain 6' 'rme_bank short_bank rme_bank stitched 4808 flops'; do \
+	  read -r design name reason <<< "$$case"; \
+	  env $(CHECKS_ENV) SCAN_LOGS_$$design=$(SCAN_CASES)/$$name $(CHECKS_ROOT)/flow/checks/scan_shift.sh rme > $(SCAN_SELFTEST)_$$name.log; \
+	  status=$$?; \
+	  cat $(SCAN_SELFTEST)_$$name.log; \
+	  if [ $$status -eq 2 ] && grep -q "$$reason" $(SCAN_SELFTEST)_$$name.log; then \
+	    echo "scan-shift-selftest: the place logs $$name are refused, PASS"; \
+	  else \
+	    echo "scan-shift-selftest: the place logs $$name are not refused for their fault (status $$status), FAIL"; \
+	    result=1; \
+	  fi; \
+	done; \
+	exit $$result
 
 reset-x:
 	@$(CHECKS_ENV) $(CHECKS_ROOT)/flow/checks/reset_x.sh
 
-# The RTL with the reset of ctl_bvalid removed must fail, on that register
+# Each spoiled copy of the RTL must fail, on the outputs that it spoils: the
+# reset of ctl_bvalid removed, and the scan tail registers loading at every
+# edge without reset, which lets the partitions' unknown scan_out through
 reset-x-selftest:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(CHECKS_ENV) RESET_PATCH=$(CHECKS_ROOT)/tests/cases/reset_x_lost_reset.sed $(CHECKS_ROOT)/flow/checks/reset_x.sh \
 	  > $(CHECKS_BUILD)/reset_x_selftest.log; \
 	status=$$?; \
 	cat $(CHECKS_BUILD)/reset_x_selftest.log; \
+	$(CHECKS_ENV) RESET_PATCH=$(CHECKS_ROOT)/tests/cases/reset_x_scan_tail.sed $(CHECKS_ROOT)/flow/checks/reset_x.sh \
+	  > $(CHECKS_BUILD)/reset_x_selftest_scan.log; \
+	scan_status=$$?; \
+	cat $(CHECKS_BUILD)/reset_x_selftest_scan.log; \
+	result=0; \
 	if [ $$status -eq 1 ] && grep -q '^RESET FAIL ctl_bvalid' $(CHECKS_BUILD)/reset_x_selftest.log; then \
 	  echo "reset-x-selftest: the lost reset is caught, PASS"; \
 	else \
 	  echo "reset-x-selftest: the lost reset is not caught (status $$status), FAIL"; \
-	  exit 1; \
-	fi
+	  result=1; \
+	fi; \
+	if [ $$scan_status -eq 1 ] && grep -q '^RESET FAIL scan_out\[[0-4]\] is x' $(CHECKS_BUILD)/reset_x_selftest_scan.log; then \
+	  echo "reset-x-selftest: the scan tail registers without reset are caught, PASS"; \
+	else \
+	  echo "reset-x-selftest: the scan tail registers without reset are not caught (status $$scan_status), FAIL"; \
+	  result=1; \
+	fi; \
+	exit $$result

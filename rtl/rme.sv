@@ -14,8 +14,8 @@ module rme
   output logic                     lite_phase,
 
   input  logic                     scan_en,
-  input  logic [1:0]               scan_in,
-  output logic [1:0]               scan_out,
+  input  logic [7:0]               scan_in,
+  output logic [7:0]               scan_out,
 
   // west: host requests
   input  logic                     host_req_valid,
@@ -138,13 +138,51 @@ module rme
     .lite_phase (lite_phase)
   );
 
-  // Chain 0 runs through the partitions in floorplan order and then through
-  // the top's clk registers, and chain 1 holds the clk_lite registers. Both
-  // are stitched after synthesis, so the top's scan outputs are tied low here.
-  logic [NUM_BANKS-1:0] bank_scan_out;
-  logic                 walk_scan_out;
+  // Scan chains, each on one clock with a port pair of its own: chains 0 to
+  // 3 run through u_bank0 to u_bank3 and chain 4 through u_walk, each
+  // partition's own chain as released; chains 5 and 6 hold the top's clk
+  // registers and chain 7 its clk_lite registers. Every chain enters through
+  // a head register and leaves through a tail register of the top. Chains 5
+  // to 7 are stitched after placement between their head and tail registers,
+  // which are joined directly here, and the stitching splits the clk
+  // registers by location between chains 5 and 6. A partition's chain may end
+  // in a port register without reset, so a tail register loads only while
+  // scan_en is high and is cleared by reset otherwise: every scan_out is 0 in
+  // function mode after every reset. The head and tail registers are not scan
+  // registers themselves; they are stages of their chain in shift. The tail
+  // registers stand at the south edge, so they take the partitions' reset
+  // stage, which is placed there, and leave core_rst_n to the band.
+  localparam int SCAN_CHAINS    = $bits(scan_in);
+  localparam int SCAN_TOP_CHAIN = NUM_BANKS + 1;
 
-  assign scan_out = 2'b00;
+  logic [NUM_BANKS-1:0]   bank_scan_out;
+  logic                   walk_scan_out;
+  logic [SCAN_CHAINS-1:0] scan_head_q;
+  logic [SCAN_CHAINS-1:0] scan_tail_d;
+  logic [SCAN_CHAINS-1:0] scan_tail_q;
+
+  always_ff @(posedge clk)
+    scan_head_q[SCAN_CHAINS-2:0] <= scan_in[SCAN_CHAINS-2:0];
+
+  always_ff @(posedge clk_lite)
+    scan_head_q[SCAN_CHAINS-1] <= scan_in[SCAN_CHAINS-1];
+
+  assign scan_tail_d = {scan_head_q[SCAN_CHAINS-1:SCAN_TOP_CHAIN], walk_scan_out, bank_scan_out};
+
+  always_ff @(posedge clk)
+    for (int chain = 0; chain < SCAN_CHAINS - 1; chain++)
+      if (scan_en)
+        scan_tail_q[chain] <= scan_tail_d[chain];
+      else if (!partition_rst_n)
+        scan_tail_q[chain] <= 1'b0;
+
+  always_ff @(posedge clk_lite)
+    if (scan_en)
+      scan_tail_q[SCAN_CHAINS-1] <= scan_tail_d[SCAN_CHAINS-1];
+    else if (!partition_rst_n || !ctl_aresetn)
+      scan_tail_q[SCAN_CHAINS-1] <= 1'b0;
+
+  assign scan_out = scan_tail_q;
 
   // West entry
 
@@ -451,7 +489,7 @@ module rme
     .clk           (clk),
     .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (bank_scan_out[2]),
+    .scan_in       (scan_head_q[0]),
     .scan_out      (bank_scan_out[0]),
     .lk_valid      (lk_valid[0]),
     .lk_page       (bank_page[0]),
@@ -495,7 +533,7 @@ module rme
     .clk           (clk),
     .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (walk_scan_out),
+    .scan_in       (scan_head_q[1]),
     .scan_out      (bank_scan_out[1]),
     .lk_valid      (lk_valid[1]),
     .lk_page       (bank_page[1]),
@@ -539,7 +577,7 @@ module rme
     .clk           (clk),
     .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[0]),
+    .scan_in       (scan_head_q[2]),
     .scan_out      (bank_scan_out[2]),
     .lk_valid      (lk_valid[2]),
     .lk_page       (bank_page[2]),
@@ -583,7 +621,7 @@ module rme
     .clk           (clk),
     .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (bank_scan_out[1]),
+    .scan_in       (scan_head_q[3]),
     .scan_out      (bank_scan_out[3]),
     .lk_valid      (lk_valid[3]),
     .lk_page       (bank_page[3]),
@@ -771,7 +809,7 @@ module rme
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (bank_scan_out[0]),
+    .scan_in          (scan_head_q[NUM_BANKS]),
     .scan_out         (walk_scan_out),
     .miss_valid       (miss_valid),
     .miss_bank        (miss_bank),

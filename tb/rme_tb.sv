@@ -7,8 +7,8 @@ module rme_tb;
   logic                    rst_n = 1'b0;
   logic                    lite_phase;
   logic                    scan_en = 1'b0;
-  logic [1:0]              scan_in = 2'b00;
-  logic [1:0]              scan_out;
+  logic [7:0]              scan_in = 8'h00;
+  logic [7:0]              scan_out;
 
   logic                    host_req_valid;
   logic                    host_req_ready;
@@ -101,14 +101,34 @@ module rme_tb;
 
   rme dut (.*);
 
-  // The functional-mode constraints take every scan path as false, so no run may raise scan_en.
-  scan_en_low: assert property (@(posedge clk) scan_en === 1'b0)
-    else $error("scan_en is high in a functional run");
+  // While a netlist shifts, its outputs come from the chains, so the models of the neighbours are held in reset
+  // from the scan run's first shift to the end of the reset after its last.
+  bit   scan_window = 0;
+  logic models_rst_n;
 
-  rme_tb_host  u_host (.*);
-  rme_tb_media u_media (.*);
-  rme_tb_dram  u_dram (.*);
-  rme_tb_lite  u_lite (.*);
+  assign models_rst_n = rst_n && !scan_window;
+
+  scan_en_shift_only: assert property (@(posedge clk) scan_en === 1'b0 || scan_window)
+    else $error("scan_en is high outside the scan run");
+
+  rme_tb_host  u_host (.rst_n(models_rst_n), .*);
+  rme_tb_media u_media (.rst_n(models_rst_n), .*);
+  rme_tb_dram  u_dram (.rst_n(models_rst_n), .*);
+  rme_tb_lite  u_lite (.rst_n(models_rst_n), .*);
+
+  // In function mode scan_in changes every cycle and must be ignored, and every scan_out is 0 once a reset has acted.
+  longint unsigned scan_in_count = 0;
+  bit              scan_out_judged = 0;
+
+  always @(negedge clk)
+    if (!scan_window) begin
+      scan_in <= 8'(bench::mix64(scan_in_count));
+      scan_in_count++;
+    end
+
+  always @(posedge clk)
+    if (scan_out_judged && !scan_window && scan_out !== 8'h00)
+      bench::error($sformatf("scan_out is %02h in function mode", scan_out));
 
   // clock, cycle count and watchdog
   longint unsigned cycle_limit = 200000;
@@ -138,12 +158,12 @@ module rme_tb;
     bench::note({"-- ", text});
   endfunction
 
-  // lite_phase marks every other core cycle outside rst_n
+  // lite_phase marks every other core cycle outside rst_n, and in a shift whether or not rst_n is low
   longint unsigned lite_phase_since = 0;
   logic            lite_phase_last = '0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n && !scan_en)
       lite_phase_since = cycle;
     else if (cycle > lite_phase_since + 4 && lite_phase == lite_phase_last)
       bench::error($sformatf("lite_phase stayed %0d for two cycles", lite_phase));
@@ -1980,6 +2000,151 @@ module rme_tb;
     drain();
   endtask
 
+  // Shift on chains 5 to 7, then resets with ones in their tail registers. The same run must pass on the RTL, where
+  // each chain is its head and tail register, and on the netlists, where chains 5 and 6 are about 3,805 stages on
+  // clk and chain 7 is 232 on clk_lite. The flush and the bounds therefore cover the netlists with some margin, and
+  // a marker is found by a change from the flushed level, since every scan flip-flop of a netlist inverts. Chains
+  // 0 to 4 pass through the partitions, whose RTL drives scan_out low, so their scan_in stays low.
+  localparam int SCAN_CLK_STAGES  = 4400;
+  localparam int SCAN_LITE_STAGES = 300;
+
+  task automatic run_scan();
+    logic [2:0] level;
+    int         edges [3];
+    int         stages [3];
+    int         width [3];
+    int         arrived [3];
+    bit         done;
+    bit         lite_edge;
+    int         longest;
+    int         lite_edges;
+    build_world(8, 30);
+    scan_window = 1;
+    @(negedge clk);
+
+    phase("chains 5 to 7 flushed with zeros, rst_n high");
+    scan_in = 8'h00;
+    scan_en = 1'b1;
+    rst_n = 1'b1;
+    ctl_aresetn = 1'b1;
+    repeat (SCAN_CLK_STAGES) @(negedge clk);
+    level = scan_out[7:5];
+    for (int i = 0; i < 8; i++) begin
+      @(negedge clk);
+      if (scan_out[7:5] !== level)
+        bench::error($sformatf("scan_out[7:5] still moves after %0d cycles of zeros: %b, then %b", SCAN_CLK_STAGES,
+                               level, scan_out[7:5]));
+    end
+
+    // Chain 7 moves at clk_lite edges, which come at every other clk edge in a shift, so its marker is held for
+    // two cycles.
+    phase("a marker on chains 5 to 7");
+    scan_in[7:5] = 3'b111;
+    for (int i = 0; i < 3; i++) begin
+      edges[i] = 0;
+      width[i] = 0;
+      stages[i] = 0;
+      arrived[i] = 0;
+    end
+    done = 0;
+    for (int cycles = 1; cycles <= SCAN_CLK_STAGES + 8 && !done; cycles++) begin
+      lite_edge = lite_phase;
+      @(negedge clk);
+      if (cycles == 1)
+        scan_in[6:5] = 2'b00;
+      if (cycles == 2)
+        scan_in[7] = 1'b0;
+      done = 1;
+      for (int i = 0; i < 3; i++) begin
+        if (i < 2 || lite_edge) begin
+          edges[i]++;
+          if (scan_out[5 + i] !== level[i]) begin
+            if (width[i] == 0) begin
+              stages[i] = edges[i];
+              arrived[i] = cycles;
+            end
+            width[i]++;
+          end
+        end
+        if (width[i] == 0 || edges[i] < stages[i] + 2)
+          done = 0;
+      end
+    end
+
+    // The head and tail registers do not invert, so a chain with nothing between them keeps the level.
+    for (int i = 0; i < 3; i++) begin
+      if (width[i] == 0) begin
+        bench::error($sformatf("no marker from scan_out[%0d] within %0d stages", 5 + i,
+                               i < 2 ? SCAN_CLK_STAGES : SCAN_LITE_STAGES));
+        continue;
+      end
+      bench::note($sformatf("chain %0d: the marker came out after %0d stages, %0d cycles", 5 + i, stages[i],
+                            arrived[i]));
+      if (stages[i] < 2 || stages[i] > (i < 2 ? SCAN_CLK_STAGES : SCAN_LITE_STAGES))
+        bench::error($sformatf("chain %0d is %0d stages long", 5 + i, stages[i]));
+      if (width[i] != 1)
+        bench::error($sformatf("the marker lasted %0d stages on scan_out[%0d], not 1", width[i], 5 + i));
+      if (stages[i] == 2 && level[i] !== 1'b0)
+        bench::error($sformatf("chain %0d holds only its head and tail register and inverts", 5 + i));
+    end
+
+    // Each chain shifts out the inverse of its flushed level from the inverse input on.
+    phase("ones shifted into the tail registers");
+    longest = 0;
+    foreach (arrived[i])
+      if (arrived[i] > longest)
+        longest = arrived[i];
+    longest += 4;
+    scan_in[7:5] = ~level;
+    repeat (longest) @(negedge clk);
+    if (scan_out[7:5] !== 3'b111)
+      bench::error($sformatf("scan_out[7:5] is %b after %0d cycles of ones", scan_out[7:5], longest));
+
+    // rst_n has not passed the reset stages at chain 7's first clk_lite edge, so ctl_aresetn alone clears it.
+    // Chains 5 and 6 take rst_n after the stages, by the fourth edge.
+    phase("scan_en low, rst_n and ctl_aresetn together");
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    ctl_aresetn = 1'b0;
+    lite_edges = 0;
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      lite_edge = lite_phase;
+      @(negedge clk);
+      lite_edges += int'(lite_edge);
+      if (lite_edges >= 1 && scan_out[7] !== 1'b0)
+        bench::error($sformatf("scan_out[7] is %b after the first clk_lite edge with ctl_aresetn low", scan_out[7]));
+      if (edge_count >= 4 && scan_out[6:0] !== 7'h00)
+        bench::error($sformatf("scan_out[6:0] is %02h at edge %0d of rst_n", scan_out[6:0], edge_count));
+    end
+    check_core_reset_quiet();
+
+    phase("a second shift, under rst_n alone");
+    ctl_aresetn = 1'b1;
+    scan_en = 1'b1;
+    repeat (longest) @(negedge clk);
+    if (scan_out[7:5] !== 3'b111)
+      bench::error($sformatf("scan_out[7:5] is %b after %0d cycles of ones under rst_n", scan_out[7:5], longest));
+    scan_en = 1'b0;
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      @(negedge clk);
+      if (edge_count >= 4 && scan_out[6:0] !== 7'h00)
+        bench::error($sformatf("scan_out[6:0] is %02h at edge %0d of rst_n after a shift", scan_out[6:0],
+                               edge_count));
+      if (edge_count >= 5 && scan_out[7] !== 1'b0)
+        bench::error($sformatf("scan_out[7] is %b at edge %0d of rst_n after a shift", scan_out[7], edge_count));
+    end
+    check_core_reset_quiet();
+    scan_window = 0;
+
+    phase("traffic after the shift");
+    release_reset();
+    bring_up(16);
+    foreach (working[i])
+      send(working[i], bench::random_below(LINES), bench::chance(30));
+    wait_idle();
+    drain();
+  endtask
+
   task automatic run_random();
     logic [PAGE_W-1:0] hot [$];
     logic [PAGE_W-1:0] page;
@@ -2365,6 +2530,7 @@ module rme_tb;
 
     phase("power-on reset, both domains");
     repeat (8) @(posedge clk);
+    scan_out_judged = 1;
     check_core_reset_quiet();
     @(negedge clk);
 
@@ -2377,6 +2543,7 @@ module rme_tb;
       "errors":   run_errors();
       "resets":   run_resets();
       "random":   run_random();
+      "scan":     run_scan();
       "cases":    run_cases();
       default:    bench::error($sformatf("no run named %s", test));
     endcase

@@ -4,7 +4,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 checks=$root/flow/checks
-build=${CHECKS_BUILD:-$root/build/checks}/reset_x${RESET_PATCH:+_patched}
+patch_name=$(basename "${RESET_PATCH:-}" .sed)
+build=${CHECKS_BUILD:-$root/build/checks}/reset_x${RESET_PATCH:+_${patch_name#reset_x_}}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export TMPDIR=/tmp
 
@@ -85,6 +86,6 @@ for reset in rst_n both both_lite_later ctl_aresetn; do
   if [ $reset != ctl_aresetn ]; then
     ready=", host_req_ready $(sed -n 's/^RESET READY host_req_ready high \([-0-9]*\) cycles.*/\1/p' "$build/$reset.log") cycles after"
   fi
-  echo "reset-x $reset${RESET_PATCH:+ (patched)}: 17 control outputs$ready, $verdict"
+  echo "reset-x $reset${RESET_PATCH:+ (patched with $patch_name)}: 17 control outputs, 8 scan outputs$ready, $verdict"
 done
 [ $result = PASS ]

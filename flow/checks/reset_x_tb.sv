@@ -52,15 +52,18 @@ module reset_x_tb;
   wire [31:0]       ctl_rdata;
   wire [1:0]        ctl_rresp;
 
+  wire [7:0]        scan_out;
+
   // Every other input is held low: nothing else is offered, and nothing is
-  // taken from the block.
+  // taken from the block. scan_in is left unknown, since function mode must
+  // ignore it.
   rme dut (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .lite_phase             (lite_phase),
     .scan_en                (1'b0),
-    .scan_in                (2'b00),
-    .scan_out               (),
+    .scan_in                (8'hxx),
+    .scan_out               (scan_out),
     .host_req_valid         (host_req_valid),
     .host_req_ready         (host_req_ready),
     .host_req_addr          (host_req_addr),
@@ -148,6 +151,18 @@ module reset_x_tb;
     .ctl_irq                (ctl_irq)
   );
 
+  // The partitions' RTL drives scan_out low, but in their released netlists
+  // a chain can end in a port register without reset, which holds X after
+  // rst_n until traffic starts. Their scan_out pins are forced to X, so the
+  // top's tail registers are checked against that.
+  initial begin
+    force dut.u_bank0.scan_out = 1'bx;
+    force dut.u_bank1.scan_out = 1'bx;
+    force dut.u_bank2.scan_out = 1'bx;
+    force dut.u_bank3.scan_out = 1'bx;
+    force dut.u_walk.scan_out = 1'bx;
+  end
+
   // Counted outputs. The masks mark the readies and the outputs that each
   // reset holds low. lite_phase is held high by rst_n and checked apart.
   localparam logic [CONTROLS-1:0] READIES     = 17'h02E91;
@@ -183,6 +198,7 @@ module reset_x_tb;
 
   int failures = 0;
   int unknown = 0;
+  int scan_findings = 0;
   int ready_cycle = -1;
   int rst_edges = 0;
   int lite_reset_edges = 0;
@@ -215,6 +231,21 @@ module reset_x_tb;
     end
   end
 
+  // scan_out in function mode: 0 from the fourth clk edge of rst_n, and bit
+  // 7 from the first clk_lite edge after that or the first with ctl_aresetn
+  // low
+  task automatic scan_finding(input int chain, input string when);
+    if (scan_findings < 10)
+      $display("RESET FAIL scan_out[%0d] is %b %s", chain, scan_out[chain], when);
+    scan_findings++;
+  endtask
+
+  always @(negedge clk)
+    for (int chain = 0; chain < 8; chain++)
+      if (scan_out[chain] !== 1'b0 &&
+          (rst_edges >= RST_REACH + (chain == 7 ? 1 : 0) || (chain == 7 && lite_reset_edges >= 1)))
+        scan_finding(chain, $sformatf("in reset, %0d edges after rst_n fell", rst_edges));
+
   // The first accesses leave with known fields
   always @(negedge clk) begin
     if (media_req_valid === 1'b1) begin
@@ -246,9 +277,13 @@ module reset_x_tb;
       $display("RESET FAIL lite_phase is %b at the end of %s, not %b", lite_phase, reset, lite_level);
       failures++;
     end
+    for (int chain = 0; chain < 8; chain++)
+      if (scan_out[chain] !== 1'b0)
+        scan_finding(chain, {"at the end of ", reset, ", not 0"});
   endtask
 
-  // Every counted output known in every cycle after the reset
+  // Every counted output known, and every scan_out 0, in every cycle after
+  // the reset
   task automatic check_known(input string reset, input int cycles);
     for (int n = 0; n < cycles; n++) begin
       for (int i = 0; i < CONTROLS; i++) begin
@@ -258,6 +293,9 @@ module reset_x_tb;
           unknown++;
         end
       end
+      for (int chain = 0; chain < 8; chain++)
+        if (scan_out[chain] !== 1'b0)
+          scan_finding(chain, $sformatf("%0d cycles after %s", n, reset));
       if (ready_cycle < 0 && host_req_ready === 1'b1)
         ready_cycle = n;
       @(negedge clk);
@@ -386,7 +424,7 @@ module reset_x_tb;
       failures++;
     end
 
-    failures += unknown;
+    failures += unknown + scan_findings;
     $display("RESET READY host_req_ready high %0d cycles after the release", ready_cycle);
     if (failures == 0)
       $display("RESET PASS %s", scenario);

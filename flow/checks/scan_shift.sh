@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Scan shift simulation of one level's final netlist: scan_shift.sh LEVEL
+# SCAN_ODB_<design>=FILE is read in place of the design's 6_final.odb, and
+# SCAN_LOGS_<design>=DIRECTORY in place of its build's place logs
 set -uo pipefail
 
 level=${1:?usage: scan_shift.sh LEVEL}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 checks=$root/flow/checks
-build=${CHECKS_BUILD:-$root/build/checks}/scan_shift/$level${SCAN_BREAK:+_broken}
+variant=${SCAN_BREAK:+_broken}
+[ -n "$(compgen -v SCAN_LOGS_)" ] && variant+=_logs
+build=${CHECKS_BUILD:-$root/build/checks}/scan_shift/$level$variant
 threads=${CHECKS_THREADS:-2}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export TMPDIR=/tmp
@@ -27,24 +31,48 @@ mkdir -p "$build"
 # Netlists of the final databases
 netlists=()
 for part in $parts; do
-  odb=$root/build/$part/results/asap7/$part/base/6_final.odb
-  [ -f "$odb" ] || fail "no final database $odb"
+  override=SCAN_ODB_$part
+  odb=${!override:-$root/build/$part/results/asap7/$part/base/6_final.odb}
+  [ -f "$odb" ] || fail "no database $odb"
+  echo "scan-shift $level: $part from $odb"
   RME_ODB=$odb RME_NETLIST=$build/$part.v openroad -no_splash -no_init -threads 1 -exit "$checks/scan_shift_netlist.tcl" \
     > "$build/$part.netlist.log" 2>&1 || fail "no netlist from $odb (see $build/$part.netlist.log)"
   [ -s "$build/$part.v" ] || fail "empty netlist from $odb"
   netlists+=("$build/$part.v")
 done
 
-# The self-test runs on a copy with one stage taken out of a chain
-if [ -n "${SCAN_BREAK:-}" ]; then
-  python3 "$checks/scan_shift_break.py" "$level" "$build/$level.v" "$build/$level.broken.v" || fail "no broken copy"
-  netlists[0]=$build/$level.broken.v
+# Expected length of every chain. At the top, the partitions' chains are
+# counted by their own stitching and the top's by its own.
+place_logs=()
+if [ "$level" = rme ]; then
+  for part in $parts; do
+    override=SCAN_LOGS_$part
+    place_logs+=(--place-logs "$part=${!override:-$root/build/$part/logs/asap7/$part/base}")
+  done
 fi
-
-# Scan flops per chain, as the netlists hold them
-lengths=$(python3 "$checks/scan_shift_count.py" "$level" "${netlists[@]}" 2> "$build/flops.txt") \
-  || fail "flops not counted: $(cat "$build/flops.txt")"
+lengths=$(python3 "$checks/scan_shift_count.py" "$level" "${netlists[@]}" "${place_logs[@]}" 2> "$build/flops.txt") \
+  || fail "chains not counted: $(cat "$build/flops.txt")"
 cat "$build/flops.txt"
+
+# The self-test runs on a copy with one stage taken out of a chain. At the
+# top, SCAN_BREAK names the partition instance to break, and the other
+# instances of its design keep their chain.
+if [ -n "${SCAN_BREAK:-}" ]; then
+  if [ "$level" = rme ]; then
+    case $SCAN_BREAK in
+      u_bank[0-3]) design=rme_bank ;;
+      u_walk) design=rme_walk ;;
+      *) fail "SCAN_BREAK=$SCAN_BREAK names no partition instance" ;;
+    esac
+    python3 "$checks/scan_shift_break.py" "$design" "$build/$design.v" "$build/$design.broken.v" \
+      --instance "$SCAN_BREAK" "$build/rme.v" "$build/rme.broken.v" || fail "no broken copy"
+    netlists[0]=$build/rme.broken.v
+    netlists+=("$build/$design.broken.v")
+  else
+    python3 "$checks/scan_shift_break.py" "$level" "$build/$level.v" "$build/$level.broken.v" || fail "no broken copy"
+    netlists[0]=$build/$level.broken.v
+  fi
+fi
 
 # Cell models from the kit's Liberty at every threshold
 libraries=()
@@ -117,5 +145,10 @@ shortest=$(printf '%s\n' "${counts[@]}" | sort -n | head -1)
 longest=$(printf '%s\n' "${counts[@]}" | sort -n | tail -1)
 span=$shortest
 [ "$shortest" = "$longest" ] || span=$shortest..$longest
-echo "scan-shift $level${SCAN_BREAK:+ (one stage skipped)}: $chains chain$([ "$chains" -gt 1 ] && echo s), $span flops, $result"
+broken=""
+if [ -n "${SCAN_BREAK:-}" ]; then
+  broken=" (one stage skipped)"
+  [ "$level" = rme ] && broken=" (one stage skipped in $SCAN_BREAK)"
+fi
+echo "scan-shift $level$broken: $chains chain$([ "$chains" -gt 1 ] && echo s), $span stages, $result"
 [ $result = PASS ]

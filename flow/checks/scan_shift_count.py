@@ -1,11 +1,24 @@
-"""Scan flops of a final netlist, counted per chain from its clock domains."""
+"""Expected length of every scan chain of a level's final netlist."""
 
 import argparse
+import glob
+import os
 import re
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)")
+
+# Chain lengths of the partitions as released (release 1.0)
+RELEASED = {"rme_bank": 4809, "rme_walk": 6330}
+
+# Chains of the top through a partition's own chain
+PARTITION_CHAINS = {0: "u_bank0", 1: "u_bank1", 2: "u_bank2", 3: "u_bank3", 4: "u_walk"}
+TOP_CHAINS = 8
+LITE_CHAIN = 7
+
+PARTITION_REPORT = re.compile(r"^Scan chain: (\d+) flops in ")
+TOP_REPORT = re.compile(r"\[INFO FLW-0936\] scan chain (\d+): (\d+) flops between ")
 
 
 def read_modules(paths):
@@ -39,6 +52,10 @@ def is_scan_flop(pins):
     return "SI" in pins and "SE" in pins and "CLK" in pins
 
 
+def is_plain_flop(pins):
+    return "CLK" in pins and ("QN" in pins or "Q" in pins) and not is_scan_flop(pins)
+
+
 def clock_source(net, drivers, ports, depth=0):
     """Follow a clock net back through buffers and inverters to a port or a clock gate."""
     if net in ports:
@@ -54,15 +71,48 @@ def clock_source(net, drivers, ports, depth=0):
     return ("unknown", f"{net} driven by {master} {name}")
 
 
+def fail(message):
+    sys.exit(f"scan_shift_count: {message}")
+
+
+def reports(log_directory, pattern):
+    """Every match of pattern in the place logs of a build."""
+    logs = sorted(glob.glob(os.path.join(log_directory, "3_*.log")))
+    if not logs:
+        fail(f"no place logs in {log_directory}")
+    found = []
+    for log in logs:
+        with open(log, errors="replace") as handle:
+            for line in handle:
+                match = pattern.search(line)
+                if match:
+                    found.append((os.path.basename(log), match.groups()))
+    return found
+
+
+def partition_count(module, log_directory):
+    """A partition's chain length from its own stitching, held to the released count."""
+    found = reports(log_directory, PARTITION_REPORT)
+    if len(found) != 1:
+        fail(f"{len(found)} scan chain reports of {module} in {log_directory}, expected exactly one")
+    log, (count,) = found[0]
+    count = int(count)
+    if count != RELEASED[module]:
+        fail(f"{module} stitched {count} flops ({log}), released with {RELEASED[module]}")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("netlists", nargs="+")
+    parser.add_argument("--place-logs", action="append", default=[], metavar="DESIGN=DIRECTORY",
+                        help="place logs of a build, for the top")
     args = parser.parse_args()
 
     modules = read_modules(args.netlists)
     if args.level not in modules:
-        sys.exit(f"scan_shift_count: no module {args.level} in {' '.join(args.netlists)}")
+        fail(f"no module {args.level} in {' '.join(args.netlists)}")
     ports, instances = modules[args.level]
 
     # Flops of the level's own, by clock source
@@ -72,40 +122,91 @@ def main():
             if pin in pins:
                 drivers[pins[pin]] = (master, name, pins)
     domains = {}
-    plain = []
+    plain = {}
     for master, name, pins in instances:
         if is_scan_flop(pins):
             source = clock_source(pins["CLK"], drivers, ports)
             if source[0] == "unknown":
-                sys.exit(f"scan_shift_count: scan flop {name} has no clock from a port or a gate ({source[1]})")
+                fail(f"scan flop {name} has no clock from a port or a gate ({source[1]})")
             domains.setdefault(source, []).append(name)
-        elif "CLK" in pins and ("QN" in pins or "Q" in pins):
-            plain.append(name)
-
-    # Partitions inside the level, counted from their own netlists
-    partition_flops = 0
-    partitions = []
-    for master, name, pins in instances:
-        if master in modules:
-            inner = sum(1 for _, _, inner_pins in modules[master][1] if is_scan_flop(inner_pins))
-            partitions.append(f"{name} {inner}")
-            partition_flops += inner
-
+        elif is_plain_flop(pins):
+            plain[name.replace("\\", "")] = pins["CLK"]
     core = [key for key in domains if key[0] == "port"]
     gated = [key for key in domains if key[0] == "gate"]
     if len(core) > 1 or len(gated) > 1:
-        sys.exit(f"scan_shift_count: more clock sources than chains: {sorted(domains)}")
+        fail(f"more clock sources than expected: {sorted(domains)}")
+    core_flops = sum(len(domains[key]) for key in core)
+    gated_flops = sum(len(domains[key]) for key in gated)
 
-    # Chain 0 takes the partitions and the core clock's flops, chain 1 the
-    # gated clock's
-    lengths = [partition_flops + sum(len(domains[key]) for key in core)]
-    if gated:
-        lengths.append(len(domains[gated[0]]))
-    print(" ".join(f"length{index}={length}" for index, length in enumerate(lengths)))
-    detail = [f"{key[1]} {len(value)}" for key, value in sorted(domains.items())] + partitions
-    outside = f" ({', '.join(plain)})" if plain else ""
-    print(f"{args.level} scan flops by clock and partition: {', '.join(detail)}; "
-          f"flip-flops outside the chains: {len(plain)}{outside}", file=sys.stderr)
+    # A partition has one chain through all of its scan flops
+    if args.level != "rme":
+        if gated:
+            fail(f"{args.level} has gated scan flops: {sorted(domains)}")
+        print(f"length0={core_flops}")
+        outside = f" ({', '.join(sorted(plain))})" if plain else ""
+        print(f"{args.level} scan flops: {core_flops} on {core[0][1] if core else 'no clock'}; "
+              f"flip-flops outside the chain: {len(plain)}{outside}", file=sys.stderr)
+        return
+
+    logs = dict(entry.split("=", 1) for entry in args.place_logs)
+    for design in ("rme", *RELEASED):
+        if design not in logs:
+            fail(f"no place logs named for {design}")
+
+    # Head and tail register of every chain, on the chain's clock
+    lite_clock = gated[0] if gated else None
+    for chain in range(TOP_CHAINS):
+        clock = lite_clock if chain == LITE_CHAIN else ("port", "clk")
+        for prefix in ("scan_head_q", "scan_out"):
+            names = [name for name in plain if name.startswith(f"{prefix}[{chain}]")]
+            if len(names) != 1:
+                fail(f"{len(names)} registers {prefix}[{chain}] at the top, expected one")
+            source = clock_source(plain[names[0]], drivers, ports)
+            if source != clock:
+                fail(f"{names[0]} is clocked from {source}, not from chain {chain}'s {clock}")
+    ends = {name for name in plain if re.match(r"(scan_head_q|scan_out)\[\d\]", name)}
+    others = sorted(set(plain) - ends)
+
+    # Chains 0 to 4: the partition's own chain, counted by its own stitching
+    # because the top is stitched against abstracts
+    lengths = {}
+    detail = []
+    by_name = {name: master for master, name, _ in instances}
+    for chain, instance in PARTITION_CHAINS.items():
+        master = by_name.get(instance)
+        if master not in RELEASED:
+            fail(f"no partition {instance} at the top (found {master})")
+        if master not in modules:
+            fail(f"no netlist of {master} for {instance}")
+        stitched = partition_count(master, logs[master])
+        netlist = sum(1 for _, _, pins in modules[master][1] if is_scan_flop(pins))
+        if netlist != stitched:
+            fail(f"{master}'s netlist holds {netlist} scan flops, its stitching reports {stitched}")
+        lengths[chain] = stitched + 2
+        detail.append(f"chain {chain}: {instance} {stitched} and 2 at the top, {lengths[chain]}")
+
+    # Chains 5 to 7: the top's stitching report
+    stitched = {}
+    for log, (chain, count) in reports(logs["rme"], TOP_REPORT):
+        chain = int(chain)
+        if chain in stitched or chain in PARTITION_CHAINS or chain >= TOP_CHAINS:
+            fail(f"unexpected or repeated stitching report of chain {chain} in {log}")
+        stitched[chain] = int(count)
+    for chain in range(len(PARTITION_CHAINS), TOP_CHAINS):
+        if chain not in stitched:
+            fail(f"no stitching report of chain {chain} in {logs['rme']}")
+        lengths[chain] = stitched[chain] + 2
+        detail.append(f"chain {chain}: {stitched[chain]} stitched and 2, {lengths[chain]}"
+                      + (" clk_lite stages" if chain == LITE_CHAIN else ""))
+    if stitched[5] + stitched[6] != core_flops or stitched[LITE_CHAIN] != gated_flops:
+        fail(f"the top's netlist holds {core_flops} clk and {gated_flops} clk_lite scan flops, "
+             f"its stitching reports {stitched[5]} and {stitched[6]} on clk and {stitched[LITE_CHAIN]} on clk_lite")
+
+    print(" ".join(f"length{chain}={lengths[chain]}" for chain in range(TOP_CHAINS)))
+    print(f"rme scan flops: {core_flops} on clk, {gated_flops} on clk_lite; "
+          f"{len(ends)} head and tail registers; other flip-flops outside the chains: {len(others)}"
+          f"{' (' + ', '.join(others) + ')' if others else ''}", file=sys.stderr)
+    print("expected lengths: " + "; ".join(detail), file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -3,14 +3,15 @@
 module scan_shift_tb;
 
   parameter string LEVEL = "rme_bank";
-  localparam int CHAINS = (LEVEL == "rme") ? 2 : 1;
+  localparam int CHAINS = (LEVEL == "rme") ? 8 : 1;
+  localparam int LITE_CHAIN = (LEVEL == "rme") ? 7 : -1;
   localparam int WINDOW = 64;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
   logic       scan_en = 1'b0;
-  logic [1:0] scan_in = 2'b00;
-  wire  [1:0] scan_out;
+  logic [7:0] scan_in = 8'h00;
+  wire  [7:0] scan_out;
   wire        lite_phase;
 
   // 100 MHz, as in the shift constraints
@@ -37,7 +38,7 @@ module scan_shift_tb;
         .scan_in  (scan_in[0]),
         .scan_out (scan_out[0])
       );
-      assign scan_out[1] = 1'b0;
+      assign scan_out[7:1] = 7'b0;
       assign lite_phase = 1'b0;
     end else begin : level_bank
       rme_bank dut (
@@ -47,51 +48,54 @@ module scan_shift_tb;
         .scan_in  (scan_in[0]),
         .scan_out (scan_out[0])
       );
-      assign scan_out[1] = 1'b0;
+      assign scan_out[7:1] = 7'b0;
       assign lite_phase = 1'b0;
     end
   endgenerate
 
-  int expected [2];
+  int expected [8];
   int bits;
   int stride;
-  int total [2];
-  int slot [2];
+  int total [8];
+  int slot [8];
   logic stimulus [];
   logic captured [];
+  int shift_cycle [];
   int failures;
 
   initial begin
-    int length0;
-    int length1;
     int seed;
+    int longest;
     logic [31:0] random_word;
     int cycles;
     int limit;
 
-    length0 = 0;
-    length1 = 0;
-    if (!$value$plusargs("length0=%d", length0) || (CHAINS == 2 && !$value$plusargs("length1=%d", length1))) begin
-      $display("SCAN ERROR no scan flop count given for %s", LEVEL);
-      $finish;
+    longest = 0;
+    for (int c = 0; c < 8; c++) begin
+      expected[c] = 0;
+      if (c < CHAINS && !$value$plusargs($sformatf("length%0d=%%d", c), expected[c])) begin
+        $display("SCAN ERROR no length given for chain %0d of %s", c, LEVEL);
+        $finish;
+      end
+      if (expected[c] > longest)
+        longest = expected[c];
     end
-    expected[0] = length0;
-    expected[1] = length1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
     // Pattern: random, twice the longest chain and one window more. Each
     // chain shifts it and then its own length and two windows more.
-    bits = 2 * ((expected[0] > expected[1]) ? expected[0] : expected[1]) + WINDOW;
-    stride = bits + ((expected[0] > expected[1]) ? expected[0] : expected[1]) + 2 * WINDOW;
-    stimulus = new[2 * stride];
-    captured = new[2 * stride];
-    for (int i = 0; i < 2 * stride; i++) begin
+    bits = 2 * longest + WINDOW;
+    stride = bits + longest + 2 * WINDOW;
+    stimulus = new[CHAINS * stride];
+    captured = new[CHAINS * stride];
+    shift_cycle = new[CHAINS * stride];
+    for (int i = 0; i < CHAINS * stride; i++) begin
       random_word = $random(seed);
       stimulus[i] = random_word[16];
       captured[i] = 1'bx;
     end
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 8; c++) begin
       total[c] = (c < CHAINS) ? bits + expected[c] + 2 * WINDOW : 0;
       slot[c] = 0;
     end
@@ -105,19 +109,20 @@ module scan_shift_tb;
     scan_en = 1'b1;
     @(negedge clk);
 
-    // Shift slots: every clk edge for chain 0, and for chain 1 each edge
-    // that ends a cycle with lite_phase high, which is a clk_lite edge.
+    // Shift slots: every clk edge, and for the clk_lite chain each edge that
+    // ends a cycle with lite_phase high, which is a clk_lite edge
     cycles = 0;
     limit = 4 * stride + 100;
-    while ((slot[0] < total[0] || slot[1] < total[1]) && cycles < limit) begin
-      if (CHAINS == 2 && lite_phase !== 1'b0 && lite_phase !== 1'b1) begin
-        $display("SCAN CHAIN 1 FAIL lite_phase is unknown in shift cycle %0d", cycles);
+    while (!all_shifted() && cycles < limit) begin
+      if (LITE_CHAIN >= 0 && lite_phase !== 1'b0 && lite_phase !== 1'b1) begin
+        $display("SCAN CHAIN %0d FAIL lite_phase is unknown in shift cycle %0d", LITE_CHAIN, cycles);
         $display("SCAN FAIL");
         $finish;
       end
       for (int c = 0; c < CHAINS; c++) begin
-        if ((c == 0 || lite_phase === 1'b1) && slot[c] < total[c]) begin
+        if ((c != LITE_CHAIN || lite_phase === 1'b1) && slot[c] < total[c]) begin
           captured[c * stride + slot[c]] = scan_out[c];
+          shift_cycle[c * stride + slot[c]] = cycles;
           scan_in[c] = (slot[c] < bits) ? stimulus[c * stride + slot[c]] : 1'b0;
           slot[c]++;
         end
@@ -139,6 +144,13 @@ module scan_shift_tb;
     $finish;
   end
 
+  function automatic bit all_shifted();
+    for (int c = 0; c < CHAINS; c++)
+      if (slot[c] < total[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_chain(input int c, input int shifted);
     int base;
     int measured;
@@ -146,7 +158,10 @@ module scan_shift_tb;
     int mismatches;
     int unknown;
     int first_bad;
+    int clock_cycles;
+    int rate;
     logic expect_bit;
+    string unit;
     string found;
 
     base = c * stride;
@@ -197,16 +212,25 @@ module scan_shift_tb;
       end
     end
 
-    // Every stage is an SDFH, whose QN inverts, so an odd chain inverts
-    if (measured == expected[c] && mismatches == 0 && unknown == 0 && inverted == expected[c] % 2) begin
-      $display("SCAN CHAIN %0d PASS %0d flops, %0s, %0d bits compared", c, measured,
-               inverted ? "inverting" : "not inverting", bits);
+    // The clk_lite chain is measured in clk_lite edges. Its bits must take
+    // two clk cycles a stage, which tells that clk_lite ran at half rate.
+    rate = (c == LITE_CHAIN) ? 2 : 1;
+    unit = (c == LITE_CHAIN) ? "clk_lite stages" : "stages";
+    clock_cycles = (measured < 0) ? -1 : shift_cycle[base + measured] - shift_cycle[base];
+
+    // Every SDFH inverts through QN, and the top's head and tail registers
+    // keep their value, so a chain of odd length inverts
+    if (measured == expected[c] && clock_cycles == rate * expected[c] && mismatches == 0 && unknown == 0
+        && inverted == expected[c] % 2) begin
+      $display("SCAN CHAIN %0d PASS %0d %0s, expected %0d, %0d clk cycles, %0s, %0d bits compared", c, measured,
+               unit, expected[c], clock_cycles, inverted ? "inverting" : "not inverting", bits);
     end else begin
       if (measured < 0)
         found = "the pattern never came out";
       else
-        found = $sformatf("%0d flops shift, %0s", measured, inverted ? "inverting" : "not inverting");
-      $display("SCAN CHAIN %0d FAIL %0s, the netlist holds %0d; %0d mismatches and %0d unknown of %0d bits%0s",
+        found = $sformatf("%0d %0s in %0d clk cycles, %0s", measured, unit, clock_cycles,
+                          inverted ? "inverting" : "not inverting");
+      $display("SCAN CHAIN %0d FAIL %0s, expected %0d; %0d mismatches and %0d unknown of %0d bits%0s",
                c, found, expected[c], mismatches, unknown, bits,
                (first_bad < 0) ? "" : $sformatf(", the first at bit %0d", first_bad));
       failures++;

@@ -1,42 +1,21 @@
 # Scan chains of the top, stitched by location after global placement
 
-# Chain 0 goes on from the last partition (u_bank3) through the top's clk
-# flops to scan_out[0]. Chain 1 holds the clk_lite flops, from scan_in[1] to
-# scan_out[1], so neither chain changes clock and no lockup latch is needed.
-# Within a chain the flops are visited column by column over their own
-# bounding box, up one column and down the next, starting at the column
-# nearest the head. SDFH has only QN, so the chains invert at every stage.
+# Eight chains, each on one clock. The RTL gives every chain a head register
+# on its scan_in port and a tail register on its scan_out port, and leads
+# chains 0 to 4 through the partitions' own chains between them. Chains 5
+# and 6 take the top's clk flops, split by location into a west and an east
+# half of equal length (chain 5 west), and chain 7 its clk_lite flops. Each
+# of these three is put between its head and tail register: the first flop's
+# SI takes the head register's output, and what read that output (the tail
+# register's input logic) reads the last flop instead. Within a chain the
+# flops are visited column by column over their own bounding box, up one
+# column and down the next, starting at the column nearest the head. SDFH
+# has only QN, so the chains invert at every stage.
 
 set block [ord::get_db_block]
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc new_buffer {name input output location} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(RME_SCAN_BUFFER)]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [string map {[ _ ] _} $name]]
-    $port connect $net
-  }
-  return $net
-}
-
-proc is_tie {inst} {
-  return [string match TIE* [[$inst getMaster] getName]]
 }
 
 # Order flops by columns and connect SI to the previous stage, starting from
@@ -84,44 +63,6 @@ proc stitch {flops head start} {
   return $previous
 }
 
-# Hand the last stage to a scan_out port. The RTL ties the port low: the
-# port's buffer, or a new one at the pin, takes the chain instead, and the
-# tie cell goes once nothing else uses it.
-proc finish {last port} {
-  set block [ord::get_db_block]
-  set net [port_net $port]
-  set pin [lindex [[$block findBTerm $port] getBPins] 0]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $last
-  } elseif {$driver eq "" || [is_tie [$driver getInst]]} {
-    set tie_net $net
-    if {$driver ne ""} {
-      $driver disconnect
-      odb::dbInst_destroy [$driver getInst]
-    }
-    new_buffer "[string map {[ _ ] _} $port]_buffer" $last $net [centre [$pin getBBox]]
-  } else {
-    utl::error FLW 930 "$port is driven by [[$driver getInst] getName], not by a tie cell"
-  }
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isOutputSignal] && [is_tie [$iterm getInst]] && [llength [$tie_net getITerms]] == 1} {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      odb::dbInst_destroy $tie
-    }
-  }
-  if {$tie_net ne $net && ![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
-    odb::dbNet_destroy $tie_net
-  }
-}
-
 # Flops by clock
 set lite_net ""
 set core_net [[$block findBTerm clk] getNet]
@@ -144,31 +85,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chain 0, from the last partition
-set bank_out [[$block findInst u_bank3] findITerm scan_out]
-set head [$bank_out getNet]
-if {$head eq "NULL"} {
-  set head [odb::dbNet_create $block u_bank3_scan_out]
-  $bank_out connect $head
-}
-finish [stitch $core_flops $head [centre [$bank_out getBBox]]] {scan_out[0]}
-
-# Chain 1, from its own port
-set in_net [port_net {scan_in[1]}]
-set in_pin [lindex [[$block findBTerm {scan_in[1]}] getBPins] 0]
-set head ""
-foreach iterm [$in_net getITerms] {
-  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set head [[[$iterm getInst] findITerm Y] getNet]
+# The head register of a chain and the output net it drives
+proc head_net {chain} {
+  set block [ord::get_db_block]
+  set head [$block findInst "scan_head_q\\\[$chain\\\]\$_DFF_P_"]
+  if {$head eq "NULL"} {
+    utl::error FLW 933 "no head register scan_head_q\[$chain\]"
   }
+  set net [[$head findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 934 "the head register of chain $chain drives nothing"
+  }
+  return [list $head $net]
 }
-if {$head eq ""} {
-  set head [odb::dbNet_create $block scan_in_1_buffered]
-  new_buffer scan_in_1_buffer $in_net $head [centre [$in_pin getBBox]]
-}
-finish [stitch $lite_flops $head [centre [$in_pin getBBox]]] {scan_out[1]}
 
-utl::info FLW 932 "scan chains: [llength $core_flops] clk flops after the partitions, [llength $lite_flops] clk_lite flops"
+# Put flops between the head and the tail register of a chain
+proc splice {chain flops} {
+  lassign [head_net $chain] head net
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend readers $iterm }
+  }
+  if {![llength $readers]} {
+    utl::error FLW 935 "nothing reads the head register of chain $chain"
+  }
+  set last [stitch $flops $net [centre [$head getBBox]]]
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect $last
+  }
+  utl::info FLW 936 "scan chain $chain: [llength $flops] flops between [$head getName] and [llength $readers] readers of its output"
+}
+
+# The clk flops in two halves by location, west to chain 5
+set keyed {}
+foreach flop $core_flops {
+  lassign [centre [$flop getBBox]] x y
+  lappend keyed [list $x $y [$flop getName] $flop]
+}
+set keyed [lsort -real -index 0 [lsort -real -index 1 [lsort -dictionary -index 2 $keyed]]]
+set half [expr {[llength $keyed] / 2}]
+set west {}
+set east {}
+foreach entry [lrange $keyed 0 [expr {$half - 1}]] { lappend west [lindex $entry 3] }
+foreach entry [lrange $keyed $half end] { lappend east [lindex $entry 3] }
+
+splice 5 $west
+splice 6 $east
+splice 7 $lite_flops
+
+utl::info FLW 932 "scan chains: [llength $west] clk flops on chain 5, [llength $east] on chain 6, [llength $lite_flops] clk_lite flops on chain 7"
 
 # Buffer trees of scan_en and the reset
 source $::env(RME_COMMON)/fanout_tree.tcl

@@ -26,16 +26,16 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port budgets
-# Every port gets 2 ns outside. The AXI4-Lite ports and the ends of chain 1
+# Every port gets 2 ns outside. The AXI4-Lite ports and the ends of chain 7
 # count on clk_lite, the rest on clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lite [at_mean_arrival clk_lite]
 
-set lite_inputs [get_ports -filter "direction == input" {ctl_* scan_in[1]}]
-set lite_outputs [get_ports -filter "direction == output" {ctl_* scan_out[1]}]
-set core_inputs [get_ports -filter "direction == input" {host_* media_* dram_* rst_n scan_en scan_in[0]}]
-set core_outputs [get_ports -filter "direction == output" {host_* media_* dram_* lite_phase scan_out[0]}]
+set lite_inputs [get_ports -filter "direction == input" {ctl_* scan_in[7]}]
+set lite_outputs [get_ports -filter "direction == output" {ctl_* scan_out[7]}]
+set core_inputs [get_ports -filter "direction == input" {host_* media_* dram_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports -filter "direction == output" {host_* media_* dram_* lite_phase scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -20,13 +20,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk_lite]
 # pace, so the flow does not hold its fan-out tree to the core period.
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan links between the partitions
-# A partition's scan_in reaches only the scan input of its first flop, which
-# takes it while scan_en is high. In this mode scan_en is held low, by the
-# case analysis above and by the testbench, which checks that scan_en stays
-# low through every functional run. The partitions' timing models give
-# scan_in a setup arc with no condition on scan_en, so the case analysis
-# cannot cut these paths and they are cut here. The shift mode times them.
+# Scan links into the partitions
+# Each partition's scan_in is driven by the head register of its chain, and
+# reaches only the scan input of the partition's first flop, which takes it
+# while scan_en is high. In this mode scan_en is held low, by the case
+# analysis above and by the testbench, which checks that scan_en stays low
+# through every functional run. The partitions' timing models give scan_in a
+# setup arc with no condition on scan_en, so the case analysis cannot cut
+# these paths and they are cut here. The shift mode times them. The other
+# end of each partition's chain, its scan_out, reaches the tail register
+# only through the select that scan_en holds, so the case analysis cuts it.
 set_false_path -through [get_pins {u_bank0/scan_in u_bank1/scan_in u_bank2/scan_in u_bank3/scan_in u_walk/scan_in}]
 
 # Drivers and loads
@@ -75,12 +78,12 @@ set_output_delay -clock clk_lite -max 1000 [get_ports -filter {direction == outp
 set_output_delay -clock clk_lite -min 0 [get_ports -filter {direction == output} ctl_*]
 
 # South: reset, clock phase and scan
-# Chain 1 holds the clk_lite registers, so its ends count on clk_lite.
-set_input_delay -clock clk -max 450 [get_ports {rst_n scan_en scan_in[0]}]
-set_input_delay -clock clk -min 0 [get_ports {rst_n scan_en scan_in[0]}]
-set_output_delay -clock clk -max 450 [get_ports {lite_phase scan_out[0]}]
-set_output_delay -clock clk -min 0 [get_ports {lite_phase scan_out[0]}]
-set_input_delay -clock clk_lite -max 450 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_lite -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_lite -max 450 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_lite -min 0 [get_ports {scan_out[1]}]
+# Chain 7 holds the clk_lite registers, so its ends count on clk_lite.
+set_input_delay -clock clk -max 450 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 450 [get_ports {lite_phase scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min 0 [get_ports {lite_phase scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_lite -max 450 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_lite -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_lite -max 450 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_lite -min 0 [get_ports {scan_out[7]}]

@@ -26,7 +26,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port budgets
-# Every port gets 2 ns outside. The AXI4-Lite ports and the ends of chain 1
+# Every port gets 2 ns outside. The AXI4-Lite ports and the ends of chain 7
 # count on clk_lite, the rest on clk.
 # These delays count from the mean clock arrival at the port registers.
 # The sign-off run names a register clock pin at that arrival with
@@ -34,11 +34,11 @@ set_timing_derate -late 1.05
 # the clk port, so a timer that propagates the clock through the netlist
 # must add the mean arrival at its corner to every delay.
 
-set_input_delay -clock clk -max 2000 [get_ports -filter {direction == input} {host_* media_* dram_* rst_n scan_en scan_in[0]}]
-set_input_delay -clock clk -min 0 [get_ports -filter {direction == input} {host_* media_* dram_* rst_n scan_en scan_in[0]}]
-set_output_delay -clock clk -max 2000 [get_ports -filter {direction == output} {host_* media_* dram_* lite_phase scan_out[0]}]
-set_output_delay -clock clk -min 0 [get_ports -filter {direction == output} {host_* media_* dram_* lite_phase scan_out[0]}]
-set_input_delay -clock clk_lite -max 2000 [get_ports -filter {direction == input} {ctl_* scan_in[1]}]
-set_input_delay -clock clk_lite -min 0 [get_ports -filter {direction == input} {ctl_* scan_in[1]}]
-set_output_delay -clock clk_lite -max 2000 [get_ports -filter {direction == output} {ctl_* scan_out[1]}]
-set_output_delay -clock clk_lite -min 0 [get_ports -filter {direction == output} {ctl_* scan_out[1]}]
+set_input_delay -clock clk -max 2000 [get_ports -filter {direction == input} {host_* media_* dram_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 0 [get_ports -filter {direction == input} {host_* media_* dram_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2000 [get_ports -filter {direction == output} {host_* media_* dram_* lite_phase scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min 0 [get_ports -filter {direction == output} {host_* media_* dram_* lite_phase scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_lite -max 2000 [get_ports -filter {direction == input} {ctl_* scan_in[7]}]
+set_input_delay -clock clk_lite -min 0 [get_ports -filter {direction == input} {ctl_* scan_in[7]}]
+set_output_delay -clock clk_lite -max 2000 [get_ports -filter {direction == output} {ctl_* scan_out[7]}]
+set_output_delay -clock clk_lite -min 0 [get_ports -filter {direction == output} {ctl_* scan_out[7]}]
