@@ -7,6 +7,17 @@ SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-10`,
 `signoff run --release` passed at every level (`bank-release-4`,
 `walk-release-3`, `top-release-3`). The record is `runs/release_1.0.rst`.
 
+This branch also holds release 1.1's change of the top's test interface,
+which is not signed off yet: eight scan chains instead of two, one for each
+bank, one for the walk engine, two for the top's `clk` registers split by
+location and one for its `clk_lite` registers, each with its own
+`scan_in`/`scan_out` pair and with `scan_out` held at 0 in function mode.
+The longest chain falls from 33,172 stages to 6,332. The change is checked
+through the top's placement (CI, the scan shift check on the placed top,
+the four-state reset check and gate-level simulation on the placed
+netlist); its clean run and release record are still to come. The
+partitions are not changed by it.
+
 Elbert-RME is the sub-page remap engine of a CXL memory expander that keeps
 its data in NAND flash behind a DRAM tier. Every 64-byte host request enters
 on the west edge, is looked up in a cache of the device's two-level page
@@ -182,8 +193,9 @@ Seen in the builds and left for a later release:
   repair works to a 20 ps margin over the 8 ps hold uncertainty, with
   `scan_en` free so that shift paths are repaired too
   (`runs/top_cts_hold.rst`).
-- The top's registers on `clk` form one scan chain with the partitions'
-  chains, 33,172 flip-flops long.
+- In releases 1.0 and 1.0.1 the top's registers on `clk` form one scan
+  chain with the partitions' chains, 33,172 flip-flops long. Release 1.1,
+  on this branch, splits it into seven chains of at most 6,332 stages.
 - The slot south of the request band between the lower banks (162.8 x
   88.6 um) holds no partition, and 1.8% of its area holds top cells.
 - Hold at FF on the top's delay line has 3.4 ps of margin
