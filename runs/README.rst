@@ -438,6 +438,20 @@ therefore estimates.
      - ``--release`` on the release run's databases
      - PASS, PASS, PASS
      - nothing; record compared. Mutants and coverage by each level's own testbench: bank 28 and 19, walk engine 26 and 16, top 26 and 19
+   * - ``bank-signoff-11``, ``walk-signoff-10``, ``top-signoff-12``
+     - every level, the release run: ``make signoff`` from an empty build
+       folder on commit bce83f2, release 1.0.1 (``release_1.0.1.rst``)
+     - PASS, PASS, PASS
+     - nothing. Every figure equals release 1.0's: setup +127.2, +8.5 and
+       +41.9 ps, hold at FF +13.1, +14.8 and +3.4 ps
+   * - ``own-8``
+     - our own checks in the same run
+     - PASS
+     - nothing, and the figures of ``own-7``
+   * - ``bank-release-5``, ``walk-release-4``, ``top-release-4``
+     - ``--release`` on the release run's databases
+     - PASS, PASS, PASS
+     - nothing; record compared, equal to release 1.0's
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and

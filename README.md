@@ -1,13 +1,25 @@
 # Elbert-RME
 
-**Release 1.0, commit c9637ad, is signed off.** One clean
-`make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` on that commit gave
-SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-10`,
-`walk-signoff-9`, `top-signoff-11`), every own check passed (`own-7`), and
-`signoff run --release` passed at every level (`bank-release-4`,
-`walk-release-3`, `top-release-3`). The record is `runs/release_1.0.rst`.
+**Release 1.0.1, commit bce83f2, is signed off.** One clean
+`make -j3 -k signoff PARTITION_THREADS=7 TOP_THREADS=7` on that commit gave
+SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-11`,
+`walk-signoff-10`, `top-signoff-12`), every own check passed (`own-8`), and
+`signoff run --release` passed at every level (`bank-release-5`,
+`walk-release-4`, `top-release-4`). Its layouts are release 1.0's, picture
+for picture and figure for figure. The record is `runs/release_1.0.1.rst`.
 
-This branch also holds release 1.1's change of the top's test interface,
+Release 1.0 (commit c9637ad, `runs/release_1.0.rst`) is the same design,
+but its clean run cannot be relied on to finish on another machine. Before
+each level's sign-off the build checks that the timer holds the resolved
+hand-off SDC as it holds the project's. In release 1.0 that check compared
+the two files written by `write_sdc` line by line, and `write_sdc` writes
+the per-macro derates of a partition in an order that changes from one
+process to the next. So the check failed at random on both partitions, and
+with `-k` every sign-off run behind it was skipped. Release 1.0's own clean
+run passed it by the order its processes happened to write. Release 1.0.1
+compares the constraints as sets of commands and changes nothing else.
+
+The main branch also holds release 1.1's change of the top's test interface,
 which is not signed off yet: eight scan chains instead of two, one for each
 bank, one for the walk engine, two for the top's `clk` registers split by
 location and one for its `clk_lite` registers, each with its own
@@ -37,17 +49,18 @@ macros.
 
 ## Status
 
-Release 1.0 was built by one `make -j3 -k signoff PARTITION_THREADS=7
-TOP_THREADS=7` from a fresh clone of commit c9637ad and an empty build
-folder, in 214 minutes. It built every level from synthesis to GDS, ran
+Release 1.0.1 was built by one `make -j3 -k signoff PARTITION_THREADS=7
+TOP_THREADS=7` from a fresh clone of commit bce83f2 and an empty build
+folder, in TOTAL_MIN minutes. It built every level from synthesis to GDS, ran
 `signoff run` in both modes at SS, TT and FF with extracted parasitics, and
-then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-10`),
-`rme_walk` (`walk-signoff-9`) and `rme` (`top-signoff-11`), and our own
-checks (`own-7`: scan shift, the four-state reset, flat timing, the clock
-report and the layout figures) all pass. `signoff run --release` then
-passed at every level on the same databases (`bank-release-4`,
-`walk-release-3`, `top-release-3`), and `make handoff` built the hand-off
-views from them. `signoff/pending` holds no row.
+then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-11`),
+`rme_walk` (`walk-signoff-10`) and `rme` (`top-signoff-12`), and our own
+checks (`own-8`: scan shift, the four-state reset, flat timing, the clock
+report and the layout figures) all pass. `signoff run --release` passed at
+every level on the same databases (`bank-release-5`, `walk-release-4`,
+`top-release-4`), and `make handoff` built the hand-off views from them.
+Every sign-off figure equals release 1.0's, and the routed pictures are the
+same files. `signoff/pending` holds no row.
 
 The top's clock trunks run on M6 and M7 at double spacing and are estimated
 at what extraction reads for them, and the routed ECO sets a partition's
@@ -59,10 +72,11 @@ which missed that report on the walk engine's boundary, is recorded in
 
 ## Targets and results
 
-Every figure comes from the release run on commit c9637ad: sign-off runs
+Every figure comes from release 1.0's run on commit c9637ad: sign-off runs
 `bank-signoff-10`, `walk-signoff-9` and `top-signoff-11`, the release runs
 `bank-release-4`, `walk-release-3` and `top-release-3`, and our own checks
-in run `own-7`. The fence-lift figures come from the testbench runs that
+in run `own-7`. Release 1.0.1's runs (`bank-signoff-11`, `walk-signoff-10`,
+`top-signoff-12`, `own-8` and the release runs) gave the same figures. The fence-lift figures come from the testbench runs that
 their row names.
 
 | target (the specification's) | result | from |
@@ -159,6 +173,8 @@ input and passes only if the check fails on it.
 
 ## Release
 
+Release 1.0.1 is commit bce83f2, recorded in `runs/release_1.0.1.rst` with
+its clean run, release runs, verdicts and the comparison with release 1.0.
 Release 1.0 is commit c9637ad, recorded in `runs/release_1.0.rst` with its
 clean run, release runs, verdicts by check, worst paths, clock report,
 layout pictures and hand-off manifest. The hand-off views (GDS, LEF,
@@ -195,7 +211,7 @@ Seen in the builds and left for a later release:
   (`runs/top_cts_hold.rst`).
 - In releases 1.0 and 1.0.1 the top's registers on `clk` form one scan
   chain with the partitions' chains, 33,172 flip-flops long. Release 1.1,
-  on this branch, splits it into seven chains of at most 6,332 stages.
+  on the main branch, splits it into seven chains of at most 6,332 stages.
 - The slot south of the request band between the lower banks (162.8 x
   88.6 um) holds no partition, and 1.8% of its area holds top cells.
 - Hold at FF on the top's delay line has 3.4 ps of margin
