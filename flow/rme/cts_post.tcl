@@ -10,9 +10,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Nets of clk from the port through the tree's buffers, the gate's output
-# excluded
-proc rme_core_clock_nets {} {
-  set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+# excluded, or of clk_lite from the gate's output
+proc rme_core_clock_nets {{clock clk}} {
+  if {$clock eq "clk"} {
+    set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  } else {
+    set pending [list [[[rme_lite_gate] findITerm GCLK] getNet]]
+  }
   set nets {}
   while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -23,6 +27,19 @@ proc rme_core_clock_nets {} {
     }
   }
   return $nets
+}
+
+proc rme_lite_gate {} {
+  set gate {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate $inst
+    }
+  }
+  if {[llength $gate] != 1} {
+    utl::error FLW 944 "expected one clock gate, found [llength $gate]"
+  }
+  return $gate
 }
 
 proc rme_buffer_loads {net} {
@@ -38,30 +55,32 @@ proc rme_buffer_loads {net} {
 }
 
 # {corner arrival} at a pin, or where a net starts, at its driver's output
-proc rme_arrivals {pin} {
+proc rme_arrivals {pin {clock clk}} {
   set found {}
   foreach corner $::env(CORNERS) {
-    dict set found $corner [rme_pin_arrival $pin $corner]
+    dict set found $corner [rme_pin_arrival $pin $corner $clock]
   }
   return $found
 }
 
-proc rme_net_arrivals {net} {
+proc rme_net_arrivals {net {clock clk}} {
   set driver [$net getFirstOutput]
-  return [rme_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [rme_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName] $clock]
 }
 
 # Stranded registers
 # The tree builder left three registers on a leaf whose buffer stood 83 um
 # away, and the farthest saw 80 ps of clock slew at TT against 60 ps. Each
 # register more than 50 um from its leaf buffer moves to the nearest leaf
-# buffer of the same tree.
-proc rme_rehome_stranded {} {
+# buffer of the same tree. The clk_lite tree needs it too: one of its
+# registers, placed in the channel beside the walk engine, stood 65 um from
+# its leaf and saw 64 ps.
+proc rme_rehome_stranded {tree} {
   set block [ord::get_db_block]
   set reach [expr {50 * [$block getDbUnitsPerMicron]}]
   set leaves {}
   foreach net [$block getNets] {
-    if {[string match clknet_leaf_*_clk_regs [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+    if {[string match clknet_leaf_*_$tree [$net getName]] && [$net getFirstOutput] ne "NULL"} {
       lappend leaves [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
     }
   }
@@ -82,6 +101,7 @@ proc rme_rehome_stranded {} {
           set nearest $distance
         }
       }
+      if {$best eq $net} continue
       $iterm disconnect
       $iterm connect $best
       incr moved
@@ -89,14 +109,15 @@ proc rme_rehome_stranded {} {
   }
   return $moved
 }
-utl::info FLW 948 "clock tree: [rme_rehome_stranded] stranded registers moved to a nearer leaf"
+utl::info FLW 948 "clock tree: [rme_rehome_stranded clk_regs] stranded registers moved to a nearer leaf"
+utl::info FLW 948 "clock tree: [rme_rehome_stranded clk_lite] stranded clk_lite registers moved to a nearer leaf"
 estimate_parasitics -placement
 
 # Trunk nets of the tree. Leaf nets and hang chains are left out, since a
 # later hang may move them, and one hang should never move another.
-proc rme_candidates {} {
+proc rme_candidates {{clock clk}} {
   set found {}
-  foreach net [rme_core_clock_nets] {
+  foreach net [rme_core_clock_nets $clock] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string match *_clock_buffer_* [[$driver getInst] getName]]} continue
     set leaf 0
@@ -107,7 +128,7 @@ proc rme_candidates {} {
       }
     }
     if {!$leaf} {
-      lappend found [list $net [rme_net_arrivals $net]]
+      lappend found [list $net [rme_net_arrivals $net $clock]]
     }
   }
   return $found
@@ -144,14 +165,14 @@ proc rme_new_buffer {name input x y} {
 # are tried too, and the best try is kept. A retarget command, where given,
 # names the targets again after each try, for a pin whose target depends on
 # what the chain gives it.
-proc rme_hang {iterm name targets {retarget {}}} {
+proc rme_hang {iterm name targets {retarget {}} {clock clk}} {
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   rme_unhang $iterm
-  set candidates [rme_candidates]
+  set candidates [rme_candidates $clock]
 
   set intercept {slow 25.0 fast 16.0}
   set per_micron {slow 0.1 fast 0.1}
@@ -212,7 +233,7 @@ proc rme_hang {iterm name targets {retarget {}}} {
 
     set offsets {}
     set error 0.0
-    set reached [rme_arrivals $pin_name]
+    set reached [rme_arrivals $pin_name $clock]
     dict for {corner target} $targets {
       set arrival [dict get $reached $corner]
       set wire [expr {$arrival - [dict get $arrivals $corner] - $stages * [dict get $intercept $corner]}]
@@ -437,11 +458,11 @@ foreach pass {1 2} {
 # 60 ps. A register still more than 50 um from its leaf buffer gets a chain
 # of its own, led to the registers' mean arrival, whose last buffer stands
 # within 40 um of it.
-proc rme_hang_far_registers {} {
+proc rme_hang_far_registers {clock} {
   set block [ord::get_db_block]
   set reach [expr {50 * [$block getDbUnitsPerMicron]}]
   set far {}
-  foreach net [rme_core_clock_nets] {
+  foreach net [rme_core_clock_nets $clock] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] leaf_x leaf_y
@@ -456,13 +477,14 @@ proc rme_hang_far_registers {} {
       }
     }
   }
-  set means [rme_means clk]
+  set means [rme_means $clock]
   foreach iterm $far {
-    rme_hang $iterm [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _] $means
+    rme_hang $iterm [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _] $means {} $clock
   }
   return [llength $far]
 }
-utl::info FLW 942 "clock tree: [rme_hang_far_registers] registers out of reach of their leaf given a chain"
+utl::info FLW 942 "clock tree: [rme_hang_far_registers clk] registers out of reach of their leaf given a chain"
+utl::info FLW 942 "clock tree: [rme_hang_far_registers clk_lite] clk_lite registers out of reach of their leaf given a chain"
 rme_hang_partitions
 
 # clk_lite gate
@@ -483,16 +505,7 @@ proc rme_gate_delay {pin corner} {
   return $delay
 }
 
-set gate {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate $inst
-  }
-}
-if {[llength $gate] != 1} {
-  utl::error FLW 944 "expected one clock gate, found [llength $gate]"
-}
-set gate [$gate getName]
+set gate [[rme_lite_gate] getName]
 set core [rme_means clk]
 set lite [rme_means clk_lite]
 set targets {}
