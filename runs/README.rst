@@ -452,6 +452,25 @@ therefore estimates.
      - ``--release`` on the release run's databases
      - PASS, PASS, PASS
      - nothing; record compared, equal to release 1.0's
+   * - ``bank-signoff-12``, ``walk-signoff-11``, ``top-signoff-13``
+     - every level, the first clean run of release 1.1: ``make signoff``
+       from an empty build folder on commit 2165b08
+       (``release_1.1_run_1.rst``)
+     - PASS, PASS, FAIL
+     - clock slew at TT 64.0 ps against 60 ps at one ``clk_lite`` register
+       of the top, 65.6 um from its leaf (fixed in commit 07ccf5b). The
+       partitions equal release 1.0.1. Top setup +33.2 ps, hold at FF
+       +3.6 ps
+   * - ``own-9``
+     - our own checks in the same run
+     - PASS
+     - nothing. Eight chains of 232 to 6,332 stages at their expected
+       lengths; flat timing func SS +8.6 ps setup, func FF +6.5 ps hold;
+       clock report 29.7 ps at SS, 24.9 ps at FF at most
+   * - ``bank-release-6``, ``walk-release-5``
+     - ``--release`` on the same run's partitions
+     - PASS, PASS
+     - nothing; record compared, equal to release 1.0.1's
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and
@@ -536,6 +555,10 @@ Records
   213a50c, not signed off on the clock report.
 - ``release_1.0.rst``: the record of release 1.0 on commit c9637ad,
   signed off at every level with every own check.
+- ``release_1.0.1.rst``: the record of release 1.0.1 on commit bce83f2,
+  the hand-off SDC comparison fixed and every layout equal to release 1.0.
+- ``release_1.1_run_1.rst``: the first clean run of release 1.1 on commit
+  2165b08, not signed off on the top's clock slew, with the cause and fix.
 - ``clock_routing.rst``: the top's clock routes, the estimate that balances
   them, and the partitions' clock chains set on the routed top.
 - ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
@@ -546,6 +569,8 @@ Pictures
 
 - ``img/release_1.0/``: the release run's routed top, its clock routes, and
   the routed bank and walk engine.
+- ``img/release_1.1_run_1/``: the routed top and its clock routes from the
+  first clean run of release 1.1.
 - ``img/rme_final.png``: the top after routing, clean run.
 - ``img/rme_floorplan.png``: the top's partitions and their straps, clean run.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions

@@ -19,16 +19,21 @@ with `-k` every sign-off run behind it was skipped. Release 1.0's own clean
 run passed it by the order its processes happened to write. Release 1.0.1
 compares the constraints as sets of commands and changes nothing else.
 
-The main branch also holds release 1.1's change of the top's test interface,
-which is not signed off yet: eight scan chains instead of two, one for each
-bank, one for the walk engine, two for the top's `clk` registers split by
-location and one for its `clk_lite` registers, each with its own
-`scan_in`/`scan_out` pair and with `scan_out` held at 0 in function mode.
-The longest chain falls from 33,172 stages to 6,332. The change is checked
-through the top's placement (CI, the scan shift check on the placed top,
-the four-state reset check and gate-level simulation on the placed
-netlist); its clean run and release record are still to come. The
-partitions are not changed by it.
+The main branch also holds release 1.1's change of the top's test
+interface, which is not signed off yet: eight scan chains instead of two,
+one for each bank, one for the walk engine, two for the top's `clk`
+registers split by location and one for its `clk_lite` registers, each with
+its own `scan_in`/`scan_out` pair and with `scan_out` held at 0 in function
+mode. The longest chain falls from 33,172 stages to 6,332. Its first clean
+run on commit 2165b08 (`runs/release_1.1_run_1.rst`) gave SIGNOFF PASS at
+both partitions, whose layouts equal release 1.0.1's, and every own check
+passed, with all eight chains at their expected lengths. The top failed
+sign-off on one item: one `clk_lite` register, placed 65.6 um from its clock
+leaf, saw 64.0 ps of clock slew at TT against 60 ps (`top-signoff-13`).
+The flow kept only `clk` registers within reach of their leaf; commit
+07ccf5b extends that to the `clk_lite` tree and was checked through the
+top's clock tree stage. The clean run is to be repeated from an empty
+build folder on that commit.
 
 Elbert-RME is the sub-page remap engine of a CXL memory expander that keeps
 its data in NAND flash behind a DRAM tier. Every 64-byte host request enters
@@ -51,7 +56,7 @@ macros.
 
 Release 1.0.1 was built by one `make -j3 -k signoff PARTITION_THREADS=7
 TOP_THREADS=7` from a fresh clone of commit bce83f2 and an empty build
-folder, in TOTAL_MIN minutes. It built every level from synthesis to GDS, ran
+folder, in 305 minutes. It built every level from synthesis to GDS, ran
 `signoff run` in both modes at SS, TT and FF with extracted parasitics, and
 then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-11`),
 `rme_walk` (`walk-signoff-10`) and `rme` (`top-signoff-12`), and our own
@@ -212,6 +217,14 @@ Seen in the builds and left for a later release:
 - In releases 1.0 and 1.0.1 the top's registers on `clk` form one scan
   chain with the partitions' chains, 33,172 flip-flops long. Release 1.1,
   on the main branch, splits it into seven chains of at most 6,332 stages.
+  Its first clean run failed the top's clock slew at one `clk_lite`
+  register (64.0 ps at TT against 60 ps); the fix, commit 07ccf5b, has not
+  been through routing and sign-off yet (`runs/release_1.1_run_1.rst`).
+- The specification gives every valid and ready output at its reset level
+  by the fourth `clk` edge with `rst_n` low. The four-state reset check
+  asserts that edge for the readies only, and the valids only by the end of
+  the reset. A probe of the same simulation saw every valid and ready
+  output, the `ctl_` outputs included, at 0 from the fourth edge.
 - The slot south of the request band between the lower banks (162.8 x
   88.6 um) holds no partition, and 1.8% of its area holds top cells.
 - Hold at FF on the top's delay line has 3.4 ps of margin
