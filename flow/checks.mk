@@ -72,29 +72,30 @@ reset-x:
 	@$(CHECKS_ENV) $(CHECKS_ROOT)/flow/checks/reset_x.sh
 
 # Each spoiled copy of the RTL must fail, on the outputs that it spoils: the
-# reset of ctl_bvalid removed, and the scan tail registers loading at every
-# edge without reset, which lets the partitions' unknown scan_out through
+# reset of ctl_bvalid removed; the scan tail registers loading at every
+# edge without reset, which lets the partitions' unknown scan_out through;
+# media_req_valid reaching its reset level on the fifth clk edge of rst_n;
+# and ctl_bvalid reaching it on the second clk_lite edge of ctl_aresetn
+# alone. The last two are still low at the end of their reset.
+RESET_SELFTEST_CASES = \
+  'lost_reset|^RESET FAIL ctl_bvalid|the lost reset' \
+  'scan_tail|^RESET FAIL scan_out\[[0-4]\] is x|a scan tail register without reset' \
+  'late_valid|^RESET FAIL media_req_valid is x in reset, 4 clk edges|media_req_valid reset on the fifth edge' \
+  'late_ctl|^RESET FAIL ctl_bvalid is x in reset, 0 clk edges after rst_n fell, 1 clk_lite edges|ctl_bvalid reset on the second clk_lite edge'
 reset-x-selftest:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(CHECKS_ENV) RESET_PATCH=$(CHECKS_ROOT)/tests/cases/reset_x_lost_reset.sed $(CHECKS_ROOT)/flow/checks/reset_x.sh \
-	  > $(CHECKS_BUILD)/reset_x_selftest.log; \
-	status=$$?; \
-	cat $(CHECKS_BUILD)/reset_x_selftest.log; \
-	$(CHECKS_ENV) RESET_PATCH=$(CHECKS_ROOT)/tests/cases/reset_x_scan_tail.sed $(CHECKS_ROOT)/flow/checks/reset_x.sh \
-	  > $(CHECKS_BUILD)/reset_x_selftest_scan.log; \
-	scan_status=$$?; \
-	cat $(CHECKS_BUILD)/reset_x_selftest_scan.log; \
-	result=0; \
-	if [ $$status -eq 1 ] && grep -q '^RESET FAIL ctl_bvalid' $(CHECKS_BUILD)/reset_x_selftest.log; then \
-	  echo "reset-x-selftest: the lost reset is caught, PASS"; \
-	else \
-	  echo "reset-x-selftest: the lost reset is not caught (status $$status), FAIL"; \
-	  result=1; \
-	fi; \
-	if [ $$scan_status -eq 1 ] && grep -q '^RESET FAIL scan_out\[[0-4]\] is x' $(CHECKS_BUILD)/reset_x_selftest_scan.log; then \
-	  echo "reset-x-selftest: the scan tail registers without reset are caught, PASS"; \
-	else \
-	  echo "reset-x-selftest: the scan tail registers without reset are not caught (status $$scan_status), FAIL"; \
-	  result=1; \
-	fi; \
+	@result=0; \
+	for case in $(RESET_SELFTEST_CASES); do \
+	  name=$${case%%|*}; rest=$${case#*|}; pattern=$${rest%%|*}; what=$${rest#*|}; \
+	  log=$(CHECKS_BUILD)/reset_x_selftest_$$name.log; \
+	  $(CHECKS_ENV) RESET_PATCH=$(CHECKS_ROOT)/tests/cases/reset_x_$$name.sed $(CHECKS_ROOT)/flow/checks/reset_x.sh > $$log; \
+	  status=$$?; \
+	  cat $$log; \
+	  if [ $$status -eq 1 ] && grep -q "$$pattern" $$log $(CHECKS_BUILD)/reset_x_$$name/*.log; then \
+	    echo "reset-x-selftest: $$what is caught, PASS"; \
+	  else \
+	    echo "reset-x-selftest: $$what is not caught (status $$status), FAIL"; \
+	    result=1; \
+	  fi; \
+	done; \
 	exit $$result

@@ -471,6 +471,15 @@ therefore estimates.
      - ``--release`` on the same run's partitions
      - PASS, PASS
      - nothing; record compared, equal to release 1.0.1's
+   * - ``reset-x-1``
+     - ``make reset-x reset-x-selftest`` with the reset check that asserts
+       every valid, ready and interrupt output at its reset level from the
+       fourth ``clk`` edge of ``rst_n`` and the first ``clk_lite`` edge of
+       ``ctl_aresetn``, on release 1.1's RTL
+     - PASS
+     - nothing. Every output at 0 from those edges in all four reset
+       cases; the self-test's four spoiled inputs fail, the two late
+       resets on that assertion alone (with the earlier check they pass)
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and

@@ -3,7 +3,7 @@
 module reset_x_tb;
   import rme_pkg::*;
 
-  // Minimum lengths of the resets, the clk edges from rst_n to a ready's
+  // Minimum lengths of the resets, the clk edges from rst_n to an output's
   // register through the reset stages, and the cycles watched afterwards
   localparam int RST_CYCLES = 8;
   localparam int LITE_EDGES = 2;
@@ -163,9 +163,8 @@ module reset_x_tb;
     force dut.u_walk.scan_out = 1'bx;
   end
 
-  // Counted outputs. The masks mark the readies and the outputs that each
-  // reset holds low. lite_phase is held high by rst_n and checked apart.
-  localparam logic [CONTROLS-1:0] READIES     = 17'h02E91;
+  // Counted outputs. The masks mark the outputs that each reset holds low.
+  // lite_phase is held high by rst_n and checked apart.
   localparam logic [CONTROLS-1:0] HELD_BY_RST = 17'h0FFFF;
   localparam logic [CONTROLS-1:0] HELD_BY_CTL = 17'h0FC00;
 
@@ -218,15 +217,20 @@ module reset_x_tb;
       lite_reset_edges <= lite_reset_edges + 1;
   end
 
-  // No ready in a reset's reach is high once the reset has reached it: at
-  // once for ctl_aresetn, which resets the control domain directly, and
-  // through the reset stages and the ready's own register for rst_n
+  // Every output that a reset holds low is 0 once the reset has reached
+  // it, as the "Resets" section of the Elbert-RME specification gives: by the first
+  // clk_lite edge for ctl_aresetn, which resets the control domain
+  // directly, and by the fourth clk edge for rst_n, through the three reset
+  // stages and the output's own register. Unknown counts as a miss.
+  int reach_findings = 0;
   always @(negedge clk) begin
     for (int i = 0; i < CONTROLS; i++) begin
-      if (READIES[i] && controls[i] === 1'b1 &&
+      if (controls[i] !== 1'b0 &&
           ((rst_edges >= RST_REACH && HELD_BY_RST[i]) || (lite_reset_edges >= 1 && HELD_BY_CTL[i]))) begin
-        $display("RESET FAIL %s high in reset, %0d edges after rst_n fell", name(i), rst_edges);
-        failures++;
+        if (reach_findings < 10)
+          $display("RESET FAIL %s is %b in reset, %0d clk edges after rst_n fell, %0d clk_lite edges after ctl_aresetn fell",
+                   name(i), controls[i], rst_edges, lite_reset_edges);
+        reach_findings++;
       end
     end
   end
@@ -424,7 +428,7 @@ module reset_x_tb;
       failures++;
     end
 
-    failures += unknown + scan_findings;
+    failures += unknown + scan_findings + reach_findings;
     $display("RESET READY host_req_ready high %0d cycles after the release", ready_cycle);
     if (failures == 0)
       $display("RESET PASS %s", scenario);

@@ -221,10 +221,14 @@ Seen in the builds and left for a later release:
   register (64.0 ps at TT against 60 ps); the fix, commit 07ccf5b, has not
   been through routing and sign-off yet (`runs/release_1.1_run_1.rst`).
 - The specification gives every valid and ready output at its reset level
-  by the fourth `clk` edge with `rst_n` low. The four-state reset check
-  asserts that edge for the readies only, and the valids only by the end of
-  the reset. A probe of the same simulation saw every valid and ready
-  output, the `ctl_` outputs included, at 0 from the fourth edge.
+  by the fourth `clk` edge with `rst_n` low, and for `ctl_aresetn` alone by
+  the first `clk_lite` edge. Up to commit b15f4b7, on which release 1.1's
+  clean runs ran, the four-state reset check asserted that edge for the
+  readies only, and the valids only by the end of the reset. It now asserts it for every valid,
+  ready and interrupt output, unknown counting as a miss, and its
+  self-test fails on a `media_req_valid` reset one `clk` stage late and a
+  `ctl_bvalid` reset one `clk_lite` stage late (run `reset-x-1`, on the
+  RTL of release 1.1).
 - The slot south of the request band between the lower banks (162.8 x
   88.6 um) holds no partition, and 1.8% of its area holds top cells.
 - Hold at FF on the top's delay line has 3.4 ps of margin
