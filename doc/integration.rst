@@ -17,19 +17,21 @@ Elbert-RME specification.
 
 These notes describe release 1.1, which changes only the scan chains of the
 top (see "Scan"), and the partitions are built as released. The measured
-figures below come from release 1.0, built from commit c9637ad by one
+figures below come from release 1.1, built from commit b15f4b7 by one
 ``make signoff`` from a clean checkout, and name their runs. The sign-off
-passed at every level (``bank-signoff-10``, ``walk-signoff-9`` and
-``top-signoff-11``), and so did the release runs on the same databases
-(``bank-release-4``, ``walk-release-3`` and ``top-release-3``), which give
+passed at every level (``bank-signoff-13``, ``walk-signoff-12`` and
+``top-signoff-14``), and so did the release runs on the same databases
+(``bank-release-7``, ``walk-release-6`` and ``top-release-5``), which give
 the same figures as the sign-off runs wherever these notes quote one. Our
-own checks in that build are run ``own-7``, and all of them passed, the
-clock report at every partition boundary included.
+own checks in that build are run ``own-10``, and all of them passed, the
+clock report at every partition boundary included. The partitions'
+figures are those of release 1.0 (``bank-signoff-10``, ``walk-signoff-9``),
+whose layouts they repeat.
 
 Outline and pins
 ----------------
 
-The die is 480 x 240 um (``top-signoff-11``), with the core at 0.216 to
+The die is 480 x 240 um (``top-signoff-14``), with the core at 0.216 to
 479.784 um by 0.27 to 239.49 um. The banks sit in two rows above and below
 a request band along the horizontal centre line, and the walk engine sits
 on the north edge between the two upper banks.
@@ -129,25 +131,27 @@ the chip's tree must be balanced to the ``clk`` pin with it. The figures
 below have a ``BUFx4_ASAP7_75t_R`` driving the pin, as in both modes of the
 sign-off.
 
-.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-11``)
+.. list-table:: Mean clock arrival from the ``clk`` pin (``top-signoff-14``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_lite``
    * - SS
-     - 436.0 ps
-     - 459.1 ps
+     - 422.1 ps
+     - 431.1 ps
    * - TT
-     - 336.7 ps
-     - 348.5 ps
+     - 324.8 ps
+     - 324.9 ps
    * - FF
-     - 281.3 ps
-     - 286.9 ps
+     - 270.8 ps
+     - 266.7 ps
 
-At SS every port register is within 13.1 ps of that mean on ``clk`` (1,902
-registers) and within 21.3 ps on ``clk_lite`` (203 registers), in
-``top-signoff-11``.
+At SS every port register is within 18.3 ps of that mean on ``clk`` (1,916
+registers) and within 22.8 ps on ``clk_lite`` (204 registers), in
+``top-signoff-14``. Release 1.0's means were 436.0 and 459.1 ps at SS,
+336.7 and 348.5 ps at TT and 281.3 and 286.9 ps at FF, so a chip tree
+balanced to release 1.0 must be balanced again.
 
 Resets
 ------
@@ -262,7 +266,7 @@ to the top's gives an upper bound for the block.
      - 1.2%
      - 0.91%
      - 0.79%
-     - ``top-signoff-11``
+     - ``top-signoff-14``
    * - bank, inside
      - 0.8%
      - 0.79%
@@ -277,15 +281,15 @@ to the top's gives an upper bound for the block.
      - 2%
      - 1.70%
      - 1.48%
-     - ``top-signoff-11``, ``bank-signoff-10``, ``walk-signoff-9``
+     - ``top-signoff-14``, ``bank-signoff-10``, ``walk-signoff-9``
    * - left to the chip of the 2%
      -
      - 0.30%
      - 0.52%
-     - ``top-signoff-11``, ``bank-signoff-10``, ``walk-signoff-9``
+     - ``top-signoff-14``, ``bank-signoff-10``, ``walk-signoff-9``
 
-The block draws 160.2 mW at SS on the testbench's workload
-(``top-signoff-11``), an estimate (see "Estimates").
+The block draws 161.5 mW at SS on the testbench's workload
+(``top-signoff-14``), an estimate (see "Estimates").
 
 Scan
 ----
@@ -296,7 +300,7 @@ chain enters through a head register of the top and leaves through a tail
 register, which add two stages to the flip-flops that the chain holds. The
 specification's "Scan chains" section describes them.
 
-.. list-table:: Scan chains, stage counts as measured in run ``own-9``
+.. list-table:: Scan chains, stage counts as measured in run ``own-10``
    :header-rows: 1
 
    * - chain
@@ -342,7 +346,7 @@ count. For chains 0 to 4 that is the partition's chain as released plus the
 head and tail registers. The top stitches chains 5 and 6 itself and splits
 its 7,606 ``clk`` flip-flops between them by location, and the check takes
 their expected counts from the top's stitching report. In the first clean
-run of release 1.1 (run ``own-9``) every chain measured its expected count,
+run of release 1.1 (run ``own-10``, as in the first, ``own-9``) every chain measured its expected count,
 as the table gives.
 
 All chains shift together, and the longest, the walk engine's with 6,332
@@ -373,17 +377,20 @@ Port budgets
 The budget of each port, the driver and load that it assumes, and the share
 left inside the block are given in the "Port timing" section of Elbert-RME
 interface. The budgets count from the mean clock arrival at the port registers
-that "Clocks" gives above. In ``top-signoff-11`` all ports met their budgets at
+that "Clocks" gives above. In ``top-signoff-14`` all ports met their budgets at
 SS, TT and FF, and the worst port paths are below. The top's worst setup path
 starts at ``media_merge_ready``. The hold margin on inputs at FF is only
-12.7 ps on the ``media_`` inputs and 15.2 ps on the host inputs, so the
-neighbours' registers must not be clocked ahead of the reference edge by
-more than that.
+3.0 ps on the host inputs, into the entry stage's registers, and 14.8 ps on
+the ``dram_`` inputs, so the neighbours' registers must not be clocked
+ahead of the reference edge by more than that. In release 1.0 the host
+inputs had 15.2 ps and the ``media_`` inputs 12.7 ps.
 
-.. list-table:: Worst port paths in ``func`` (``top-signoff-11``; the input
-   hold rows from an OpenSTA session on the same database, SPEF and SDC,
-   with ``report_checks -path_delay min -from`` each interface's inputs,
-   which gives sign-off's setup figures at SS to the printed digit)
+.. list-table:: Worst port paths in ``func`` (``top-signoff-14``; the hold
+   rows from the script of ``make top-port-hold`` on the same database,
+   SPEF and SDC, run ``port-hold-1``, an OpenSTA session with
+   ``report_checks -path_delay min -from`` each interface's inputs, which
+   gives sign-off's worst hold at FF and its worst output hold to the
+   printed digit)
    :header-rows: 1
 
    * - check
@@ -392,28 +399,28 @@ more than that.
      - path
    * - input setup
      - SS
-     - +42.0 ps
+     - +30.7 ps
      - ``media_merge_ready`` into the merge queue
    * - output setup
      - SS
-     - +41.9 ps
-     - admission register to ``host_req_ready``
-   * - input hold, ``media_`` inputs
-     - FF
-     - +12.7 ps
-     - into ``u_admission.credit_east``
+     - +58.4 ps
+     - completion queue register to ``media_cpl_tag[8]``
    * - input hold, ``host_req_`` inputs
      - FF
-     - +15.2 ps
-     - into the entry register ``u_entry.e0_page[15]``
+     - +3.0 ps
+     - ``host_req_addr[27]`` into the entry register ``u_entry.e0_page[15]``
+   * - input hold, ``media_`` inputs
+     - FF
+     - +24.3 ps
+     - into ``u_merge_done.mdone_flash_page[10]``
    * - input hold, ``dram_`` and ``ctl_`` inputs
      - FF
-     - +19.1 ps and +30.6 ps
-     - into the walk engine's ``dram_rid[1]`` and ``u_control.w_strb[1]``
+     - +14.8 ps and +27.2 ps
+     - into the walk engine's ``dram_rid[1]`` and ``u_control.w_data[30]``
    * - output hold
      - FF
-     - +46.3 ps
-     - exit register to ``media_req_data[47]``
+     - +45.7 ps
+     - the tail register of chain 4 to ``scan_out[4]``
 
 The flow's SDC sets the budgets with ``at_mean_arrival``, one of the
 procedures that the sign-off tool installs (``/opt/signoff/sdc.tcl``), and a
@@ -430,9 +437,9 @@ fixed figure for each macro. Every figure that depends on them is an estimate:
 
 * setup and hold on paths that start or end at a macro, in the bank
   (``bank-signoff-10``), the walk engine (``walk-signoff-9``) and flat timing
-  across the levels (``own-7``), where the macro delays carry a 10% derate
+  across the levels (``own-10``), where the macro delays carry a 10% derate
   either way,
-* the block's power, 160.2 mW at SS (``top-signoff-11``), with the 14 macros
+* the block's power, 161.5 mW at SS (``top-signoff-14``), with the 14 macros
   counted at 69.2 mW, which is 45.2 mW from their Liberty views and the
   specification's fixed 24 mW (``bank-signoff-10``, ``walk-signoff-9``),
 * the static IR drop of each level in the table above, which that power

@@ -244,6 +244,19 @@ top-report:
 	done
 	cat $(TOP_WORK)/report_$(TOP_STAGE)/summary_*.txt
 
+# Worst hold at FF from each interface's inputs and to the outputs, on the
+# final top with sign-off's FF SPEF, so after make signoff
+TOP_PORT_HOLD_SPEF ?= $(TOP_ROOT)/build/signoff/rme/parasitics/FF.spef
+.PHONY: top-port-hold
+top-port-hold:
+	@[ -f $(TOP_PORT_HOLD_SPEF) ] || { echo "top-port-hold: no $(TOP_PORT_HOLD_SPEF), run make signoff first"; exit 1; }
+	$(TOP_ORFS) vars > /dev/null
+	cd $(FLOW_HOME) && . $(TOP_WORK)/objects/asap7/rme/base/vars.sh && \
+	  RME_ROOT=$(TOP_ROOT) RME_SPEF=$(TOP_PORT_HOLD_SPEF) \
+	  openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_ROOT)/flow/rme/port_hold.tcl \
+	  > $(TOP_WORK)/port_hold.log 2>&1 || { tail -3 $(TOP_WORK)/port_hold.log; exit 1; }; \
+	grep '^PORT HOLD' $(TOP_WORK)/port_hold.log
+
 top-place-report: top-place
 	$(MAKE) --no-print-directory top-report TOP_STAGE=place
 
