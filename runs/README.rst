@@ -471,6 +471,31 @@ therefore estimates.
      - ``--release`` on the same run's partitions
      - PASS, PASS
      - nothing; record compared, equal to release 1.0.1's
+   * - ``bank-signoff-13``, ``walk-signoff-12``, ``top-signoff-14``
+     - every level, the release run of release 1.1: ``make signoff`` from
+       an empty build folder on commit b15f4b7 (``release_1.1.rst``)
+     - PASS, PASS, PASS
+     - nothing. The partitions equal release 1.0.1. Top setup +30.7 ps at
+       SS, hold +3.0 ps at FF, clock slew 29.2 ps at TT, port skew 18.3 ps,
+       power 161.5 mW
+   * - ``own-10``
+     - our own checks in the same run
+     - PASS
+     - nothing. Eight chains at their expected lengths (4,811 x4, 6,332,
+       3,805 x2, 232); flat timing func SS +8.6 ps setup, func FF +7.3 ps
+       hold; clock report 28.7 ps at SS, 23.7 ps at FF at most
+   * - ``bank-release-7``, ``walk-release-6``, ``top-release-5``
+     - ``--release`` on the same run's databases
+     - PASS, PASS, PASS
+     - nothing; record compared. Mutants and coverage by each level's own
+       testbench as in release 1.0
+   * - ``port-hold-1``
+     - ``flow/rme/port_hold.tcl`` (``make top-port-hold``) on the release
+       run's final top with sign-off's FF SPEF
+     - report
+     - worst hold at FF from the ``host_req_``, ``media_``, ``dram_`` and
+       ``ctl_`` inputs +3.0, +24.3, +14.8 and +27.2 ps, to the outputs
+       +45.7 ps; the worst of all equals ``top-signoff-14``'s +3.0 ps
    * - ``reset-x-1``
      - ``make reset-x reset-x-selftest`` with the reset check that asserts
        every valid, ready and interrupt output at its reset level from the
@@ -568,6 +593,8 @@ Records
   the hand-off SDC comparison fixed and every layout equal to release 1.0.
 - ``release_1.1_run_1.rst``: the first clean run of release 1.1 on commit
   2165b08, not signed off on the top's clock slew, with the cause and fix.
+- ``release_1.1.rst``: the record of release 1.1 on commit b15f4b7, eight
+  scan chains, signed off at every level with every own check.
 - ``clock_routing.rst``: the top's clock routes, the estimate that balances
   them, and the partitions' clock chains set on the routed top.
 - ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
@@ -580,6 +607,8 @@ Pictures
   the routed bank and walk engine.
 - ``img/release_1.1_run_1/``: the routed top and its clock routes from the
   first clean run of release 1.1.
+- ``img/release_1.1/``: the routed top and its clock routes from the release
+  run of release 1.1 (the partitions' pictures are those of release 1.0).
 - ``img/rme_final.png``: the top after routing, clean run.
 - ``img/rme_floorplan.png``: the top's partitions and their straps, clean run.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions

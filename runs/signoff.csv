@@ -1,21 +1,21 @@
 name,figure,value
 rme,bench_hit_gbytes_per_s,64
-rme,bench_hit_window_end_ns,6842.5
-rme,bench_hit_window_start_ns,2834.5
+rme,bench_hit_window_end_ns,6823.5
+rme,bench_hit_window_start_ns,2815.5
 rme,bench_latency_cycles,8
-rme,cell_area_um2,5522.52
+rme,cell_area_um2,5523.78
 rme,core_area_um2,114711
 rme,die_area_um2,115200
 rme,excepted_endpoints,5
 rme,exceptions,3
-rme,hold_slack_ns,0.00336
+rme,hold_slack_ns,0.002999
 rme,latency_spread_cycles,0
 rme,period_ns,1
-rme,power_mw,160.178
-rme,setup_slack_ns,0.041851
-rme,synth_cells,20988
-rme,timed_endpoints,36555
-rme,wire_length_um,680981
+rme,power_mw,161.457
+rme,setup_slack_ns,0.030665
+rme,synth_cells,21032
+rme,timed_endpoints,36599
+rme,wire_length_um,652904
 rme_bank,bench_changes,27
 rme_bank,bench_dram_target_percent,15
 rme_bank,bench_input_toggles_per_cycle,26.83

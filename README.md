@@ -1,39 +1,31 @@
 # Elbert-RME
 
-**Release 1.0.1, commit bce83f2, is signed off.** One clean
+**Release 1.1, commit b15f4b7, is signed off.** One clean
 `make -j3 -k signoff PARTITION_THREADS=7 TOP_THREADS=7` on that commit gave
-SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-11`,
-`walk-signoff-10`, `top-signoff-12`), every own check passed (`own-8`), and
-`signoff run --release` passed at every level (`bank-release-5`,
-`walk-release-4`, `top-release-4`). Its layouts are release 1.0's, picture
-for picture and figure for figure. The record is `runs/release_1.0.1.rst`.
+SIGNOFF PASS at `rme_bank`, `rme_walk` and `rme` (runs `bank-signoff-13`,
+`walk-signoff-12`, `top-signoff-14`), every own check passed (`own-10`), and
+`signoff run --release` passed at every level (`bank-release-7`,
+`walk-release-6`, `top-release-5`). The record is `runs/release_1.1.rst`.
 
-Release 1.0 (commit c9637ad, `runs/release_1.0.rst`) is the same design,
-but its clean run cannot be relied on to finish on another machine. Before
-each level's sign-off the build checks that the timer holds the resolved
-hand-off SDC as it holds the project's. In release 1.0 that check compared
-the two files written by `write_sdc` line by line, and `write_sdc` writes
-the per-macro derates of a partition in an order that changes from one
-process to the next. So the check failed at random on both partitions, and
-with `-k` every sign-off run behind it was skipped. Release 1.0's own clean
-run passed it by the order its processes happened to write. Release 1.0.1
-compares the constraints as sets of commands and changes nothing else.
-
-The main branch also holds release 1.1's change of the top's test
-interface, which is not signed off yet: eight scan chains instead of two,
-one for each bank, one for the walk engine, two for the top's `clk`
+Release 1.1 changes the top's test interface: eight scan chains instead of
+two, one for each bank, one for the walk engine, two for the top's `clk`
 registers split by location and one for its `clk_lite` registers, each with
 its own `scan_in`/`scan_out` pair and with `scan_out` held at 0 in function
-mode. The longest chain falls from 33,172 stages to 6,332. Its first clean
-run on commit 2165b08 (`runs/release_1.1_run_1.rst`) gave SIGNOFF PASS at
-both partitions, whose layouts equal release 1.0.1's, and every own check
-passed, with all eight chains at their expected lengths. The top failed
-sign-off on one item: one `clk_lite` register, placed 65.6 um from its clock
-leaf, saw 64.0 ps of clock slew at TT against 60 ps (`top-signoff-13`).
-The flow kept only `clk` registers within reach of their leaf; commit
-07ccf5b extends that to the `clk_lite` tree and was checked through the
-top's clock tree stage. The clean run is to be repeated from an empty
-build folder on that commit.
+mode. The longest chain falls from 33,172 stages to 6,332. The partitions
+are release 1.0.1's: their layouts, abstracts, timing views and netlists
+have the same sha256, and their pictures and sign-off figures are the same.
+Its first clean run, on commit 2165b08, missed the top's clock slew at one
+`clk_lite` register placed 65.6 um from its clock leaf (64.0 ps at TT
+against 60 ps, `runs/release_1.1_run_1.rst`); commit 07ccf5b keeps the
+`clk_lite` registers within reach of their leaf as the `clk` registers
+were, and the second clean run is the release.
+
+The earlier releases: 1.0.1, commit bce83f2 (`runs/release_1.0.1.rst`), is
+release 1.0's design with the hand-off SDC comparison made independent of
+the order in which `write_sdc` writes a partition's derates, which in
+release 1.0 could fail a clean run on another machine at random; 1.0,
+commit c9637ad (`runs/release_1.0.rst`), was the first signed-off release.
+Both have the two chains of release 1.0.
 
 Elbert-RME is the sub-page remap engine of a CXL memory expander that keeps
 its data in NAND flash behind a DRAM tier. Every 64-byte host request enters
@@ -54,42 +46,41 @@ macros.
 
 ## Status
 
-Release 1.0.1 was built by one `make -j3 -k signoff PARTITION_THREADS=7
-TOP_THREADS=7` from a fresh clone of commit bce83f2 and an empty build
-folder, in 305 minutes. It built every level from synthesis to GDS, ran
+Release 1.1 was built by one `make -j3 -k signoff PARTITION_THREADS=7
+TOP_THREADS=7` from a fresh clone of commit b15f4b7 and an empty build
+folder, in 218 minutes. It built every level from synthesis to GDS, ran
 `signoff run` in both modes at SS, TT and FF with extracted parasitics, and
-then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-11`),
-`rme_walk` (`walk-signoff-10`) and `rme` (`top-signoff-12`), and our own
-checks (`own-8`: scan shift, the four-state reset, flat timing, the clock
-report and the layout figures) all pass. `signoff run --release` passed at
-every level on the same databases (`bank-release-5`, `walk-release-4`,
-`top-release-4`), and `make handoff` built the hand-off views from them.
-Every sign-off figure equals release 1.0's, and the routed pictures are the
-same files. `signoff/pending` holds no row.
+then our own checks. It gave SIGNOFF PASS at `rme_bank` (`bank-signoff-13`),
+`rme_walk` (`walk-signoff-12`) and `rme` (`top-signoff-14`), and our own
+checks (`own-10`: scan shift through all eight chains at their expected
+lengths, the four-state reset with every `scan_out` known and 0, flat
+timing, the clock report and the layout figures) all pass.
+`signoff run --release` passed at every level on the same databases
+(`bank-release-7`, `walk-release-6`, `top-release-5`), and `make handoff`
+built the hand-off views from them. `signoff/pending` holds no row.
 
 The top's clock trunks run on M6 and M7 at double spacing and are estimated
 at what extraction reads for them, and the routed ECO sets a partition's
 clock chain against the clock report where a boundary stands above 40 ps
-(`runs/clock_routing.rst`). Every partition boundary stands at 33.9 ps or
-less at SS and 28.8 ps or less at FF. Release candidate 2 (commit 213a50c),
-which missed that report on the walk engine's boundary, is recorded in
-`runs/release_candidate_2.rst`.
+(`runs/clock_routing.rst`). Every partition boundary stands at 28.7 ps or
+less at SS and 23.7 ps or less at FF. Against release 1.0 the top's setup
+slack at SS fell from +42.0 to +30.7 ps and its power rose by 0.8%, with
+their causes in the release record.
 
 ## Targets and results
 
-Every figure comes from release 1.0's run on commit c9637ad: sign-off runs
-`bank-signoff-10`, `walk-signoff-9` and `top-signoff-11`, the release runs
-`bank-release-4`, `walk-release-3` and `top-release-3`, and our own checks
-in run `own-7`. Release 1.0.1's runs (`bank-signoff-11`, `walk-signoff-10`,
-`top-signoff-12`, `own-8` and the release runs) gave the same figures. The fence-lift figures come from the testbench runs that
-their row names.
+Every figure comes from release 1.1's run on commit b15f4b7: sign-off runs
+`bank-signoff-13`, `walk-signoff-12` and `top-signoff-14`, the release runs
+`bank-release-7`, `walk-release-6` and `top-release-5`, and our own checks
+in run `own-10`. The partitions' figures equal release 1.0's and 1.0.1's.
+The fence-lift figures come from the testbench runs that their row names.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup at SS: bank +127.2 ps, walk engine +8.5 ps, top +41.9 ps. Hold at FF: bank +13.1 ps, walk engine +14.8 ps, top +3.4 ps | sign-off `slack` |
-| flat timing across the levels with extracted parasitics | func SS setup +8.6 ps and hold +26.7 ps, func FF setup +214.1 ps and hold +3.4 ps; shift passes at SS and FF | `make flat-timing` |
-| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level. Port skew at SS: bank 5.2 ps, walk engine 15.5 ps, top 13.1 ps | sign-off `clocks` |
-| skew across the partition boundaries (our bar, the port skew's 50 ps) | 33.9 ps at SS and 28.8 ps at FF at most (bank 2); walk engine 24.3 and 18.7 ps | `make clock-report` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup at SS: bank +127.2 ps, walk engine +8.5 ps, top +30.7 ps. Hold at FF: bank +13.1 ps, walk engine +14.8 ps, top +3.0 ps | sign-off `slack` |
+| flat timing across the levels with extracted parasitics | func SS setup +8.6 ps and hold +26.9 ps, func FF setup +212.5 ps and hold +7.3 ps; shift passes at SS and FF | `make flat-timing` |
+| port budgets (west 450 ps, east 400 ps, AXI4 550 ps, AXI4-Lite 1.0 ns) and port skew | met at every level. Port skew at SS: bank 5.2 ps, walk engine 15.5 ps, top 18.3 ps | sign-off `clocks` |
+| skew across the partition boundaries (our bar, the port skew's 50 ps) | 28.7 ps at SS and 23.7 ps at FF at most (bank 0); walk engine 22.9 and 18.5 ps | `make clock-report` |
 | one request per cycle on hits, 64 GB/s | 64.0 GB/s | testbench `+test=workload`, top |
 | fixed latency, at most 10 cycles, equal for every bank | 8 cycles in every run and every bank | testbench, top |
 | SLVT at most 25% of cells | bank 0.2%, walk engine 1.8%, top 0% | `make layout-figures` |
@@ -97,15 +88,15 @@ their row names.
 | plain channels at most 12 um | 8.16 um beside the walk engine | `make layout-figures` |
 | outline 2:1, die areas fixed at RTL freeze | 480 x 240 um (115,200 um2), bank 12,969 um2, walk engine 11,388 um2, all within their goals | sign-off `goals` |
 | static IR drop at most 2% per rail (0.8% partition, 1.2% top) | VDD / VSS: bank 0.787% / 0.387%, walk engine 0.459% / 0.684%, top 0.911% / 0.792% | sign-off `ir` |
-| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 29.9 ps at TT. Worst register or macro clock pin at SS and FF: bank 25.9 and 21.9 ps, walk engine 43.3 and 33.1 ps (a register file's clock pin), top 34.3 and 28.3 ps | sign-off `clocks`, `make clock-report` |
-| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.2578 ns | sign-off `electrical` |
+| clock slew at most 60 ps (TT) | bank 22.5 ps, walk engine 25.0 ps, top 29.2 ps at TT. Worst register or macro clock pin at SS and FF: bank 25.9 and 21.9 ps, walk engine 43.3 and 33.1 ps (a register file's clock pin), top 32.8 and 28.2 ps | sign-off `clocks`, `make clock-report` |
+| slew at most 0.32 ns | bank 0.2880 ns, walk engine 0.3013 ns, top 0.2532 ns | sign-off `electrical` |
 | DRC and LVS (no class beyond a stock block's) | pass at every level (markers only in the classes a stock block breaks too) | sign-off `drc`, `lvs` |
 | coverage 90% of lines and branches, by each level's own testbench | bank 100% and 100% (`rme_bank_tb`), walk engine 99.2% and 98.1% (`rme_walk_tb`), top 99.5% and 98.7% (`rme_tb`) | release runs |
 | mutants 26 of 30 and 14 of 20, by each level's own testbench | bank 28 and 19, walk engine 26 and 16, top 26 and 19 | release runs |
-| scan shift through every chain, four-state reset | pass at every level (4 chains: 4,809 per bank, 6,330 walk engine, 33,172 and 230 at the top). 17 control outputs known after every reset, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x` |
+| scan shift through every chain, four-state reset | pass at every level: eight chains at the top at their expected lengths, 4,811 through each bank, 6,332 through the walk engine, 3,805 and 3,805 through the top's `clk` registers and 232 on `clk_lite`. 17 control outputs and all eight `scan_out` known after every reset, `scan_out` 0, `host_req_ready` 260 to 262 cycles after | `make scan-shift reset-x` |
 | fence lifts within 1,200 cycles once DRAM answers | 153 cycles at depth 16 with DRAM answering in 2 to 6 cycles, 175 cycles with DRAM at 16 cycles | testbench cases `fence_lift_bank0` (`runs/fence_lift.rst`) and `fence_lift_bank0_dram16` (run `dr-bench-1`, `runs/dr_26_27.rst`) |
-| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 20,988 top at synthesis | sign-off `size` |
-| power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 160.2 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
+| cells (estimate 109,000) | 24,412 per bank, 33,936 walk engine, 21,032 top at synthesis | sign-off `size` |
+| power on each level's workload, SS | bank 27.07 mW (`rme_bank_tb`), walk engine 27.68 mW (`rme_walk_tb`), top 161.5 mW with each bank and the walk engine at its own run's figure | sign-off `power` |
 
 The latency of 8 cycles is counted from the clock edge that takes a request
 on `host_req_` to the edge that drives it on `media_req_`. Every figure that
@@ -122,13 +113,13 @@ commit. One change has been made since, for the failing case
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
-| die `rme` | 480 x 240 (2:1) | | 60.0% of the core, partitions included (release 1.0, final stage report) |
+| die `rme` | 480 x 240 (2:1) | | 60.0% of the core, partitions included (release 1.1, final stage report) |
 | core `rme` | 0.216 to 479.784 by 0.27 to 239.49 | | |
 | `rme_bank` (4) | 146.448 x 88.56 | (12.144, 150.93) R0, (321.384, 150.93) MY, (12.144, 0.27) MX, (321.384, 0.27) R180 | 55.1% |
 | `rme_walk` | 146.448 x 77.76 (71.28 at the freeze) | (166.752, 156.73) R0 | 55.7% |
 
 Utilization counts cells, taps and macros over the core on the final
-layouts (`make layout-figures`, run `own-7`).
+layouts (`make layout-figures`, run `own-10`).
 The walk engine's outline grew after the freeze, with no RTL change, to
 bring its utilization to the target (`runs/second_pass.rst`).
 
@@ -163,6 +154,7 @@ and Icarus Verilog as installed on the `chip` machine image.
 | `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks; the partitions build side by side, and their sign-off runs (4 threads each) beside the top's build |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
 | `make top-clock-report` | the clock report on the top's final layout at SS and FF, with its worst boundary (also run at the end of every top build) |
+| `make top-port-hold` | the worst hold at FF from each interface's inputs and to the outputs, on the final top with sign-off's SPEF (after `make signoff`) |
 | `make clock-leaves` | mean arrival of each level's register leaves by region on the tree's estimate, the global-route estimate and the final parasitics |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists with and without scan, SPEF and SDC of every level, the port budgets and the pin orders of every edge, with a manifest, in `build/handoff/` |
 | `make handoff-text` | only the text views (resolved SDC, port budgets, pin orders), which every sign-off run compares with the copies in `handoff/`; `make handoff-copy` refreshes those copies |
@@ -178,17 +170,20 @@ input and passes only if the check fails on it.
 
 ## Release
 
-Release 1.0.1 is commit bce83f2, recorded in `runs/release_1.0.1.rst` with
-its clean run, release runs, verdicts and the comparison with release 1.0.
-Release 1.0 is commit c9637ad, recorded in `runs/release_1.0.rst` with its
-clean run, release runs, verdicts by check, worst paths, clock report,
-layout pictures and hand-off manifest. The hand-off views (GDS, LEF,
-Liberty at SS, TT and FF, netlists, SPEF, SDC, port budgets and pin orders,
-with a manifest) are built in `build/handoff/` by `make handoff`, and the
-text views are committed under `handoff/`, equal to the built ones. The
-earlier records are release candidate 2 on commit 213a50c, not signed off on
-our clock report (`runs/release_candidate_2.rst`), and release candidate 1
-on commit 8a7ba0e, not signed off (`runs/release_candidate_1.rst`).
+Release 1.1 is commit b15f4b7, recorded in `runs/release_1.1.rst` with its
+clean run, release runs, verdicts by check, worst paths, clock report, hold
+buffers by stage, scan chains, layout pictures, the comparison of the
+partitions with release 1.0.1 and of the top with release 1.0, and the
+hand-off manifest. Its first clean run, which missed, is
+`runs/release_1.1_run_1.rst`. Release 1.0.1 is commit bce83f2
+(`runs/release_1.0.1.rst`) and release 1.0 is commit c9637ad
+(`runs/release_1.0.rst`). The hand-off views (GDS, LEF, Liberty at SS, TT
+and FF, netlists, SPEF, SDC, port budgets and pin orders, with a manifest)
+are built in `build/handoff/` by `make handoff`, and the text views are
+committed under `handoff/`, equal to the built ones. The earlier records
+are release candidate 2 on commit 213a50c, not signed off on our clock
+report (`runs/release_candidate_2.rst`), and release candidate 1 on commit
+8a7ba0e, not signed off (`runs/release_candidate_1.rst`).
 
 ## Documents
 
@@ -208,37 +203,38 @@ on commit 8a7ba0e, not signed off (`runs/release_candidate_1.rst`).
 
 Seen in the builds and left for a later release:
 
-- The top repairs hold with 9,270 buffers in release 1.0 (8,845 after its
-  clock tree, 4 on the `clk_lite` crossings and 421 after global route;
-  9,807 in release candidate 2), against 7,837 flip-flops of its own. The
-  repair works to a 20 ps margin over the 8 ps hold uncertainty, with
-  `scan_en` free so that shift paths are repaired too
-  (`runs/top_cts_hold.rst`).
-- In releases 1.0 and 1.0.1 the top's registers on `clk` form one scan
-  chain with the partitions' chains, 33,172 flip-flops long. Release 1.1,
-  on the main branch, splits it into seven chains of at most 6,332 stages.
-  Its first clean run failed the top's clock slew at one `clk_lite`
-  register (64.0 ps at TT against 60 ps); the fix, commit 07ccf5b, has not
-  been through routing and sign-off yet (`runs/release_1.1_run_1.rst`).
-- The specification gives every valid and ready output at its reset level
-  by the fourth `clk` edge with `rst_n` low, and for `ctl_aresetn` alone by
-  the first `clk_lite` edge. Up to commit b15f4b7, on which release 1.1's
-  clean runs ran, the four-state reset check asserted that edge for the
-  readies only, and the valids only by the end of the reset. It now asserts it for every valid,
-  ready and interrupt output, unknown counting as a miss, and its
+- The top repairs hold with 9,346 buffers in release 1.1 (8,679 after its
+  clock tree, 2 on the `clk_lite` crossings and 665 after global route;
+  9,270 in release 1.0), against 7,854 flip-flops of its own, 12.3% of its
+  cell area. The repair works to a 20 ps margin over the 8 ps hold
+  uncertainty, with `scan_en` free so that shift paths are repaired too
+  (`runs/top_cts_hold.rst`), and routing takes 16.9 ps of that margin at
+  the top against 5 to 7 ps at the partitions. The figures for power and
+  area recovery at every level are in `runs/release_1.1.rst`.
+- The top's worst hold endpoint at FF has 3.0 ps of margin, an entry stage
+  register behind the west edge's input buffers (`u_entry.e0_page[15]`);
+  in release 1.0 it was the delay line at 3.4 ps.
+- The top's clock tree hangs 38 leaves again on chains of 139 buffers to
+  balance their arrival (10 leaves and 26 buffers in release 1.0), which
+  takes 1.7 mW; why the tree needs them on release 1.1's placement was not
+  traced.
+- The four-state reset check of release 1.1's clean run asserted the
+  fourth `clk` edge of `rst_n`, by which the specification gives every
+  valid and ready output at its reset level, for the readies only, and the
+  valids only by the end of the reset. Commit e5e7c82, after the release,
+  asserts it for every valid, ready and interrupt output and the first
+  `clk_lite` edge of `ctl_aresetn` alone for the outputs that it resets,
+  unknown counting as a miss. It passes on release 1.1's RTL, and its
   self-test fails on a `media_req_valid` reset one `clk` stage late and a
-  `ctl_bvalid` reset one `clk_lite` stage late (run `reset-x-1`, on the
-  RTL of release 1.1).
+  `ctl_bvalid` reset one `clk_lite` stage late (run `reset-x-1`).
 - The slot south of the request band between the lower banks (162.8 x
-  88.6 um) holds no partition, and 1.8% of its area holds top cells.
-- Hold at FF on the top's delay line has 3.4 ps of margin
-  (3.6 ps in release candidate 2), at `u_delay_line.out_data[280]`, the
-  top's worst hold endpoint. The tree no longer drifts east in routing
-  (`runs/clock_routing.rst`), but the margin did not grow.
-- The partitions still come out of routing 9.8 to 16.7 ps later against
-  the top's registers than the tree stage set them (release 1.0, SS and
-  FF). The cause was not traced. The routed ECO can move a partition later
-  and not earlier, since the top's libraries hold LVT and RVT only.
+  88.6 um) holds no partition, and 242 top cells stand in it (0.3% of its
+  area; 1.8% in release 1.0).
+- The partitions come out of routing up to 8.5 ps later against the top's
+  registers than the tree stage set them (release 1.1, SS; 9.8 to 16.7 ps
+  in release 1.0). The cause was not traced. The routed ECO can move a
+  partition later and not earlier, since the top's libraries hold LVT and
+  RVT only.
 - Known behaviours, specified: a burst of changes to more pages of one bank
   than its pending table holds fences that bank, and admission closes for
   every bank until the fence lifts, within 1,200 cycles once DRAM answers
