@@ -74,7 +74,8 @@
       "+test=scan",
       "+test=random +seed=8",
       "+test=random +seed=9 +heavy",
-      "+test=cases"
+      "+test=cases",
+      "+test=cases +cases=tests/cases/push_after_done.txt"
     ],
     "data": [
       "tests/cases/mapping_vectors.txt",
@@ -93,7 +94,9 @@
       "tests/cases/model_open_before_walk.txt",
       "tests/cases/model_read_write_order.txt",
       "tests/cases/model_unfence_race.txt",
-      "tests/cases/model_write_miss_fill.txt"
+      "tests/cases/model_write_miss_fill.txt",
+      "tests/cases/merge_no_frames.txt",
+      "tests/cases/push_after_done.txt"
     ]
   },
   "spec": "doc/spec.rst",

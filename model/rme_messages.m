@@ -1169,6 +1169,15 @@ begin
   undefine merge_page;
 end;
 
+-- a context took the page after the request, which is then refused
+rule "walk engine refuses a merge"
+  merge_valid & Owner(merge_page) != CONTEXTS
+==>
+begin
+  merge_valid := false;
+  undefine merge_page;
+end;
+
 -- walk engine: the steps of one context
 
 ruleset c : Context do

@@ -350,6 +350,7 @@ module rme_walk
   logic                      start_entry;
   logic                      start_exposed;
   logic                      start_merge;
+  logic                      merge_refused;
   logic [NUM_BANKS-1:0]      wait_exposed;
 
   // action pipeline side
@@ -556,6 +557,7 @@ module rme_walk
     .start_exposed  (start_exposed),
     .start_merge    (start_merge),
     .merge_valid    (merge_wait),
+    .merge_refused  (merge_refused),
     .merge_page     (merge_wait_page),
     .read_en        (queue_read),
     .read_slot      (queue_read_slot),
@@ -571,6 +573,14 @@ module rme_walk
   // Merge requests and frame pushes from control
   // ------------------------------------------------------------------
 
+  // A merge request is answered when it starts, and refused at once while the
+  // merge context is busy or when another context owns its page. A request
+  // that waited behind such an owner could hold the merge path for good, since
+  // the owner may itself wait for the frame that only a merge returns.
+  logic merge_take;
+
+  assign merge_take = merge_ask & ~merge_wait & ~ctx_valid[MERGE_CTX];
+
   always_ff @(posedge clk)
     if (!walk_rst_n) begin
       merge_wait      <= 1'b0;
@@ -578,16 +588,16 @@ module rme_walk
       stat_merge_ok   <= 1'b0;
     end
     else begin
-      stat_merge_done <= merge_ask;
-      stat_merge_ok   <= merge_ask & ~merge_wait;
-      if (merge_ask && !merge_wait)
+      stat_merge_done <= (merge_ask & ~merge_take) | start_merge | merge_refused;
+      stat_merge_ok   <= start_merge;
+      if (merge_take)
         merge_wait <= 1'b1;
-      else if (start_merge)
+      else if (start_merge || merge_refused)
         merge_wait <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (merge_ask && !merge_wait)
+    if (merge_take)
       merge_wait_page <= merge_ask_page;
 
   logic [4:0]         frames_outside;
@@ -599,8 +609,10 @@ module rme_walk
   logic               two_left;
   logic               pop_in_flight;
 
+  // The merge's frame counts once, tied to the merge until its done and held
+  // by the context from then until it goes back to the list.
   always_comb begin
-    frames_outside = 5'(pop_in_flight) + 5'(ctx_merging[MERGE_CTX]);
+    frames_outside = 5'(pop_in_flight) + 5'(ctx_merging[MERGE_CTX] && !ctx_frame_held[MERGE_CTX]);
     for (int c = 0; c < NUM_CTX; c++)
       frames_outside += 5'(ctx_frame_held[c]);
   end

@@ -43,9 +43,10 @@ module rme_walk_queue
   output logic                        start_exposed,
   output logic                        start_merge,
 
-  // merge waiting for the merge context and for its page to have no context
+  // merge request, started or refused once its page has been looked up
   input  logic                        merge_valid,
   input  logic [PAGE_W-1:0]           merge_page,
+  output logic                        merge_refused,
 
   // record reads and frees from the action pipeline
   input  logic                        read_en,
@@ -118,17 +119,23 @@ module rme_walk_queue
   assign link_slot = slot_take;
 
   // A merge page is looked up in a cycle without an arrival, and the
-  // merge starts in the next cycle unless its context is still busy. Only an
-  // arrival in that cycle can give the page an owner meanwhile, and such a
-  // record joins the merge as it starts.
+  // merge starts in the next cycle, or is refused if a context owns the page.
+  // Only an arrival in that cycle can give the page an owner meanwhile, and
+  // such a record joins the merge as it starts. A waiting page that moves to
+  // a context in the lookup cycle is neither taken nor refused, and the next
+  // lookup finds its owner.
+  logic probe_owned;
+
   always_ff @(posedge clk)
     if (!rst_n) begin
-      probe_free <= 1'b0;
-      probe_wait <= 1'b0;
+      probe_free  <= 1'b0;
+      probe_wait  <= 1'b0;
+      probe_owned <= 1'b0;
     end
     else begin
-      probe_free <= merge_valid & ~in_valid & ~any_ctx & ~any_wait;
-      probe_wait <= merge_valid & ~in_valid & ~any_ctx & |(wait_hit & ~first_moves);
+      probe_free  <= merge_valid & ~in_valid & ~any_ctx & ~any_wait;
+      probe_wait  <= merge_valid & ~in_valid & ~any_ctx & |(wait_hit & ~first_moves);
+      probe_owned <= merge_valid & ~in_valid & any_ctx;
     end
 
   always_ff @(posedge clk)
@@ -136,9 +143,10 @@ module rme_walk_queue
       if (wait_hit[w])
         probe_index <= WAIT_W'(w);
 
-  assign merge_takes = probe_wait;
-  assign merge_go    = merge_valid & ~ctx_valid[MERGE_CTX] & (probe_free | merge_takes);
-  assign merge_hit   = in_valid & (in_page == merge_page);
+  assign merge_takes   = probe_wait;
+  assign merge_go      = merge_valid & ~ctx_valid[MERGE_CTX] & (probe_free | merge_takes);
+  assign merge_refused = merge_valid & probe_owned;
+  assign merge_hit     = in_valid & (in_page == merge_page);
 
   // tail of the list that the record joins
   logic [5:0] join_tail;

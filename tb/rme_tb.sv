@@ -189,6 +189,9 @@ module rme_tb;
   // longest fence once DRAM answers again
   localparam int     FENCE_LIFT_CYCLES = 1200;
 
+  // longest that firmware retries a refused MERGE, which covers the slowest merge of any run
+  localparam int     MERGE_RETRY_CYCLES = 20000;
+
   // the page tables and the working set
   logic [ADDR_W-1:0] l1_base = '0;
   logic [13:0]       l1_index [5];
@@ -528,6 +531,20 @@ module rme_tb;
   endtask
 
   // A refused push is expected only when the block can count a full list against it.
+  // A frame on its way is marked, so two pushing threads never take the same one.
+  task automatic take_spare_frame(output logic [FRAME_W-1:0] frame, output bit found);
+    found = 0;
+    foreach (rme_tb_score::frame_state[candidate])
+      if (!found && rme_tb_score::frame_state[candidate] == rme_tb_score::FRAME_SPARE) begin
+        frame = candidate;
+        found = 1;
+      end
+    if (found)
+      rme_tb_score::frame_state[frame] = rme_tb_score::FRAME_MAYBE;
+    else
+      bench::error("bench: no spare frame left to push");
+  endtask
+
   task automatic push_frames(int count);
     logic [FRAME_W-1:0] frame;
     logic [1:0]         resp;
@@ -536,18 +553,9 @@ module rme_tb;
     bit                 found;
     resets_before = reset_count;
     for (int i = 0; i < count && reset_count == resets_before; i++) begin
-      // a frame on its way is marked, so two pushing threads never take the same one
-      found = 0;
-      foreach (rme_tb_score::frame_state[candidate])
-        if (!found && rme_tb_score::frame_state[candidate] == rme_tb_score::FRAME_SPARE) begin
-          frame = candidate;
-          found = 1;
-        end
-      if (!found) begin
-        bench::error("bench: no spare frame left to push");
+      take_spare_frame(frame, found);
+      if (!found)
         return;
-      end
-      rme_tb_score::frame_state[frame] = rme_tb_score::FRAME_MAYBE;
       counted = rme_tb_score::scoreboard::frames_counted() - 1;
       reg_write(REG_FRAME_PUSH, 32'(frame), resp);
       if (reset_count != resets_before || rme_tb_score::frame_state[frame] != rme_tb_score::FRAME_MAYBE)
@@ -571,10 +579,14 @@ module rme_tb;
       push_frames(level - on_hand);
   endtask
 
+  // A MERGE is refused while another merge runs or another context owns the page, and firmware tries again
+  // until the block takes it.
   task automatic request_merge(logic [PAGE_W-1:0] page, output bit taken);
-    logic [1:0] resp;
+    logic [1:0]      resp;
+    longint unsigned start;
     taken = 0;
-    for (int attempt = 0; attempt < 40 && !taken; attempt++) begin
+    start = cycle;
+    while (!taken && cycle - start < MERGE_RETRY_CYCLES) begin
       rme_tb_score::merge_open[page] = 1;
       reg_write(REG_MERGE, 32'(page), resp);
       if (resp == 2'b00)
@@ -585,19 +597,21 @@ module rme_tb;
       end
     end
     if (!taken)
-      bench::error($sformatf("merge of page %07h refused 40 times", page));
+      bench::error($sformatf("merge of page %07h refused for %0d cycles", page, MERGE_RETRY_CYCLES));
   endtask
 
-  // a merge the block accepts and ends without a command; SLVERR only while another request waits
+  // a merge the block accepts and ends without a command; SLVERR only while another merge runs
   task automatic merge_without_command(logic [PAGE_W-1:0] page, string what);
-    logic [1:0] resp;
-    for (int attempt = 0; attempt < 20; attempt++) begin
+    logic [1:0]      resp;
+    longint unsigned start;
+    start = cycle;
+    while (cycle - start < MERGE_RETRY_CYCLES) begin
       reg_write(REG_MERGE, 32'(page), resp);
       if (resp == 2'b00)
         return;
       wait_cycles(40);
     end
-    bench::error($sformatf("merge of %s refused 20 times", what));
+    bench::error($sformatf("merge of %s refused for %0d cycles", what, MERGE_RETRY_CYCLES));
   endtask
 
   task automatic wait_merge(logic [PAGE_W-1:0] page, int limit = 8000);
@@ -2381,6 +2395,7 @@ module rme_tb;
           case_last_line.delete();
           dram_delay_min = case_dram_delay_min;
           dram_delay_max = case_dram_delay_max;
+          mdone_held_until = 0;
           phase({"case ", word[1]});
           cases_read++;
         end
@@ -2404,9 +2419,12 @@ module rme_tb;
           send(case_pages[word[1]], case_line(word[1], word[2]), 1'b1, word[3].atoi(), 0, be);
         end
         "merge":
-          fork
-            request_merge(case_pages[word[1]], taken);
-          join_none
+          if (word[2] == "once")
+            merge_once(case_pages[word[1]], word[1]);
+          else
+            fork
+              request_merge(case_pages[word[1]], taken);
+            join_none
         "from":
           case_next_line[word[1]] = word[2].atoi() % LINES;
         "frames":
@@ -2433,7 +2451,15 @@ module rme_tb;
           dram_delay_max = word[1].atoi();
         end
         "hold":
-          dram_hold_writes = 1;
+          if (word[1] == "done")
+            mdone_held_until = '1;
+          else
+            dram_hold_writes = 1;
+        "push":
+          if (word[1] == "after" && word[2] == "done")
+            push_after_done(word[3].atoi(), path);
+          else
+            bench::error($sformatf("case file %s: unknown push %s %s", path, word[1], word[2]));
         "release": begin
           dram_hold_writes = 0;
           writes_released_at = cycle;
@@ -2455,8 +2481,13 @@ module rme_tb;
           if (word[1] == "control") begin
             control_reset();
           end else begin
+            if (word[2] != "") begin
+              keep_frames = 0;
+              while (restocking)
+                @(posedge clk);
+            end
             core_reset(word[1] == "both");
-            bring_up(16);
+            bring_up(word[2] == "" ? 16 : word[2].atoi());
           end
         "end": begin
           wait_idle();
@@ -2469,6 +2500,59 @@ module rme_tb;
           bench::error($sformatf("case file %s: unknown command %s", path, word[0]));
       endcase
     end
+  endtask
+
+  // one MERGE write, whichever way the block answers it
+  task automatic merge_once(logic [PAGE_W-1:0] page, string name);
+    logic [1:0] resp;
+    string      answer;
+    reg_write(REG_MERGE, 32'(page), resp);
+    answer = $sformatf("response %0d", resp);
+    if (resp == 2'b00)
+      answer = "OKAY";
+    else if (resp == 2'b10)
+      answer = "SLVERR";
+    bench::note($sformatf("MERGE of page %s (%07h) answered %s", name, page, answer));
+  endtask
+
+  // The held merge done is taken at edge done_edge, and a FRAME_PUSH offers its address and data first at
+  // done_edge + offset. The merge's frame counts once against the push both before and after its done, so the
+  // push is taken at every offset while the list has room for it and that frame.
+  task automatic push_after_done(int offset, string path);
+    logic [FRAME_W-1:0] frame;
+    logic [1:0]         resp;
+    longint unsigned    done_edge;
+    bit                 found;
+    if (mdone_held_until != '1 || rme_tb_score::merges.size() != 1) begin
+      bench::error($sformatf("case file %s: push after done needs one merge command out and its done held", path));
+      return;
+    end
+    while (lite_queue.size() > 0 || u_lite.busy)
+      @(posedge clk);
+    take_spare_frame(frame, found);
+    if (!found)
+      return;
+
+    // Both planned edges lie at least 32 cycles ahead, and each model reads its knob at a rising edge, so the
+    // knobs are set one edge before the push is queued.
+    done_edge = cycle + 32 + longint'(offset < 0 ? -offset : 0);
+    mdone_held_until = done_edge;
+    lite_start_at = done_edge + longint'(offset);
+    @(posedge clk);
+    lite_start_ticket = int'(lite_pushed);
+    reg_write(REG_FRAME_PUSH, 32'(frame), resp);
+    rme_tb_score::frame_state[frame] = resp == 2'b00 ? rme_tb_score::FRAME_FREE : rme_tb_score::FRAME_SPARE;
+    while (mdone_taken_at < done_edge && cycle < done_edge + 1000)
+      @(posedge clk);
+
+    bench::note($sformatf("FRAME_PUSH offered %0d cycles after the merge done answered %s", offset,
+                          bench::choice(resp == 2'b00, "OKAY", "SLVERR")));
+    if (lite_started_at != done_edge + longint'(offset) || mdone_taken_at != done_edge)
+      bench::error($sformatf("bench: push offered at edge %0d and done taken at edge %0d, planned %0d and %0d",
+                             lite_started_at, mdone_taken_at, done_edge + longint'(offset), done_edge));
+    if (resp != 2'b00)
+      bench::error($sformatf("case file %s: FRAME_PUSH offered %0d cycles after a merge done was refused (%0d)", path,
+                             offset, resp));
   endtask
 
   // Within the bound after the write responses resume, a STATUS read must show the bank unfenced and

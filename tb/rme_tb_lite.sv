@@ -42,6 +42,8 @@ module rme_tb_lite
   logic [1:0]      b_held_resp = '0;
   bit              r_held = 0;
   logic [33:0]     r_held_payload = '0;
+  bit              start_allowed = 0;
+  longint unsigned next_edge = 0;
 
   bit trace = $test$plusargs("trace");
 
@@ -57,6 +59,8 @@ module rme_tb_lite
 
   always @(posedge clk) begin
     lite_edge = lite_phase;
+    next_edge = cycle + 1;
+    start_allowed = next_edge >= lite_start_at;
     if (!rst_n || !ctl_aresetn) begin
       if (busy)
         finish('0, 2'b11, 1);
@@ -115,7 +119,7 @@ module rme_tb_lite
       ctl_bready <= 1'b0;
       ctl_rready <= 1'b0;
     end else begin
-      if (!busy && lite_queue.size() > 0) begin
+      if (!busy && lite_queue.size() > 0 && (int'(lite_queue[0].ticket) != lite_start_ticket || start_allowed)) begin
         op = lite_queue.pop_front();
         ticket = int'(op.ticket);
         busy = 1;
@@ -126,6 +130,13 @@ module rme_tb_lite
         w_wait = bench::random_below(3);
         ar_wait = bench::random_below(2);
         started = cycle;
+        if (ticket == lite_start_ticket) begin
+          aw_wait = 0;
+          w_wait = 0;
+          ar_wait = 0;
+          lite_started_at = next_edge;
+          lite_start_ticket = -1;
+        end
       end
       ctl_awvalid <= busy && op.write && !aw_done && aw_wait == 0;
       ctl_awaddr <= op.address;

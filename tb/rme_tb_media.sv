@@ -52,6 +52,7 @@ module rme_tb_media
   longint unsigned credit_due [$];
   done_t           done_queue [$];
   int              done_index = -1;
+  bit              done_allowed = 0;
 
   logic                                 cpl_held = '0;
   logic [2*DADDR_W+TAG_W+3:0]           cpl_held_payload = '0;
@@ -68,6 +69,7 @@ module rme_tb_media
 
   // Transfers that leave in one cycle never depend on each other, so any order would do here.
   always @(posedge clk) begin
+    done_allowed = cycle + 1 >= mdone_held_until;
     if (!rst_n) begin
       credit_due.delete();
       done_queue.delete();
@@ -127,6 +129,7 @@ module rme_tb_media
 
       // merge done
       if (media_mdone_valid && media_mdone_ready) begin
+        mdone_taken_at = cycle;
         rme_tb_score::scoreboard::media_mdone(media_mdone_id, media_mdone_error);
         done_queue.delete(done_index);
         done_index = -1;
@@ -154,8 +157,8 @@ module rme_tb_media
       media_cpl_ready <= cycle >= cpl_stall_until && bench::chance(cpl_ready_percent);
       media_merge_ready <= cycle >= merge_stall_until && bench::chance(merge_ready_percent);
 
-      // merges are answered in any order once due
-      if (done_index < 0)
+      // merges are answered in any order once due, and from the edge that the hold names
+      if (done_index < 0 && done_allowed)
         foreach (done_queue[i])
           if (done_index < 0 && done_queue[i].due <= cycle)
             done_index = i;

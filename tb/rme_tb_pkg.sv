@@ -42,6 +42,11 @@ package rme_tb_pkg;
   longint unsigned dram_last_activity = 0;
   int unsigned lite_ready_percent = 100;
 
+  // Edges are numbered by the value of cycle at the rising edge. No merge done is offered before edge
+  // mdone_held_until, and mdone_taken_at is the edge of the last one taken.
+  longint unsigned mdone_held_until = 0;
+  longint unsigned mdone_taken_at = 0;
+
   // one-shot DRAM error responses
   logic [ADDR_W-1:0] read_error_address = '0;
   int unsigned       read_error_count = 0;
@@ -80,6 +85,12 @@ package rme_tb_pkg;
   bit          lite_aborted [int];
   int unsigned lite_pushed = 0;
   longint unsigned lite_write_cycle = 0;
+
+  // The operation with ticket lite_start_ticket waits for the edge numbered lite_start_at, then offers its address
+  // and data together, and lite_started_at reports the edge at which it first offered them.
+  int              lite_start_ticket = -1;
+  longint unsigned lite_start_at = 0;
+  longint unsigned lite_started_at = 0;
 
   // The functions are static methods of a class because Verilator inlines any other function at every call,
   // which made the bench's C++ too large to compile.

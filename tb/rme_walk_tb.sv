@@ -132,6 +132,13 @@ module rme_walk_tb;
 
   // context numbers that the walk engine's own updates carry
   localparam logic [CTX_W-1:0] SCRUB_CTX = 4'd14;
+  localparam logic [CTX_W-1:0] MERGE_CTX = CTX_W'(NUM_CTX - 1);
+
+  // Firmware waits this long for the answer to a MERGE write, and tries a
+  // refused one again after the gap until the limit.
+  localparam int MERGE_ANSWER_CYCLES = 50;
+  localparam int MERGE_RETRY_GAP     = 16;
+  localparam int MERGE_RETRY_CYCLES  = 3000;
 
   // Requests admitted up to this many cycles after a bank fences still meet
   // the fence, as at the top, where host_req_ready falls two cycles after
@@ -402,15 +409,28 @@ module rme_walk_tb;
   bit  merge_busy = 0;
   int  merges_done = 0;
 
+  // Answers to merge requests. merge_page is the page of the last merge
+  // taken, and context 11 works on no other. A merge of a split page holds
+  // context 11 from its answer until its retire's echo, and a walk context
+  // owns a page from its open's echo until its retire's echo, so a request
+  // in either span must be refused.
+  bit     merge_taken = 0;
+  bit     merge_last_ok = 0;
+  bit     merge_in_flight = 0;
+  longint merge_taken_at = 0;
+  longint merge_closed_at = 0;
+  int     merges_refused = 0;
+  int     merge_tries = 0;
+  int     merge_commands [logic [PAGE_W-1:0]];
+  logic [CTX_W-1:0] walk_owner [logic [PAGE_W-1:0]];
+
   bit  frames_taken [logic [FRAME_W-1:0]];
 
   bit  in_reset = 0;
   int  resets_seen = 0;
 
-  // pages that a record or a merge request has named since rst_n, and
-  // whether a merge has been asked for since
+  // pages that a record or a merge request has named since rst_n
   bit  page_seen [logic [PAGE_W-1:0]];
-  bit  merge_asked = 0;
 
   // ------------------------------------------------------------------
   // Device DRAM
@@ -739,6 +759,10 @@ module rme_walk_tb;
     else if (engine && u.op != PT_UNFENCE)
       error($sformatf("update from context %0d with op %0d", u.ctx, u.op));
 
+    if (u.ctx == MERGE_CTX && !(merge_taken && u.page == merge_page))
+      error($sformatf("update op %0d of page %h from context 11, but the last merge taken since rst_n is %s", u.op,
+                      u.page, merge_taken ? $sformatf("of %h", merge_page) : "none"));
+
     if (!engine && !page_seen.exists(u.page))
       error($sformatf("update op %0d of page %h, which no record or merge request has named since rst_n", u.op,
                       u.page));
@@ -814,6 +838,14 @@ module rme_walk_tb;
   function automatic void deliver_echo(item_t e);
     if ((e.op == PT_OPEN_SPLIT || e.op == PT_OPEN_MERGE) && !e.ok)
       opens_refused++;
+    if (e.op == PT_OPEN_SPLIT && e.ok && e.ctx < MERGE_CTX)
+      walk_owner[e.page] = e.ctx;
+    if (e.op == PT_RETIRE && e.ok && walk_owner.exists(e.page) && walk_owner[e.page] == e.ctx)
+      walk_owner.delete(e.page);
+    if (e.op == PT_RETIRE && e.ok && e.ctx == MERGE_CTX && merge_in_flight && e.page == merge_page) begin
+      merge_in_flight = 1'b0;
+      merge_closed_at = cycle;
+    end
     if (e.op == PT_OPEN_SPLIT && e.ok) begin
       batch_armed[e.page] = 1'b1;
       batch_start[e.page] = 0;
@@ -946,10 +978,13 @@ module rme_walk_tb;
   function automatic void take_merge();
     mapping_t m = mapping[merge_page];
 
-    if (!merge_asked)
-      error("merge message with no merge requested since rst_n");
+    if (!merge_taken)
+      error("merge message with no merge taken since rst_n");
+    if (merge_id != MERGE_CTX)
+      error($sformatf("merge message of page %h carries id %0d, not 11", merge_page, merge_id));
     merge_returns.push_back(cycle + 2);
     if (!merge_release) begin
+      merge_commands[merge_page] = merge_commands.exists(merge_page) ? merge_commands[merge_page] + 1 : 1;
       if (merge_flash_page != m.fpage || merge_frame != m.frame || merge_map != m.map)
         error($sformatf("merge command of page %h names %h, frame %h, map %h; the page is in %h, frame %h, map %h",
                         merge_page, merge_flash_page, merge_frame, merge_map, m.fpage, m.frame, m.map));
@@ -1079,10 +1114,12 @@ module rme_walk_tb;
     frame_asks.delete();
     merge_asks.delete();
     page_seen.delete();
-    merge_asked = 1'b0;
     frame_outstanding = 1'b0;
     merge_outstanding = 1'b0;
     merge_busy = 1'b0;
+    merge_taken = 1'b0;
+    merge_in_flight = 1'b0;
+    walk_owner.delete();
 
     foreach (mapping[page]) begin
       logic [63:0]     l1 = 64'(load(L1_BASE + ADDR_W'({page[PAGE_W-1:14], 3'b000}), 8));
@@ -1142,6 +1179,25 @@ module rme_walk_tb;
       high_edges++;
     end
 
+  // A merge is taken only with context 11 free and no walk context on the
+  // page. Context 11 then works on that page alone until its next merge.
+  function automatic void take_merge_answer(logic [PAGE_W-1:0] page, bit ok);
+    merge_last_ok = ok;
+    if (!ok) begin
+      merges_refused++;
+      return;
+    end
+    if (merge_in_flight)
+      error($sformatf("merge of %h taken while context 11 still works on the merge of %h taken in cycle %0d",
+                      page, merge_page, merge_taken_at));
+    if (walk_owner.exists(page))
+      error($sformatf("merge of %h taken while walk context %0d owns the page", page, walk_owner[page]));
+    merge_taken     = 1'b1;
+    merge_page      = page;
+    merge_taken_at  = cycle;
+    merge_in_flight = mapping.exists(page) && mapping[page].mapped && mapping[page].split;
+  endfunction
+
   // Strobes from control and their answers. A strobe seen in a reset cycle
   // is dropped with everything else.
   always @(posedge clk)
@@ -1167,7 +1223,7 @@ module rme_walk_tb;
         if (merge_asks.size() == 0)
           error("stat_merge_done without a merge request");
         else begin
-          void'(merge_asks.pop_front());
+          take_merge_answer(merge_asks.pop_front(), stat_merge_ok);
           if (stat_merge_ok && merge_outstanding)
             merge_busy = 1'b1;
         end
@@ -1178,7 +1234,6 @@ module rme_walk_tb;
           error("test plan: a merge request before the last one was answered");
         merge_asks.push_back(cfg_merge_page);
         page_seen[cfg_merge_page] = 1'b1;
-        merge_asked = 1'b1;
       end
     end
 
@@ -1393,6 +1448,9 @@ module rme_walk_tb;
         if (table_page(dram_araddr, page) && !page_seen.exists(page))
           error($sformatf("table read at %h for page %h, which no record or merge request has named since rst_n",
                           dram_araddr, page));
+        if (dram_arid == MERGE_CTX && table_page(dram_araddr, page) && !(merge_taken && page == merge_page))
+          error($sformatf("table read at %h for page %h by context 11, which has taken no merge of it", dram_araddr,
+                          page));
         if (read_fails.exists(dram_araddr) && read_fails[dram_araddr] > 0) begin
           resp = 2'b10;
           read_fails[dram_araddr]--;
@@ -1430,6 +1488,9 @@ module rme_walk_tb;
         if (!table_page(dram_awaddr, page) || !page_seen.exists(page))
           error($sformatf("table write at %h for page %h, which no record or merge request has named since rst_n",
                           dram_awaddr, page));
+        else if (dram_awid == MERGE_CTX && !(merge_taken && page == merge_page))
+          error($sformatf("table write at %h for page %h by context 11, which has taken no merge of it", dram_awaddr,
+                          page));
         aw_taken = 1'b1;
         aw_id    = dram_awid;
         aw_addr  = dram_awaddr;
@@ -1623,9 +1684,9 @@ module rme_walk_tb;
     end
   endtask
 
-  task automatic request_merge(logic [PAGE_W-1:0] page);
+  // One MERGE write and the walk engine's answer
+  task automatic try_merge(logic [PAGE_W-1:0] page, output bit ok);
     int waited = 0;
-    merge_page      = page;
     cfg_merge_valid <= 1'b1;
     cfg_merge_page  <= page;
     @(posedge clk);
@@ -1633,8 +1694,26 @@ module rme_walk_tb;
     do begin
       @(posedge clk);
       waited++;
-    end while (!stat_merge_done && waited < 50);
-    require(stat_merge_done && stat_merge_ok, $sformatf("merge of page %h was not accepted", page));
+    end while (!stat_merge_done && waited < MERGE_ANSWER_CYCLES);
+    ok = stat_merge_done && stat_merge_ok;
+    if (!stat_merge_done)
+      error($sformatf("merge request of page %h was not answered within %0d cycles", page, MERGE_ANSWER_CYCLES));
+  endtask
+
+  // Firmware writes MERGE again after a refusal until the merge is taken.
+  // merge_tries counts the writes.
+  task automatic request_merge(logic [PAGE_W-1:0] page);
+    longint first = cycle;
+    bit     ok = 1'b0;
+    merge_tries = 0;
+    while (!ok && cycle - first < MERGE_RETRY_CYCLES) begin
+      if (merge_tries != 0)
+        cycles(MERGE_RETRY_GAP);
+      try_merge(page, ok);
+      merge_tries++;
+    end
+    if (!ok)
+      error($sformatf("merge of page %h was refused %0d times over %0d cycles", page, merge_tries, cycle - first));
   endtask
 
   // Waits for every record, pending entry and transfer to be done, then
@@ -1791,10 +1870,13 @@ module rme_walk_tb;
   // Two cold pages of the bank wait for their page entries in contexts 0
   // and 1. Writes to 14 cached pages of the bank then take hold entries and
   // keep them while DRAM holds back the write responses, with contexts 2 to
-  // 10 waiting on their table writes and five pages in the queue, one of
-  // them a split page that a merge takes over. The next change finds two entries free and fences the
-  // bank. The lookups admitted behind it meet the fence: a read of the
-  // fencing page joins its waiting page as a miss, and hits are counted.
+  // 10 waiting on their table writes and five pages in the queue. One of
+  // them is a split page with no context, so its merge is taken at the
+  // first request and takes over its records. The next change finds two
+  // entries free and fences the bank. The lookups admitted behind it meet
+  // the fence: a read of the fencing page joins its waiting page as a miss,
+  // and hits are counted. There are more of them than admission lets in
+  // before it closes, so some wait for the unfence.
   // When the page entries come, the first cold page takes an entry and the
   // second one's open is refused until a retire. Once DRAM answers the
   // writes, every exposed page is opened and the unfence carries the number
@@ -1844,6 +1926,7 @@ module rme_walk_tb;
                       dram_writes.size()));
 
     request_merge(pages[12]);
+    require(merge_tries == 1, $sformatf("the merge of the waiting split page took %0d requests", merge_tries));
     cycles(40);
     require(fences_raised == fences, "the bank fenced before the change that should fence it");
 
@@ -1854,6 +1937,7 @@ module rme_walk_tb;
     lookup(cold, 0, 0);
     lookup(other, 0, 0);
     lookup(pages[17], 4, 0);
+    lookup(pages[18], 6, 0);
     cycles(60);
     require(fenced_bank[bank] && fences_raised == fences + 1, "the fifteenth change did not fence the bank");
     require(fenced_hits[bank] >= 3, $sformatf("only %0d fenced hits were seen", fenced_hits[bank]));
@@ -2069,7 +2153,7 @@ module rme_walk_tb;
   endtask
 
   // Walk contexts leave the last frame in the list to the merge context
-  // while a merge waits to start or the merge context works outside a
+  // while a merge request is decided or the merge context works outside a
   // merge. With one frame in the list, the merge of page m waits in the
   // merge context for its page entry, and a write that splits page w must
   // wait for a frame meanwhile. Once the merge is under way, w's walk takes
@@ -2104,6 +2188,89 @@ module rme_walk_tb;
     settle(3000);
     require(!records.exists(w_tag), "w never took a frame");
     require(stat_frames == 6'd1, $sformatf("the list holds %0d frames after the merge, not 1", stat_frames));
+  endtask
+
+  // The three answers to a merge request. A walk context waits for the page
+  // entry of page c, so the merge of c is refused. The merge of a is taken
+  // and then waits in context 11 for its page entry, so the merges of b and c
+  // are refused meanwhile. Once a has been released and c's walk has closed,
+  // the merges of b and c are taken at their first request. Each page gets
+  // exactly one merge command, so the refused requests left nothing behind.
+  task automatic test_answers();
+    logic [PAGE_W-1:0] a = page_in(1, 8'd185, 0);
+    logic [PAGE_W-1:0] b = page_in(2, 8'd186, 0);
+    logic [PAGE_W-1:0] c = page_in(3, 8'd187, 0);
+    longint            commands = count_commands;
+    int                refused = merges_refused;
+    int                waited = 0;
+    bit                ok;
+
+    set_page(a, 1, 29'h0007_100, 64'h0000_0000_00F0_0000, 28'h000_1300);
+    set_page(b, 1, 29'h0007_101, 64'h0000_0F00_0000_0000, 28'h000_1301);
+    set_page(c, 1, 29'h0007_102, 64'h0000_0000_0000_000F, 28'h000_1302);
+    cache_page(a, 0);
+    cache_page(b, 0);
+
+    // owned by a walk context
+    read_held[pe_addr(c)] = 1'b1;
+    lookup(c, 2, 0);
+    while (!(dram_reads.size() == 1 && dram_reads[0].addr == pe_addr(c)) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(dram_reads.size() == 1 && dram_reads[0].addr == pe_addr(c), "c's walk is not waiting for its page entry");
+    try_merge(c, ok);
+    if (ok)
+      error("the merge of c was taken while a walk context owned the page");
+
+    // context 11 busy
+    read_held[pe_addr(a)] = 1'b1;
+    try_merge(a, ok);
+    if (!ok)
+      error("the merge of a was refused with context 11 free and no context on the page");
+    waited = 0;
+    while (dram_reads.size() != 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(dram_reads.size() == 2, "the merge of a is not waiting for its page entry");
+    try_merge(b, ok);
+    if (ok)
+      error("the merge of b was taken while context 11 served the merge of a");
+    try_merge(c, ok);
+    if (ok)
+      error("the merge of c was taken while context 11 served the merge of a and a walk context owned c");
+    cycles(40);
+    require(merges_refused == refused + 3, $sformatf("%0d of 3 merge requests were refused", merges_refused - refused));
+    if (opens_entered.exists(b) || merging.exists(b) || merging.exists(c) || dram_reads.size() != 2)
+      error("a refused merge request opened its page, read the table or sent a command");
+
+    // both free again
+    read_held.delete(pe_addr(a));
+    read_held.delete(pe_addr(c));
+    waited = 0;
+    while (!releases_seen.exists(a) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(releases_seen.exists(a), "the merge of a sent no release");
+    settle(3000);
+    for (int i = 0; i < 2; i++) begin
+      logic [PAGE_W-1:0] page = i == 0 ? b : c;
+      try_merge(page, ok);
+      if (!ok)
+        error($sformatf("the merge of %h was refused with context 11 free and no context on the page", page));
+      waited = 0;
+      while (!releases_seen.exists(page) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      require(releases_seen.exists(page), $sformatf("the merge of %h sent no release", page));
+      settle(3000);
+    end
+    if (count_commands != commands + 3 || merge_commands[a] != 1 || merge_commands[b] != 1 || merge_commands[c] != 1)
+      error($sformatf("%0d merge commands for the 3 merges taken, %0d of a, %0d of b and %0d of c",
+                      count_commands - commands, merge_commands[a], merge_commands[b], merge_commands[c]));
   endtask
 
   // A commit with no way reported by its open and no miss record must not
@@ -2313,7 +2480,6 @@ module rme_walk_tb;
 
   task automatic strobe_merge(logic [PAGE_W-1:0] page);
     merge_outstanding = 1'b1;
-    merge_page        = page;
     if (releases_seen.exists(page))
       releases_seen.delete(page);
     cfg_merge_valid <= 1'b1;
@@ -2325,6 +2491,24 @@ module rme_walk_tb;
     for (int tries = 0; tries < 64; tries++) begin
       int k = $urandom_range(0, reset_pool.size() - 1);
       if (mapping[reset_pool[k]].mapped && mapping[reset_pool[k]].split && !merging.exists(reset_pool[k]))
+        return k;
+    end
+    return -1;
+  endfunction
+
+  // a split page of the pool that no merge holds and no walk works on, or -1
+  function automatic int idle_split_page();
+    for (int tries = 0; tries < 64; tries++) begin
+      int                k = $urandom_range(0, reset_pool.size() - 1);
+      logic [PAGE_W-1:0] page = reset_pool[k];
+      bit                busy = merging.exists(page) || pending.exists(page) || walk_owner.exists(page);
+      foreach (records[tag])
+        if (records[tag].page == page)
+          busy = 1'b1;
+      foreach (lookups[i])
+        if (lookups[i].page == page)
+          busy = 1'b1;
+      if (mapping[page].mapped && mapping[page].split && !busy)
         return k;
     end
     return -1;
@@ -2493,6 +2677,11 @@ module rme_walk_tb;
     next = reset_pool[n];
     end_reset(0, 0, 2, next);
     await_strobes();
+
+    // The lookup in the first cycle may give the page a walk, and then the
+    // merge is refused and asked for again.
+    if (!merge_last_ok)
+      request_merge(next);
     waited = 0;
     while (!releases_seen.exists(next) && waited < 2000) begin
       @(posedge clk);
@@ -2507,25 +2696,31 @@ module rme_walk_tb;
   // merge request and its answer. The walk engine is not reset: the strobe
   // takes effect although control loses the answer, MERGE_PAGE may change
   // under the request, and a push in the first cycle after the reset is
-  // answered as usual.
+  // answered as usual. The merge is of a page with no walk, once context 11
+  // has been idle for a while, and taken tells whether the walk engine took
+  // it. A merge refused all the same must leave nothing behind.
   task automatic lite_reset(int offset, bit merge, ref logic [FRAME_W-1:0] frames [$],
-                            ref logic [PAGE_W-1:0] pages [$]);
-    int waited = 0;
+                            ref logic [PAGE_W-1:0] pages [$], output bit taken);
+    logic [PAGE_W-1:0] asked;
+    int                waited = 0;
 
+    taken = 1'b0;
     lite_quiet = 1'b1;
     @(posedge clk);
     frame_valid     <= 1'b0;
     cfg_merge_valid <= 1'b0;
-    while ((frame_outstanding || merge_outstanding || (merge && merge_busy)) && waited < 2000) begin
+    while ((frame_outstanding || merge_outstanding ||
+            (merge && (merge_busy || merge_in_flight || cycle < merge_closed_at + 20))) && waited < 2000) begin
       @(posedge clk);
       waited++;
     end
-    require(!frame_outstanding && !merge_outstanding && !(merge && merge_busy), "the strobes never went quiet");
+    require(!frame_outstanding && !merge_outstanding && !(merge && (merge_busy || merge_in_flight)),
+            "the strobes never went quiet");
     if (merge) begin
-      int k = split_page();
-      require(k >= 0, "no split page to merge");
-      pages.push_back(reset_pool[k]);
-      strobe_merge(reset_pool[k]);
+      int k = idle_split_page();
+      require(k >= 0, "no split page without a walk to merge");
+      asked = reset_pool[k];
+      strobe_merge(asked);
     end
     else begin
       frames.push_back(reset_frame);
@@ -2540,6 +2735,22 @@ module rme_walk_tb;
     cfg_merge_page <= '0;
     repeat (LITE_RESET_CYCLES) @(posedge clk);
 
+    // control sends the next strobe only after the walk engine's answer
+    waited = 0;
+    while (merge_outstanding && waited < MERGE_ANSWER_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (merge_outstanding)
+      error($sformatf("the merge request of %h around ctl_aresetn was not answered", asked));
+    else if (merge) begin
+      taken = merge_last_ok;
+      if (taken)
+        pages.push_back(asked);
+      else
+        note($sformatf("merge of %h around ctl_aresetn %0d cycles after it refused", asked, offset));
+    end
+
     frames.push_back(reset_frame);
     strobe_frame();
     @(posedge clk);
@@ -2552,6 +2763,7 @@ module rme_walk_tb;
     logic [FRAME_W-1:0] frames [$];
     logic [PAGE_W-1:0]  pages [$];
     bit                 running = 1'b1;
+    bit                 taken;
 
     fork
       while (running)
@@ -2559,9 +2771,13 @@ module rme_walk_tb;
       begin
         cycles(60);
         for (int offset = 0; offset <= 5; offset++)
-          lite_reset(offset, 1'b0, frames, pages);
-        for (int offset = 0; offset <= 3; offset++)
-          lite_reset(offset, 1'b1, frames, pages);
+          lite_reset(offset, 1'b0, frames, pages, taken);
+        for (int offset = 0; offset <= 3; offset++) begin
+          taken = 1'b0;
+          for (int tries = 0; tries < 4 && !taken; tries++)
+            lite_reset(offset, 1'b1, frames, pages, taken);
+          require(taken, $sformatf("no merge was taken in 4 requests with ctl_aresetn %0d cycles after each", offset));
+        end
         running = 1'b0;
       end
     join
@@ -2571,7 +2787,7 @@ module rme_walk_tb;
         error($sformatf("frame %h pushed around ctl_aresetn was not taken", frames[i]));
     foreach (pages[i])
       if (!releases_seen.exists(pages[i]))
-        error($sformatf("the merge of %h requested before ctl_aresetn sent no release", pages[i]));
+        error($sformatf("the merge of %h taken around ctl_aresetn sent no release", pages[i]));
   endtask
 
   // Every reset at its minimum length, alone and together, in mid-traffic
@@ -2749,7 +2965,10 @@ module rme_walk_tb;
       "fence":   test_fence();
       "errors":  test_errors();
       "contexts": test_contexts();
-      "reserve": test_reserve();
+      "reserve": begin
+        test_reserve();
+        test_answers();
+      end
       "fill":    test_fill();
       "frames":  test_frames();
       "batches": test_batches();
