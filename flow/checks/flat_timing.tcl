@@ -15,14 +15,6 @@ rme_read_parasitics
 rme_constrain
 set failures {}
 
-# Scan enable in shift
-# The shift SDC holds scan_en at 1, and OpenSTA passes no rising clock edge
-# through a clock gate whose test pin is held at 1, so every gated register
-# would go untimed. scan_en is left free here, as the flow leaves it.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Nets without parasitics
 set unannotated [rme_unannotated]
 if {[llength $unannotated]} {

@@ -14,8 +14,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_lite]
 set_clock_uncertainty -hold 8 [get_clocks clk_lite]
 
 # Scan enable
-# Held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Left free rather than held at 1. OpenSTA passes no rising edge through a
+# clock gate whose SE is held at 1, which would leave every gated register
+# untimed. The paths of scan_en itself are timed against its port budget below.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
