@@ -89,13 +89,17 @@ reset-x:
 # reset of ctl_bvalid removed; the scan tail registers loading at every
 # edge without reset, which lets the partitions' unknown scan_out through;
 # media_req_valid reaching its reset level on the fifth clk edge of rst_n;
-# and ctl_bvalid reaching it on the second clk_lite edge of ctl_aresetn
-# alone. The last two are still low at the end of their reset.
+# ctl_bvalid reaching it on the second clk_lite edge of ctl_aresetn alone;
+# and the control domain taking rst_n through a clk_lite stage, so that
+# from a running state its outputs reach their reset levels on the fifth
+# edge where the fourth is a clk_lite edge. The last three are still low at
+# the end of their reset, and the last is on time from an unknown start.
 RESET_SELFTEST_CASES = \
   'lost_reset|^RESET FAIL ctl_bvalid|the lost reset' \
   'scan_tail|^RESET FAIL scan_out\[[0-4]\] is x|a scan tail register without reset' \
   'late_valid|^RESET FAIL media_req_valid is x in reset, 4 clk edges|media_req_valid reset on the fifth edge' \
-  'late_ctl|^RESET FAIL ctl_bvalid is x in reset, 0 clk edges after rst_n fell, 1 clk_lite edges|ctl_bvalid reset on the second clk_lite edge'
+  'late_ctl|^RESET FAIL ctl_bvalid is x in reset, 0 clk edges after rst_n fell, 1 clk_lite edges|ctl_bvalid reset on the second clk_lite edge' \
+  'lite_stage|^RESET FAIL ctl_awready is 1 in reset, 4 clk edges after rst_n fell, .*edge 4 a clk_lite edge, due from edge 4|the control domain reset on the fifth edge where the fourth is a clk_lite edge'
 reset-x-selftest:
 	@mkdir -p $(CHECKS_BUILD)
 	@result=0; \

@@ -69,10 +69,12 @@ iverilog -g2012 -o "$build/reset_x.vvp" -s reset_x_tb -I "$build" \
   "${sources[@]}" "$checks/reset_x_tb.sv" "${memories[@]}" -l "${cells[0]}" \
   > "$build/iverilog.log" 2>&1 || fail "no simulation build (see $build/iverilog.log)"
 
-# One run for each case, from a fresh start
+# One run for each case, from a fresh start. The cases from a running state
+# start their reset in each phase of lite_phase.
 result=PASS
-for reset in rst_n both both_lite_later ctl_aresetn; do
+for reset in rst_n both both_lite_later ctl_aresetn {rst_n,both,ctl_aresetn}_running_{lite,core}; do
   vvp -n "$build/reset_x.vvp" +reset=$reset > "$build/$reset.log" 2>&1
+  grep -q '^internal error' "$build/$reset.log" && fail "$reset run stopped on a simulator error (see $build/$reset.log)"
   grep '^RESET FAIL' "$build/$reset.log" | grep -v "^RESET FAIL $reset, " | head -5
   if grep -q "^RESET PASS $reset$" "$build/$reset.log"; then
     verdict=PASS
@@ -82,10 +84,22 @@ for reset in rst_n both both_lite_later ctl_aresetn; do
   else
     fail "$reset run did not finish (see $build/$reset.log)"
   fi
+
+  case $reset in
+    *_running_lite) name="${reset%_running_lite} while running, first edge on clk_lite" ;;
+    *_running_core) name="${reset%_running_core} while running, first edge not on clk_lite" ;;
+    *) name=$reset ;;
+  esac
   ready=""
-  if [ $reset != ctl_aresetn ]; then
+  if [ "${reset#ctl_aresetn}" = "$reset" ]; then
     ready=", host_req_ready $(sed -n 's/^RESET READY host_req_ready high \([-0-9]*\) cycles.*/\1/p' "$build/$reset.log") cycles after"
   fi
-  echo "reset-x $reset${RESET_PATCH:+ (patched with $patch_name)}: 17 control outputs, 8 scan outputs$ready, $verdict"
+  edges=""
+  if [ "$name" != "$reset" ]; then
+    edges=$(sed -n -e 's/^RESET CONTROL low from edge \([0-9]*\), due from edge \([0-9]*\)$/, ctl_ outputs low from edge \1 (due \2)/p' \
+      -e 's/^RESET CONTROL not all low, due from edge \([0-9]*\)$/, ctl_ outputs not all low (due \1)/p' "$build/$reset.log")
+    [ -n "$edges" ] || fail "$reset run gave no ctl_ edges (see $build/$reset.log)"
+  fi
+  echo "reset-x $name${RESET_PATCH:+ (patched with $patch_name)}: 17 control outputs, 8 scan outputs$ready$edges, $verdict"
 done
 [ $result = PASS ]

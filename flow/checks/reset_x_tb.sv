@@ -22,6 +22,16 @@ module reset_x_tb;
   logic               ctl_arvalid = 1'b0;
   logic [11:0]        ctl_araddr = REG_STATUS;
   logic               ctl_rready = 1'b0;
+  logic               ctl_awvalid = 1'b0;
+  logic [11:0]        ctl_awaddr = '0;
+  logic               ctl_wvalid = 1'b0;
+  logic [31:0]        ctl_wdata = '0;
+
+  // DRAM reads, answered with SLVERR in the cases from a running state
+  logic                dram_answers = 1'b0;
+  logic                dram_rvalid = 1'b0;
+  logic [AXI_ID_W-1:0] dram_rid = '0;
+  wire [AXI_ID_W-1:0]  dram_arid;
 
   always #0.5 clk = ~clk;
 
@@ -118,26 +128,26 @@ module reset_x_tb;
     .dram_bid               ('0),
     .dram_bresp             ('0),
     .dram_arvalid           (dram_arvalid),
-    .dram_arready           (1'b0),
-    .dram_arid              (),
+    .dram_arready           (dram_answers && !dram_rvalid),
+    .dram_arid              (dram_arid),
     .dram_araddr            (),
     .dram_arlen             (),
     .dram_arsize            (),
     .dram_arburst           (),
-    .dram_rvalid            (1'b0),
+    .dram_rvalid            (dram_rvalid),
     .dram_rready            (dram_rready),
-    .dram_rid               ('0),
+    .dram_rid               (dram_rid),
     .dram_rdata             ('0),
-    .dram_rresp             ('0),
-    .dram_rlast             (1'b0),
+    .dram_rresp             (2'b10),
+    .dram_rlast             (1'b1),
     .ctl_aresetn            (ctl_aresetn),
-    .ctl_awvalid            (1'b0),
+    .ctl_awvalid            (ctl_awvalid),
     .ctl_awready            (ctl_awready),
-    .ctl_awaddr             ('0),
-    .ctl_wvalid             (1'b0),
+    .ctl_awaddr             (ctl_awaddr),
+    .ctl_wvalid             (ctl_wvalid),
     .ctl_wready             (ctl_wready),
-    .ctl_wdata              ('0),
-    .ctl_wstrb              ('0),
+    .ctl_wdata              (ctl_wdata),
+    .ctl_wstrb              (4'hF),
     .ctl_bvalid             (ctl_bvalid),
     .ctl_bready             (1'b0),
     .ctl_bresp              (),
@@ -201,13 +211,20 @@ module reset_x_tb;
   int ready_cycle = -1;
   int rst_edges = 0;
   int lite_reset_edges = 0;
+  int reset_edges = 0;
+  int control_due_edge = 0;
   int requests_out = 0;
   int reads_done = 0;
   logic after_lite_edge = 1'b0;
+  logic last_lite_phase = 1'bx;
   string scenario;
 
-  // Edges so far of each reset. A clk_lite edge is a clk edge that ends a
-  // cycle with lite_phase high.
+  // Edges so far of each reset, and of either. A clk_lite edge is a clk
+  // edge that ends a cycle with lite_phase high. control_due_edge is the
+  // edge from which the ctl_ outputs must be low: the first clk_lite edge
+  // with ctl_aresetn low, or the first at or after the fourth with rst_n
+  // low. An edge with lite_phase unknown may be a clk_lite edge, so it
+  // counts as one.
   always @(posedge clk) begin
     after_lite_edge <= lite_phase === 1'b1;
     rst_edges <= rst_n ? 0 : rst_edges + 1;
@@ -215,25 +232,91 @@ module reset_x_tb;
       lite_reset_edges <= 0;
     else if (lite_phase === 1'b1)
       lite_reset_edges <= lite_reset_edges + 1;
+    if (rst_n && ctl_aresetn) begin
+      reset_edges <= 0;
+      control_due_edge <= 0;
+    end else begin
+      reset_edges <= reset_edges + 1;
+      if (control_due_edge == 0 && lite_phase !== 1'b0 &&
+          ((!rst_n && rst_edges + 1 >= RST_REACH) || (!ctl_aresetn && lite_phase === 1'b1)))
+        control_due_edge <= reset_edges + 1;
+    end
+    last_lite_phase <= lite_phase;
   end
 
   // Every output that a reset holds low is 0 once the reset has reached
-  // it, as the "Resets" section of the Elbert-RME specification gives: by the first
-  // clk_lite edge for ctl_aresetn, which resets the control domain
-  // directly, and by the fourth clk edge for rst_n, through the three reset
-  // stages and the output's own register. Unknown counts as a miss.
+  // it, as the "Resets" section of the Elbert-RME specification gives: the
+  // clk outputs by the fourth clk edge of rst_n, through the three reset
+  // stages and the output's own register, and the ctl_ outputs from
+  // control_due_edge. Unknown counts as a miss.
   int reach_findings = 0;
+
+  function automatic string edge_kind(input logic phase);
+    if (phase === 1'b1)
+      return "a clk_lite edge";
+    if (phase === 1'b0)
+      return "not a clk_lite edge";
+    return "with lite_phase unknown";
+  endfunction
+
   always @(negedge clk) begin
     for (int i = 0; i < CONTROLS; i++) begin
       if (controls[i] !== 1'b0 &&
-          ((rst_edges >= RST_REACH && HELD_BY_RST[i]) || (lite_reset_edges >= 1 && HELD_BY_CTL[i]))) begin
+          (HELD_BY_CTL[i] ? control_due_edge != 0 : HELD_BY_RST[i] && rst_edges >= RST_REACH)) begin
         if (reach_findings < 10)
-          $display("RESET FAIL %s is %b in reset, %0d clk edges after rst_n fell, %0d clk_lite edges after ctl_aresetn fell",
-                   name(i), controls[i], rst_edges, lite_reset_edges);
+          $display("RESET FAIL %s is %b in reset, %0d clk edges after rst_n fell, %0d clk_lite edges after ctl_aresetn fell, edge %0d %s, due from edge %0d",
+                   name(i), controls[i], rst_edges, lite_reset_edges, reset_edges, edge_kind(last_lite_phase),
+                   HELD_BY_CTL[i] ? control_due_edge : RST_REACH);
         reach_findings++;
       end
     end
   end
+
+  // The edge of the reset at which each watched output went low
+  logic [CONTROLS-1:0] watched = '0;
+  int low_edge [CONTROLS];
+
+  always @(negedge clk)
+    for (int i = 0; i < CONTROLS; i++)
+      if (watched[i] && low_edge[i] == 0 && reset_edges > 0 && controls[i] === 1'b0)
+        low_edge[i] = reset_edges;
+
+  task automatic watch_outputs(input logic [CONTROLS-1:0] held);
+    for (int i = 0; i < CONTROLS; i++) begin
+      watched[i] = controls[i] === 1'b1 && held[i];
+      low_edge[i] = 0;
+    end
+  endtask
+
+  // Called at the negedge that ends the reset, so the levels of this
+  // negedge are taken here as well
+  task automatic report_edges(input int due_edge);
+    int latest;
+    logic all_low;
+    latest = 0;
+    all_low = 1'b1;
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (watched[i]) begin
+        if (low_edge[i] == 0 && controls[i] === 1'b0)
+          low_edge[i] = reset_edges;
+        if (low_edge[i] == 0)
+          $display("RESET EDGE %s high before the reset, not low by edge %0d, due from edge %0d", name(i),
+                   reset_edges, HELD_BY_CTL[i] ? due_edge : RST_REACH);
+        else
+          $display("RESET EDGE %s high before the reset, low from edge %0d, due from edge %0d", name(i), low_edge[i],
+                   HELD_BY_CTL[i] ? due_edge : RST_REACH);
+        if (HELD_BY_CTL[i]) begin
+          all_low &= low_edge[i] != 0;
+          latest = low_edge[i] > latest ? low_edge[i] : latest;
+        end
+      end
+    end
+    if (all_low)
+      $display("RESET CONTROL low from edge %0d, due from edge %0d", latest, due_edge);
+    else
+      $display("RESET CONTROL not all low, due from edge %0d", due_edge);
+    watched = '0;
+  endtask
 
   // scan_out in function mode: 0 from the fourth clk edge of rst_n, and bit
   // 7 from the first clk_lite edge after that or the first with ctl_aresetn
@@ -332,6 +415,79 @@ module reset_x_tb;
     ctl_arvalid = 1'b0;
   endtask
 
+  // A register write, whose response then waits with ctl_bready low
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic aw_taken;
+    logic w_taken;
+    int cycles;
+    while (!after_lite_edge)
+      @(negedge clk);
+    ctl_awvalid = 1'b1;
+    ctl_awaddr = address;
+    ctl_wvalid = 1'b1;
+    ctl_wdata = data;
+    cycles = 0;
+    while ((ctl_awvalid || ctl_wvalid) && cycles < 100) begin
+      aw_taken = lite_phase === 1'b1 && ctl_awvalid && ctl_awready === 1'b1;
+      w_taken = lite_phase === 1'b1 && ctl_wvalid && ctl_wready === 1'b1;
+      @(negedge clk);
+      if (aw_taken)
+        ctl_awvalid = 1'b0;
+      if (w_taken)
+        ctl_wvalid = 1'b0;
+      cycles++;
+    end
+    if (ctl_awvalid || ctl_wvalid) begin
+      $display("RESET FAIL register write to %h not taken in %0d cycles", address, cycles);
+      failures++;
+      ctl_awvalid = 1'b0;
+      ctl_wvalid = 1'b0;
+    end
+  endtask
+
+  // DRAM reads in the cases from a running state, answered one at a time
+  // with SLVERR, so that each walk ends in a read error. rst_n drops an
+  // answer still due, as it resets the DRAM controller's port.
+  always @(posedge clk)
+    if (!rst_n)
+      dram_rvalid <= 1'b0;
+    else if (dram_rvalid && dram_rready === 1'b1)
+      dram_rvalid <= 1'b0;
+    else if (!dram_rvalid && dram_answers && dram_arvalid === 1'b1) begin
+      dram_rvalid <= 1'b1;
+      dram_rid <= dram_arid;
+    end
+
+  // A known running state: a full rst_n, the first accesses, and then
+  // IRQ_ENABLE written so that their read errors raise ctl_irq. The write's
+  // response is left waiting, and the AXI4-Lite readies are high. The
+  // reset then starts on the clk negedge whose next edge is a clk_lite edge
+  // or is not, as first_on_lite asks.
+  task automatic running_state(input logic first_on_lite);
+    int cycles;
+    dram_answers = 1'b1;
+    rst_n = 1'b0;
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    after_reset("the first rst_n");
+    register_write(REG_IRQ_ENABLE, 32'hF);
+    cycles = 0;
+    while (!(ctl_bvalid === 1'b1 && ctl_irq === 1'b1 && ctl_awready === 1'b1 && ctl_arready === 1'b1) &&
+           cycles < 100) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (lite_phase !== first_on_lite)
+      @(negedge clk);
+    if (!(lite_phase === first_on_lite && ctl_bvalid === 1'b1 && ctl_irq === 1'b1 && ctl_awready === 1'b1 &&
+          ctl_wready === 1'b1 && ctl_arready === 1'b1)) begin
+      $display("RESET FAIL no running state: lite_phase %b, ctl_bvalid %b, ctl_irq %b, ctl_awready %b, ctl_wready %b, ctl_arready %b",
+               lite_phase, ctl_bvalid, ctl_irq, ctl_awready, ctl_wready, ctl_arready);
+      failures++;
+    end
+    ready_cycle = -1;
+  endtask
+
   // After a reset: the outputs watched while the first accesses go through
   task automatic after_reset(input string reset);
     requests_out = 0;
@@ -370,10 +526,23 @@ module reset_x_tb;
   endtask
 
   // Each reset starts and ends at a clk negedge, and is applied for exactly
-  // its minimum length.
+  // its minimum length. A case from a running state is named after its
+  // reset, with _running_lite when the first edge of the reset is a
+  // clk_lite edge and _running_core when it is not.
+  string reset_name = "";
+  logic first_on_lite = 1'bx;
+
   initial begin
     if (!$value$plusargs("reset=%s", scenario))
       scenario = "";
+    if (scenario.len() > 13) begin
+      if (scenario.substr(scenario.len() - 13, scenario.len() - 1) == "_running_lite")
+        first_on_lite = 1'b1;
+      else if (scenario.substr(scenario.len() - 13, scenario.len() - 1) == "_running_core")
+        first_on_lite = 1'b0;
+      if (first_on_lite !== 1'bx)
+        reset_name = scenario.substr(0, scenario.len() - 14);
+    end
     @(negedge clk);
 
     // rst_n alone, from every register unknown
@@ -420,6 +589,41 @@ module reset_x_tb;
       ctl_aresetn = 1'b0;
       lite_edges(LITE_EDGES);
       check_held("ctl_aresetn", HELD_BY_CTL, 1'bx);
+      ctl_aresetn = 1'b1;
+      after_reset("ctl_aresetn");
+
+    // rst_n alone from a running state
+    end else if (reset_name == "rst_n") begin
+      running_state(first_on_lite);
+      watch_outputs(HELD_BY_RST);
+      rst_n = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      check_held("rst_n", HELD_BY_RST, 1'b1);
+      report_edges(control_due_edge);
+      rst_n = 1'b1;
+      after_reset("rst_n");
+
+    // Both, released on one edge, from a running state
+    end else if (reset_name == "both") begin
+      running_state(first_on_lite);
+      watch_outputs(HELD_BY_RST);
+      rst_n = 1'b0;
+      ctl_aresetn = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      check_held("both resets", HELD_BY_RST, 1'b1);
+      report_edges(control_due_edge);
+      rst_n = 1'b1;
+      ctl_aresetn = 1'b1;
+      after_reset("both resets");
+
+    // ctl_aresetn alone from a running state, with the control domain known
+    end else if (reset_name == "ctl_aresetn") begin
+      running_state(first_on_lite);
+      watch_outputs(HELD_BY_CTL);
+      ctl_aresetn = 1'b0;
+      lite_edges(LITE_EDGES);
+      check_held("ctl_aresetn", HELD_BY_CTL, 1'bx);
+      report_edges(control_due_edge);
       ctl_aresetn = 1'b1;
       after_reset("ctl_aresetn");
 
