@@ -115,7 +115,8 @@ run that contains the case. A run marked planned does not exist yet.
        to return its frame, and 12 such merges stop all walks.
      - medium
      - Pushes are refused with ``SLVERR`` unless the list has room beyond
-       the merges in flight, and returns take the write port first.
+       the frames that walks have taken and one for each merge in flight,
+       and returns take the write port first.
      - ``+test=merges``: a full free-frame list, pushes refused, a merge
        still returns its frame
    * - DR-10

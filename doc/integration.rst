@@ -177,9 +177,9 @@ What the neighbours must do
 ---------------------------
 
 ``rst_n`` must be the same reset that the host link controller, the media
-front end and the DRAM controller's port receive. Each neighbour must drop
-its side of the transfers outstanding at the reset, as the interface's
-"Resets at the ports" section states.
+front end, the DRAM controller's port and the AXI4-Lite master receive. Each
+neighbour must drop its side of the transfers outstanding at the reset, as
+the interface's "Resets at the ports" section states.
 
 After ``rst_n`` the block holds 32 media credits (``MEDIA_CREDITS``), and
 the media front end must be able to take 32 requests before it returns any
@@ -197,17 +197,17 @@ credit.
      - Executes requests, completions and merge commands in the order they
        leave the block. Merges the old flash line into the frame line on
        completions with ``media_cpl_fill`` set. Answers every merge command
-       on ``media_mdone_`` with its id, in any order between ids. Follows
-       the credit rule above, and keeps a flash page named by a merge
-       command readable until its release message (Elbert-RME interface,
-       "Merge commands and flash page release").
+       on ``media_mdone_`` with its id. Follows the credit rule above, and
+       keeps a flash page named by a merge command readable until its
+       release message (Elbert-RME interface, "Merge commands and flash page
+       release").
    * - DRAM controller
      - Serves single-beat transfers of 4, 8 or 16 bytes on the 256-bit bus,
        completes the transfers of one ID in order, and returns the written
        data to a read that follows the write response for its address.
    * - AXI4-Lite master
      - Moves only on ``clk_lite`` edges, as "Clocks" explains, and is reset
-       by ``ctl_aresetn``.
+       by ``ctl_aresetn`` and by ``rst_n``.
    * - firmware
      - Builds the tables in device DRAM, sets ``L1_BASE`` before the first
        request that can miss, keeps frames in the free-frame list, starts
@@ -363,9 +363,13 @@ not.
 In function mode every ``scan_out`` is 0 after each reset, as the "Other
 ports" section of Elbert-RME interface states.
 
-``scan_en`` is low in function and high in shift. The sign-off holds it at
-that value in each mode, so no path from ``scan_en`` is timed at the core
-clock. It must change only between shift and capture, at the tester's pace,
+``scan_en`` is low in function and high in shift. The ``func`` constraints
+hold it low, so no path from ``scan_en`` is timed at the core clock. The
+``shift`` constraints put no case analysis on it, because OpenSTA passes no
+clock edge through a clock gate whose ``SE`` is held high and would leave
+every gated register untimed. Its paths to the scan flip-flops and to the
+gates' ``SE`` pins are timed at the shift period against its budget instead.
+It must change only between shift and capture, at the tester's pace,
 and its pin has the same budget as the other south pins (450 ps in
 ``func``, 2.0 ns in ``shift``). In ``walk-signoff-9`` no pin of the walk
 engine, the far loads of its input buffer included, is over the 0.32 ns
@@ -470,14 +474,15 @@ must therefore keep frames in the list.
 Merges with a full free-frame list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A firmware push is refused unless the list has room beyond the merges in
-progress (Elbert-RME interface, "Free-frame push against a merge return"). A
-merge's frame is counted only once its merge is in progress. If firmware has
-filled the list before that, the merge finds no room for its frame when it
-ends. It keeps the frame, and with it the only merge context, until a split
-takes a frame from the list, and the next merge waits. While nothing splits,
-merges stall. Firmware that runs merges should therefore leave a place in the
-list for the frame that each one returns.
+A firmware push is refused unless the list has room for it beyond the frames
+that walks have taken and one for each merge in progress (Elbert-RME
+interface, "Free-frame push against a merge return"). A merge's frame is
+counted only once its merge is in progress. If firmware has filled the list
+before that, the merge finds no room for its frame when it ends. It keeps the
+frame, and with it the only merge context, until a split takes a frame from
+the list, and further merge requests are refused with ``SLVERR`` meanwhile.
+While nothing splits, merges stall. Firmware that runs merges should
+therefore leave a place in the list for the frame that each one returns.
 
 Hand-off views
 --------------

@@ -121,7 +121,7 @@ Credits may come back in consecutive cycles.
      - out
      - 2
      - clk
-     - ``STATUS_OK`` or ``STATUS_UNMAPPED`` on a resolved request,
+     - ``STATUS_OK`` (0) or ``STATUS_UNMAPPED`` (1) on a resolved request,
        ``STATUS_OK`` on an unresolved one
    * - ``media_req_target``
      - out
@@ -208,8 +208,8 @@ request itself has left on ``media_req_``.
      - out
      - 2
      - clk
-     - ``STATUS_OK``, ``STATUS_UNMAPPED``, or ``STATUS_ERROR`` when a table
-       read failed
+     - ``STATUS_OK`` (0), ``STATUS_UNMAPPED`` (1), or ``STATUS_ERROR`` (2)
+       when a table read failed
    * - ``media_cpl_target``
      - out
      - 1
@@ -257,9 +257,9 @@ Merge commands and flash page release
 flash controller to write a new flash page whose line ``l`` is frame line
 ``l`` where map bit ``l`` is set and line ``l`` of the old flash page
 otherwise. The media front end answers each command on ``media_mdone_``
-with the command's id and the new flash page. Commands with different ids
-may be answered in any order. ``media_mdone_ready`` follows the same rules
-from the other side.
+with the command's id and the new flash page. At most one command waits
+for its done, because merges run one at a time. ``media_mdone_ready``
+follows the same rules from the other side.
 
 A release message (``media_merge_release`` set) names a flash page that the
 block no longer maps. It follows the merge's commit, after every request
@@ -295,7 +295,7 @@ it, and may then erase or reuse it. A read of a released page is an error.
      - out
      - 4
      - clk
-     - merge id (0 to 11), returned on ``media_mdone_id``
+     - merge id, 11 on every message, returned on ``media_mdone_id``
    * - ``media_merge_flash_page``
      - out
      - 29
@@ -375,8 +375,10 @@ Writes during a split or a merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While a page is being split or merged, writes to it and reads of lines
-with a waiting write leave unresolved. The completions of a split
-page leave in the order the requests were taken, and all of them have been
+with a waiting write leave unresolved. While a bit-set of a split page is in
+flight, a write to another line that is already in the frame may leave
+resolved or unresolved. The completions of a split page leave in the order
+the requests were taken, and all of them have been
 taken by the media front end before any later request resolves to the new
 mapping. A write taken during a merge completes after the merge's commit,
 in a new split of the page. Its completion names a line of the new split's
@@ -404,14 +406,16 @@ Free-frame push against a merge return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The free-frame list holds 32 frames. A push by firmware (``FRAME_PUSH``) is
-refused with ``SLVERR`` unless the list has room for it beyond one frame for
-each merge in flight. This keeps room for each merge in flight to return its
-frame. A list that firmware has filled before a merge starts has no such
-room, and that merge's close waits until a frame leaves the list. When
-a push and a return arrive together, the return is written first and the
-push one cycle later. No frame is lost or duplicated. The block does not
-check pushed frame numbers, and pushing a frame that is in the list or in
-use is a firmware error.
+refused with ``SLVERR`` unless the frames in the list, those that walks have
+taken from it and not yet used, and one for each merge in flight are fewer
+than 32. A merge counts once, from its start until its frame is back in the
+list. This keeps room for every frame outside the list to come back. A list
+that firmware has filled before a merge starts has no such room, and that
+merge's close waits until a frame leaves the list. When a push and a return
+arrive together, the return is written first and the push one cycle later.
+No frame is lost or duplicated. The block does not check pushed frame
+numbers, and pushing a frame that is in the list or in use is a firmware
+error.
 
 Update slot against a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,19 +435,26 @@ in a row.
 Two merges
 ~~~~~~~~~~
 
-The ``MERGE`` register holds one waiting merge request. A second write while
-one waits is refused with ``SLVERR``, and firmware tries again later. Merges
-of different pages may run at the same time with different ids. A merge of a
-page that is still being split or merged starts only after that work has
-finished. Two merges of one page therefore run one after the other, and the
-second finds the page unsplit unless writes have split it again.
+A write to ``MERGE`` is answered once the walk engine has decided, a few core
+cycles later. The answer is ``OKAY`` when the merge starts in context 11. It
+is ``SLVERR`` when context 11 is still busy with another merge or with the
+writes that merge took over, or when another walk context owns the page
+because the page is being split or walked. A refused request leaves nothing
+behind, and firmware tries again later. A merge of a page whose requests
+wait for a walk context still starts and takes them over. Merges run one at
+a time, each with id 11. A second merge of one page is therefore accepted
+only after the first has ended, and it finds the page unsplit unless writes
+have split it again. A merge whose table read fails ends without a merge
+command and counts in ``READ_ERRORS``.
 
 Firmware merge of an unsplit page
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A merge of a page that is not split, not mapped, or whose level-1 entry is
-not present is accepted (``OKAY``) and ends without a merge command, a
-table write or any change that the ports show.
+not present is accepted (``OKAY``) and ends without a merge command. When no
+request to the page arrives, it makes no table write or any change that the
+ports show. Writes to the page that it took over, or that arrive while it
+reads the tables, are served as a walk serves them.
 
 Fenced bank
 ~~~~~~~~~~~
@@ -468,10 +479,17 @@ Waiting for a frame
 
 A write that needs a new frame waits while the free-frame list is empty. Its
 completion and those queued behind it on the same page follow once firmware
-pushes a frame or a merge returns one. One walk context is kept for merges,
-so a merge can always start and free a frame. While the list stays empty,
-enough such writes to one bank can fence it, and admission then closes for
-all banks (see "Fenced bank").
+pushes a frame or a merge returns one. While the list stays empty, enough
+such writes to one bank can fence it, and admission then closes for all
+banks (see "Fenced bank").
+
+Context 11 is kept for merges. A merge of a split page starts whenever that
+context is free and no walk context owns the page, so firmware with an empty
+list can always free a frame by merging a split page that no walk holds.
+Note that a merge of a page that turns out not to be split serves the writes
+it took over like any walk. With the list empty such a write waits for a
+frame and keeps context 11 busy, and further merges are refused until
+firmware pushes a frame.
 
 Device DRAM
 -----------
@@ -483,9 +501,10 @@ level-1 entry, 4 for a page entry and 16 for a line-map record). Level-1
 entries are only read. The transfer's ID is its walk context (0 to 11), so
 all table accesses of one page use one ID and the slave must complete
 accesses of one ID in order. Up to 12 walks are in flight. A response of
-``OKAY`` or ``EXOKAY`` is a success, and ``SLVERR`` and ``DECERR`` are
-failures. A read that follows the write response for the same address must
-return the written data.
+``OKAY`` is a success. ``SLVERR``, ``DECERR`` and ``EXOKAY``, which AXI4
+gives only to exclusive accesses and this master never makes, are failures.
+A read that follows the write response for the same address must return
+the written data.
 
 .. list-table:: North ports, device DRAM
    :header-rows: 1
@@ -666,9 +685,9 @@ Control
 -------
 
 The ``ctl_`` group is an AXI4-Lite slave with 32-bit data and 12-bit byte
-addresses on ``clk_lite``, which is ``clk`` divided by two. Its reset is
-``ctl_aresetn``. Address bits 1:0 are ignored. The write address and write
-data may arrive in either order or together.
+addresses on ``clk_lite``, which is ``clk`` divided by two. It is reset by
+``ctl_aresetn`` and by ``rst_n``. Address bits 1:0 are ignored. The write
+address and write data may arrive in either order or together.
 
 .. list-table:: North ports, control
    :header-rows: 1
@@ -757,7 +776,8 @@ A read of an undefined address returns 0 with ``SLVERR``, and a write to one
 is ignored with ``SLVERR``. A write to a read-only register is ignored with
 ``OKAY``. Writes honour ``ctl_wstrb`` byte by byte, except that a write to
 ``FRAME_PUSH`` or ``MERGE`` whose strobes are not all set does nothing and
-answers ``SLVERR``. Registers reset to 0, apart from ``ID``.
+answers ``SLVERR``. Registers reset to 0, apart from ``ID``. Bits outside
+the named fields read 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -800,12 +820,14 @@ answers ``SLVERR``. Registers reset to 0, apart from ``ID``.
      - ``FRAME_PUSH``
      - WO
      - bits 27:0 frame number to push. ``OKAY`` if taken, ``SLVERR`` if
-       refused. Reads 0.
+       refused (see "Free-frame push against a merge return"). Reads 0 with
+       ``OKAY``.
    * - 0x024
      - ``MERGE``
      - WO
-     - bits 27:0 page number to merge. ``OKAY`` if accepted, ``SLVERR`` if a
-       merge request already waits. Reads 0.
+     - bits 27:0 page number to merge. ``OKAY`` if the merge starts,
+       ``SLVERR`` if context 11 is busy or another walk context owns the
+       page (see "Two merges"). Reads 0 with ``OKAY``.
    * - 0x028
      - ``ECC_INJECT``
      - RW
@@ -831,9 +853,10 @@ answers ``SLVERR``. Registers reset to 0, apart from ``ID``.
 
 The write response of ``FRAME_PUSH`` and ``MERGE`` waits for the walk
 engine's answer, a few core cycles. A ``MERGE`` write is answered when the
-request is accepted, not when the merge ends. A write to a counter
-(``ECC_SINGLE``, ``ECC_DOUBLE``, ``READ_ERRORS``) clears it whatever its data
-and strobes, with ``OKAY``. Events that arrive in the same ``clk_lite`` cycle
+merge starts or is refused, not when the merge ends, and nothing of a
+refused request is kept. A write to a counter (``ECC_SINGLE``,
+``ECC_DOUBLE``, ``READ_ERRORS``) clears it whatever its data and strobes,
+with ``OKAY``. Events that arrive in the same ``clk_lite`` cycle
 as the clearing write are counted after it.
 
 ``L1_BASE_LO`` and ``L1_BASE_HI`` must be written before the host link
@@ -1003,12 +1026,12 @@ Resets at the ports
 -------------------
 
 ``rst_n`` resets the whole block and is also the reset of the host link
-controller, the media front end and the DRAM controller's port. All
-transfers, credits, tags and merges outstanding on ``host_req_``,
-``media_`` and ``dram_`` are dropped on both sides, and nothing carries over
-a reset in either direction. ``ctl_aresetn`` resets the control
-domain alone. The minimum lengths and the time from reset to ready are given
-in the specification's "Resets" section.
+controller, the media front end and the DRAM controller's port, and of the
+AXI4-Lite master. All transfers, credits, tags and merges outstanding on
+``host_req_``, ``media_``, ``dram_`` and ``ctl_`` are dropped on both sides,
+and nothing carries over a reset in either direction. ``ctl_aresetn`` resets
+the control domain alone. The minimum lengths and the time from reset to
+ready are given in the specification's "Resets" section.
 
 .. list-table:: Ports while a reset is applied
    :header-rows: 1
@@ -1033,10 +1056,12 @@ in the specification's "Resets" section.
      - unchanged
    * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid``,
        ``ctl_rvalid``
-     - low
+     - low from the first ``clk_lite`` edge at or after the fourth rising
+       edge of ``clk`` with ``rst_n`` low, so by the fifth
      - low
    * - ``ctl_irq``
-     - low
+     - low from the first ``clk_lite`` edge at or after the fourth rising
+       edge of ``clk`` with ``rst_n`` low, so by the fifth
      - low
    * - ``lite_phase``
      - high, because ``clk_lite`` runs at the core rate

@@ -353,9 +353,10 @@ silent.
 #. A frame is taken when a write that needs one reaches the head of the
    context's records. The merge context uses the frame its merge freed
    first, and "the last frame" is counted over the free-frame list only. A
-   merge waits to start while a request is in the ``MERGE`` register, and is
-   open outside a merge while it serves before its ``PT_OPEN_MERGE`` or
-   after its merge commit.
+   merge request is in the ``MERGE`` register until the walk engine starts
+   it or, when a context has taken its page meanwhile, refuses it. The merge
+   context is open outside a merge while it serves before its
+   ``PT_OPEN_MERGE`` or after its merge commit.
 #. Failures in a row count failed commits and retirements together, and a
    clean commit or retirement resets them.
 #. A fenced record is protected once the echo of its page's open, split or
