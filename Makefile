@@ -68,7 +68,7 @@ signoff: signoff-rme
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift reset-x flat-timing clock-report layout-figures
+own-checks: scan-shift reset-x flat-timing clock-report clock-slew layout-figures
 
 # SLVT share, partition utilization and plain channels on the final layouts.
 # LAYOUT_STAMPS= checks the databases already there without building them.

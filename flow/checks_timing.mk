@@ -31,6 +31,7 @@ checks_timing_orfs = $(shell for level in $(1); do \
     FLOW_VARIANT=base print-$(2); done | sed 's/^[A-Z_]*: //')
 CHECKS_TIMING_LIBS_SS    = $(sort $(call checks_timing_orfs,rme rme_bank rme_walk,WC_NLDM_LIB_FILES))
 CHECKS_TIMING_LIBS_FF    = $(sort $(call checks_timing_orfs,rme rme_bank rme_walk,BC_NLDM_LIB_FILES))
+CHECKS_TIMING_LIBS_TT    = $(sort $(call checks_timing_orfs,rme rme_bank rme_walk,TC_NLDM_LIB_FILES))
 CHECKS_TIMING_MACRO_LIBS = $(sort $(call checks_timing_orfs,rme_bank rme_walk,ADDITIONAL_LIBS))
 
 CHECKS_TIMING_FLAT_NETLISTS = $(CHECKS_TIMING_TOP_NETLIST) $(CHECKS_TIMING_BANK_NETLIST) $(CHECKS_TIMING_WALK_NETLIST)
@@ -38,7 +39,7 @@ CHECKS_TIMING_FLAT_SPEF     = rme=$(CHECKS_TIMING_TOP_SPEF) rme_bank=$(CHECKS_TI
                               rme_walk=$(CHECKS_TIMING_WALK_SPEF)
 
 # One session: $(1) script, $(2) level, $(3) netlists, $(4) parasitics,
-# $(5) SDC, $(6) mode, $(7) corner (SS or FF), $(8) report name. A run that
+# $(5) SDC, $(6) mode, $(7) corner (SS, TT or FF), $(8) report name. A run that
 # ends without a table that says PASS fails.
 define checks_timing_run
 	@mkdir -p $(CHECKS_TIMING_OUT)
@@ -56,7 +57,7 @@ define checks_timing_run
 	exit $$status
 endef
 
-.PHONY: flat-timing clock-report flat-timing-selftest clock-report-selftest
+.PHONY: flat-timing clock-report clock-slew flat-timing-selftest clock-report-selftest
 
 # Flat timing, each mode at each corner
 define checks_timing_flat_rule
@@ -101,6 +102,23 @@ clock-report: $(CHECKS_TIMING_STAMPS)
 	done; \
 	exit $$status
 
+# Clock slew at every tree pin at TT: each partition alone, and the top flat
+define checks_timing_slew_rule
+.PHONY: clock-slew-$(1)
+clock-slew-$(1):
+	$$(call checks_timing_run,clock_slew,$(1),$(2),func,TT,clock_slew_$(1)_TT)
+endef
+$(eval $(call checks_timing_slew_rule,rme_bank,$(checks_timing_bank)))
+$(eval $(call checks_timing_slew_rule,rme_walk,$(checks_timing_walk)))
+$(eval $(call checks_timing_slew_rule,rme,$(checks_timing_flat)))
+
+clock-slew: $(CHECKS_TIMING_STAMPS)
+	@status=0; \
+	for level in rme_bank rme_walk rme; do \
+	  $(MAKE) --no-print-directory clock-slew-$$level CHECKS_TIMING_STAMPS= || status=1; \
+	done; \
+	exit $$status
+
 # Self-tests: each bad input must fail with its own message
 # $(1) case, $(2) the words the failure must print, $(3) target and settings
 CHECKS_TIMING_SELFTEST = $(CHECKS_TIMING_OUT)/selftest
@@ -138,10 +156,12 @@ flat-timing-selftest: $(CHECKS_TIMING_STAMPS)
 	  CHECKS_TIMING_BANK_SPEF=$(CHECKS_TIMING_SELFTEST)/rme_bank_gate_test_high.spef)
 
 # The bank's clock entry net twenty times as resistive, so every bank's
-# registers see the clock late against the top's, and a missing SPEF
+# registers see the clock late against the top's and the bank's first tree
+# pins are over the slew bar at TT, and a missing SPEF
 clock-report-selftest: $(CHECKS_TIMING_STAMPS)
 	@mkdir -p $(CHECKS_TIMING_SELFTEST)
 	awk -v net=clk -v scale=20 -f $(CHECKS_TIMING_ROOT)/flow/checks/clock_report_scale_net.awk \
 	  $(CHECKS_TIMING_BANK_SPEF) > $(CHECKS_TIMING_SELFTEST)/rme_bank_slow_clock.spef
 	$(call checks_timing_expect_failure,clock_missing,missing input,clock-report-rme-ss CHECKS_TIMING_TOP_SPEF=$(CHECKS_TIMING_SELFTEST)/absent/6_final.spef)
 	$(call checks_timing_expect_failure,clock_skew,ps bar,clock-report-rme-ss CHECKS_TIMING_BANK_SPEF=$(CHECKS_TIMING_SELFTEST)/rme_bank_slow_clock.spef)
+	$(call checks_timing_expect_failure,clock_slew,slew bar,clock-slew-rme_bank CHECKS_TIMING_BANK_SPEF=$(CHECKS_TIMING_SELFTEST)/rme_bank_slow_clock.spef)

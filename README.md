@@ -226,7 +226,7 @@ and Icarus Verilog as installed on the `chip` machine image.
 |---|---|
 | `.ci/run` | the landing checks: the hand-off SDC comparison's self-test, lock, design rules, testbench, coverage and mutants of every level, bank and walk-engine placement with the floorplan check, top synthesis, early sign-off of every level |
 | `make -j3 signoff PARTITION_THREADS=7 TOP_THREADS=7` | every level from synthesis to GDS (partition ECOs included), `signoff run` at every level, then our own checks; the partitions build side by side, and their sign-off runs (4 threads each) beside the top's build |
-| `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report and the layout figures |
+| `make own-checks` | scan shift through every chain, the four-state reset simulation, flat timing across the levels, the clock report, the clock slew at every tree pin at TT and the layout figures |
 | `make top-clock-report` | the clock report on the top's final layout at SS and FF, with its worst boundary (also run at the end of every top build) |
 | `make top-port-hold` | the worst hold at FF from each interface's inputs and to the outputs, on the final top with sign-off's SPEF (after `make signoff`) |
 | `make clock-leaves` | mean arrival of each level's register leaves by region on the tree's estimate, the global-route estimate and the final parasitics |
