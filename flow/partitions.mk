@@ -91,7 +91,7 @@ $(1)_INPUTS_CTS = $(PARTITION_ROOT)/flow/common/cts_pre.tcl $(PARTITION_ROOT)/fl
   $(PARTITION_ROOT)/flow/common/gate_clones.tcl $(PARTITION_ROOT)/flow/common/gate_drives.tcl \
   $(PARTITION_ROOT)/flow/common/scan_leaves.tcl $(PARTITION_ROOT)/flow/common/scan_common.tcl \
   $(PARTITION_ROOT)/flow/common/hold_margins.tcl \
-  $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl) \
+  $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl $(PARTITION_ROOT)/flow/$(1)/clock_split.tcl) \
   $(PARTITION_ROOT)/flow/common/corner_slack.tcl
 $(1)_INPUTS_GRT = $(PARTITION_ROOT)/flow/common/route.mk $(PARTITION_ROOT)/flow/common/hold_margins.tcl
 $(1)_INPUTS_ECO = $(PARTITION_ROOT)/flow/common/eco.tcl $(PARTITION_ROOT)/flow/common/eco_apply.tcl

@@ -1,5 +1,5 @@
-# After the clock tree: the common steps, then each SRAM clock buffer moved
-# under a VDD strap
+# After the clock tree: the branch nets split, the common steps, then each
+# SRAM clock buffer moved under a VDD strap
 #
 # The BUFx24 that drives a register file's clock pin draws the largest
 # current of any cell here. Beside the frame list it sat 5 um from the
@@ -7,6 +7,7 @@
 # worst IR drop (0.815% against 0.8%). Centred under a strap, it is fed by
 # the strap's own via stack. The move costs a few um of clock wire.
 
+source $::env(RME_ROOT)/flow/rme_walk/clock_split.tcl
 source $::env(RME_COMMON)/cts_post.tcl
 
 set block [ord::get_db_block]
