@@ -673,6 +673,8 @@ Records
   them, and the partitions' clock chains set on the routed top.
 - ``bank_bench.rst``: ``rme_bank_tb`` as the bank's sign-off bench, its
   workload against the top's at ``u_bank0``, and the bank's power on it.
+- ``clock_slew_1.2.rst``: the clock slew at every tree pin at TT, and the
+  walk engine's branch nets split after the tree.
 - ``merge_path_1.2.rst``: a ``MERGE`` request started or refused at once,
   a merge's frame counted once against a push, ``scan_en`` free in the shift
   constraints, and the reset check from a running state.
