@@ -55,6 +55,9 @@ PARTITION_MESH_ROWS_rme_walk := 5.50 0.10
 PARTITION_MESH_ROWS_rme_bank := 4.36 9.76
 export PARTITION_MESH_ROWS_rme_walk PARTITION_MESH_ROWS_rme_bank
 
+# Scripts that only one partition's clock tree stage sources
+PARTITION_CTS_rme_walk := $(PARTITION_ROOT)/flow/common/clock_split.tcl
+
 # Timing views at each corner, one session a corner, and the LEF: $(1)
 # partition, $(2) database, $(3) its parasitics or nothing for estimates
 define partition_abstract
@@ -91,7 +94,7 @@ $(1)_INPUTS_CTS = $(PARTITION_ROOT)/flow/common/cts_pre.tcl $(PARTITION_ROOT)/fl
   $(PARTITION_ROOT)/flow/common/gate_clones.tcl $(PARTITION_ROOT)/flow/common/gate_drives.tcl \
   $(PARTITION_ROOT)/flow/common/scan_leaves.tcl $(PARTITION_ROOT)/flow/common/scan_common.tcl \
   $(PARTITION_ROOT)/flow/common/hold_margins.tcl \
-  $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl $(PARTITION_ROOT)/flow/$(1)/clock_split.tcl) \
+  $(wildcard $(PARTITION_ROOT)/flow/$(1)/cts_post.tcl) $(PARTITION_CTS_$(1)) \
   $(PARTITION_ROOT)/flow/common/corner_slack.tcl
 $(1)_INPUTS_GRT = $(PARTITION_ROOT)/flow/common/route.mk $(PARTITION_ROOT)/flow/common/hold_margins.tcl
 $(1)_INPUTS_ECO = $(PARTITION_ROOT)/flow/common/eco.tcl $(PARTITION_ROOT)/flow/common/eco_apply.tcl

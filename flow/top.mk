@@ -41,6 +41,7 @@ TOP_INPUTS_FLOORPLAN = $(TOP_ROOT)/flow/rme/config.mk $(TOP_ROOT)/flow/rme/floor
 TOP_INPUTS_PLACE     = $(TOP_ROOT)/flow/rme/place_pre.tcl $(TOP_ROOT)/flow/rme/scan_stitch.tcl $(TOP_ROOT)/flow/common/fanout_tree.tcl $(TOP_ROOT)/flow/rme/port_buffers.tcl $(TOP_ROOT)/flow/rme/resize_pre.tcl \
                        $(TOP_ROOT)/flow/rme/set_rc.tcl
 TOP_INPUTS_CTS       = $(TOP_ROOT)/flow/rme/cts_pre.tcl $(TOP_ROOT)/flow/rme/cts_post.tcl $(TOP_ROOT)/flow/rme/cross_clock.tcl \
+                       $(TOP_ROOT)/flow/common/clock_split.tcl \
                        $(TOP_ROOT)/flow/rme/clock_balance.tcl $(TOP_ROOT)/flow/common/corner_slack.tcl \
                        $(TOP_ROOT)/flow/rme/scan_leaves.tcl $(TOP_ROOT)/flow/common/scan_common.tcl \
                        $(TOP_ROOT)/flow/common/hold_margins.tcl \

@@ -111,6 +111,16 @@ proc rme_rehome_stranded {tree} {
 }
 utl::info FLW 948 "clock tree: [rme_rehome_stranded clk_regs] stranded registers moved to a nearer leaf"
 utl::info FLW 948 "clock tree: [rme_rehome_stranded clk_lite] stranded clk_lite registers moved to a nearer leaf"
+
+# Branch nets of many leaf buffers
+source $::env(RME_COMMON)/clock_split.tcl
+# The clk_lite tree's few leaves lie far apart, and one branch net reached
+# six leaf buffers across 175 um, the farthest at 78 ps of slew at TT, so
+# its nets are split by length as well.
+set copies [rme_split_branch_nets [rme_core_clock_nets clk]]
+incr copies [rme_split_branch_nets [rme_core_clock_nets clk_lite] 8 80]
+utl::info FLW 956 "clock tree: $copies branch buffers added for long branch nets or nets of more than eight leaf buffers"
+estimate_parasitics -placement
 estimate_parasitics -placement
 
 # Trunk nets of the tree. Leaf nets and hang chains are left out, since a
@@ -607,11 +617,24 @@ if {$late > 10.0} {
       set head $iterm
     }
   }
+  # The delay buffers stand evenly along the way from the root's driver to
+  # the head of the tree, since one buffer at the head left the wire from
+  # the clock port 122 um long and its input at 88.6 ps of slew at TT.
   lassign [[$head getInst] getLocation] x y
+  set driver [$root getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] start_x start_y
+  } else {
+    set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set start_x [$box xMin]
+    set start_y [$box yMin]
+  }
   set net $root
   set stages [expr {max(1, round(($late + 10.0) / 25.0))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set net [rme_new_buffer register_tree_delay_$stage $net $x $y]
+    set fraction [expr {double($stage) / $stages}]
+    set net [rme_new_buffer register_tree_delay_$stage $net \
+      [expr {round($start_x + ($x - $start_x) * $fraction)}] [expr {round($start_y + ($y - $start_y) * $fraction)}]]
   }
   foreach iterm $loads {
     $iterm disconnect

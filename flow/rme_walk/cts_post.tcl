@@ -7,7 +7,8 @@
 # worst IR drop (0.815% against 0.8%). Centred under a strap, it is fed by
 # the strap's own via stack. The move costs a few um of clock wire.
 
-source $::env(RME_ROOT)/flow/rme_walk/clock_split.tcl
+source $::env(RME_COMMON)/clock_split.tcl
+rme_split_branch_nets [rme_clock_tree_nets]
 source $::env(RME_COMMON)/cts_post.tcl
 
 set block [ord::get_db_block]
