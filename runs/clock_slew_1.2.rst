@@ -88,3 +88,41 @@ the flow's RC:
 The split has not yet been routed or signed off. The clean build on 86c171a
 carries the old tree, and its routed walk engine fails ``make clock-slew``
 as the table above shows (101.8 ps at global route, 87.5 ps routed).
+
+The top
+-------
+
+On the clean build's placed top (86c171a), through the tree and global
+route, the estimate at TT with the top's RC found 37 tree pins over 60 ps.
+The worst was ``register_tree_delay_1/A`` (82.8 ps): the flow put all three
+of the register tree's delay buffers at the head of the tree, so the clock
+port's wire ran 122 um to the first. The clk_regs branch nets carried 9 to
+19 leaf buffers each, and one clk_lite branch net six leaf buffers across
+175 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top tree
+     - tree pins over 60 ps
+     - worst pin
+     - setup SS / hold FF at global route
+   * - as built by 86c171a
+     - 37
+     - ``register_tree_delay_1/A`` 82.8 ps
+     - +15.5 / +13.7 ps
+   * - delay buffers spread from the port, clk nets split (trial A)
+     - 17
+     - ``clkbuf_leaf_15_clk_lite/A`` 78.0 ps
+     - +15.4 / +13.7 ps
+   * - and clk_lite nets split at 80 um as well (trial B, 6e01b7e)
+     - 17
+     - ``clkbuf_1_1__f_clk_lite_split2/A`` 79.0 ps
+     - +15.8 / +13.7 ps
+
+Trial B moves the far clk_lite leaves' slew onto the input of the copy that
+now feeds them. The other pins still over are the clk_lite gate's output and
+the tree's root buffer (65.8 and 66.1 ps, behind the ICGx1 that the RTL
+places), leaf inputs of the south-west clk_regs branch (62 to 67 ps) and the
+inputs of some copies (60 to 64 ps). The top's tree has not met the bar and
+none of these trees has been routed.
