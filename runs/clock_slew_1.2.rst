@@ -126,3 +126,38 @@ the tree's root buffer (65.8 and 66.1 ps, behind the ICGx1 that the RTL
 places), leaf inputs of the south-west clk_regs branch (62 to 67 ps) and the
 inputs of some copies (60 to 64 ps). The top's tree has not met the bar and
 none of these trees has been routed.
+
+Routed, clean build on 6e01b7e
+------------------------------
+
+The build started from an empty folder on 2be4832 and went on from 6e01b7e
+at the tree stage: the bank's stages kept their keys, and the walk engine
+and the top were built from the tree on. ``make clock-slew`` on its final
+layouts, at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - tree pins
+     - over 60 ps
+     - worst pin
+   * - ``rme_bank``
+     - 5,889
+     - 0
+     - ``sram_clock_buffer_1/A`` 53.0 ps
+   * - ``rme_walk``, split
+     - 7,964
+     - 0
+     - ``u_queue.wait_page[330]$_DFFE_PP_/CLK`` 45.2 ps (87.5 ps before)
+   * - ``rme``, flat with the partitions
+     - 9,590 of its own
+     - 4
+     - ``clkbuf_5_2_0_clk_regs_late/A`` 71.5 ps
+
+The four top pins over the bar are the inputs of one branch buffer, its two
+copies and the late-leaf clone that the balancing step added on the same
+input net (63.3 to 71.5 ps). The split loads that net with three more
+BUFx24 inputs, and the clone a fourth. The bank and the walk engine passed
+sign-off on this build (SIGNOFF PASS, 29 checks each). The top's tree still
+misses the bar.

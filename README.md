@@ -78,10 +78,31 @@ their causes in the release record.
 
 ## Release 1.2 in progress
 
-Release 1.2 recovers power and area without changing a port, a pin or the
-testbench. It is not signed off. The figures below come from trial runs of
-each level on this branch, not from a clean run, and the release run is
-still to come.
+Release 1.2 recovers power and area without changing a port or a pin. It is
+not signed off. Since the trials below, four faults have been mended and the
+clock tree has changed:
+
+- A `MERGE` request is answered when it starts and refused at once while
+  context 11 is busy or another context owns the page, so a request can no
+  longer hold the merge path while a split waits for a frame; a merge's
+  frame counts once against a `FRAME_PUSH`. Two new testbench cases fail on
+  the old RTL and pass on the new (`runs/merge_path_1.2.rst`).
+- The shift SDCs leave `scan_en` free, so OpenSTA times the gated
+  registers in shift (3,648 of the bank's 4,809 flip-flops had no clock
+  under the old SDC), and the reset check also resets from a running state
+  in each `lite_phase`.
+- `make clock-slew`, a new own check, holds every clock tree pin to 60 ps
+  at TT. The walk engine's routed tree read 87.5 ps at leaf buffer inputs;
+  branch nets of more than eight leaf buffers are now split after the tree
+  (`runs/clock_slew_1.2.rst`).
+
+The clean build on 6e01b7e (started empty on 2be4832, continued from the
+tree stage on 6e01b7e) gave SIGNOFF PASS at `rme_bank` and `rme_walk`
+(29 checks each; bank 20.86 mW, setup +42.1 ps, hold +4.4 ps; walk engine
+21.91 mW, +12.9 ps, +10.5 ps). Its walk engine's tree meets the slew bar
+(45.2 ps); the top's misses it at four pins of one branch (71.5 ps), and the
+top's sign-off had not ended when this was written. The trial figures
+follow.
 
 - A free pending-table entry now holds its fields (commit 7b040b5). The
   bank's outputs and registers are proved equal to release 1.1's in every
@@ -132,11 +153,12 @@ The runs are `bank-trial-3`, `walk-trial-3`, `top-trial-2` and `own-11`,
 against release 1.1's `bank-signoff-13`, `walk-signoff-12`, `top-signoff-14`
 and `own-10`. The hold margins are now derived from these runs (the
 specification's "Hold repair"): 10 ps for the bank, 15 ps for the walk
-engine and 18 ps for the top, against 20 ps in the trials. No run has yet
-been built with them.
+engine and 18 ps for the top, against 20 ps in the trials. The clean builds
+above used them.
 
-Still to do: the clean run from an empty build folder on the landed commit,
-the release runs, `--record`, `make handoff` and the release record.
+Still to do: the top's tree within the slew bar, then the clean run from an
+empty build folder on the landed commit, the release runs, `--record`,
+`make handoff` and the release record.
 
 ## Targets and results
 
@@ -280,10 +302,14 @@ report (`runs/release_candidate_2.rst`), and release candidate 1 on commit
 `signoff/pending` holds no row. Release 1.2 is not signed off: its clean run
 is still to come, and the open points of its trials are listed in
 `runs/top_trial_1.2.rst` and under "Release 1.2 in progress" above. The
-clock report shows tree pins above 60 ps at SS in the walk engine (77.3 ps
-at a leaf buffer's input) and at the top's `clk_lite` root (188.9 ps, the
-fault that the flow now avoids), which sign-off does not judge, and the
-report has no TT corner.
+top's clock tree has four pins over the 60 ps slew bar at TT
+(`make clock-slew`, 71.5 ps at worst, `runs/clock_slew_1.2.rst`).
+
+With the free-frame list empty, a merge of a page that turns out not to be
+split serves the writes it took over like any walk, and such a write keeps
+context 11 until firmware pushes a frame; meanwhile further merges are
+refused. The interface states this ("Waiting for a frame"). It was found by
+reading the RTL, and no test shows it.
 
 Seen in the builds and left for a later release:
 
