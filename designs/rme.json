@@ -75,7 +75,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9 +heavy",
       "+test=cases",
-      "+test=cases +cases=tests/cases/push_after_done.txt"
+      "+test=cases +cases=tests/cases/push_after_done.txt",
+      "+test=cases +cases=tests/cases/merge_unsplit.txt"
     ],
     "data": [
       "tests/cases/mapping_vectors.txt",
@@ -96,7 +97,8 @@
       "tests/cases/model_unfence_race.txt",
       "tests/cases/model_write_miss_fill.txt",
       "tests/cases/merge_no_frames.txt",
-      "tests/cases/push_after_done.txt"
+      "tests/cases/push_after_done.txt",
+      "tests/cases/merge_unsplit.txt"
     ]
   },
   "spec": "doc/spec.rst",

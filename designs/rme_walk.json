@@ -40,7 +40,7 @@
       "+test=fence",
       "+test=errors",
       "+test=contexts",
-      "+test=reserve",
+      "+test=merges",
       "+test=resets",
       "+test=unfence"
     ]

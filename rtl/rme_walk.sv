@@ -300,9 +300,12 @@ module rme_walk
   logic [NUM_CTX-1:0]        ctx_frame_held;
   logic [NUM_CTX-1:0]        ctx_keep;
   logic [NUM_CTX-1:0]        ctx_merging;
-  logic [NUM_CTX-1:0]        ctx_merge_phase;
   logic [NUM_CTX-1:0]        ctx_retired;
   logic [NUM_CTX-1:0]        ctx_write_failed;
+  logic [NUM_CTX-1:0]        ctx_entry;
+  logic [NUM_CTX-1:0]        ctx_back_pending;
+  logic [NUM_CTX-1:0]        ctx_back_ask;
+  logic                      back_done;
   logic [1:0]                ctx_step [NUM_CTX];
   logic [2:0]                ctx_lane [NUM_CTX];
   logic [NUM_CTX-1:0]        ctx_error;
@@ -437,6 +440,7 @@ module rme_walk
       .mdone_page     (md_page),
       .bank_retired   (bank_retired[ctx_bank[c]]),
       .starved        (~pop_free[c]),
+      .back_done      (back_done && c == MERGE_CTX),
       .grant          (grant[c]),
       .done           (done[c]),
       .x_examine      (x_examine),
@@ -486,9 +490,11 @@ module rme_walk
       .frame_held     (ctx_frame_held[c]),
       .keep           (ctx_keep[c]),
       .merging        (ctx_merging[c]),
-      .merge_phase    (ctx_merge_phase[c]),
       .retired        (ctx_retired[c]),
       .write_failed   (ctx_write_failed[c]),
+      .entry          (ctx_entry[c]),
+      .back_pending   (ctx_back_pending[c]),
+      .back_ask       (ctx_back_ask[c]),
       .step           (ctx_step[c]),
       .lane           (ctx_lane[c]),
       .error          (ctx_error[c]),
@@ -559,6 +565,14 @@ module rme_walk
     .merge_valid    (merge_wait),
     .merge_refused  (merge_refused),
     .merge_page     (merge_wait_page),
+    .back_pending   (ctx_back_pending[MERGE_CTX]),
+    .back_ask       (ctx_back_ask[MERGE_CTX]),
+    .back_head      (ctx_head[MERGE_CTX]),
+    .back_fill      (ctx_fill_valid[MERGE_CTX]),
+    .back_fill_way  (ctx_fill_way[MERGE_CTX]),
+    .back_entry     (ctx_entry[MERGE_CTX]),
+    .back_exposed   (ctx_exposed[MERGE_CTX]),
+    .back_done      (back_done),
     .read_en        (queue_read),
     .read_slot      (queue_read_slot),
     .read_record    (queue_record),
@@ -606,7 +620,6 @@ module rme_walk
   logic               frame_pop;
   logic [5:0]         frame_count;
   logic               one_left;
-  logic               two_left;
   logic               pop_in_flight;
 
   // The merge's frame counts once, tied to the merge until its done and held
@@ -631,8 +644,7 @@ module rme_walk
     .push_ok     (stat_frame_ok),
     .return_room (merge_room),
     .count       (frame_count),
-    .one_left    (one_left),
-    .two_left    (two_left)
+    .one_left    (one_left)
   );
 
   assign stat_frames = frame_count;
@@ -812,7 +824,6 @@ module rme_walk
   logic                  merge_free;
   logic                  ar_free;
   logic                  aw_free;
-  logic                  merge_reserve;
   logic                  engine_due;
   logic [NUM_CTX-1:0]    closing;
   logic                  cpl_hold;
@@ -831,12 +842,10 @@ module rme_walk
   assign ar_free    = ~dram_arvalid & ~d_read & ~x_read;
   assign aw_free    = ~dram_awvalid & ~dram_wvalid & ~d_write & ~x_write;
 
-  // Walk contexts leave the last frame to the merge context while a merge
-  // waits to start or the merge context serves its page outside a merge,
-  // because a write there would otherwise wait for firmware's next push.
-  // A frame that a merge returns is free for every context once it closes.
-  assign merge_reserve = merge_wait | (ctx_valid[MERGE_CTX] & ~ctx_merge_phase[MERGE_CTX]);
-  assign pop_free      = {one_left, {(NUM_CTX-1){merge_reserve ? two_left : one_left}}};
+  // The merge context never takes a frame from the list: a page that it
+  // would have to split goes back to the miss queue. A frame that a merge
+  // returns is free for every context once the merge context closes.
+  assign pop_free      = {NUM_CTX{one_left}};
   assign engine_due    = (|unfence_due | scrub_valid[0]) & ~d_engine & ~x_engine;
   assign pop_in_flight = d_pop | x_pop;
 

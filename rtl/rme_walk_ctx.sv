@@ -3,6 +3,10 @@
 // access of the page, serves its records in order, and commits the mapping,
 // which also fills the cache. Then it writes the table back and retires the
 // entry. With MERGE set it runs a merge between that commit and the retirement.
+// A merge whose page turns out mapped but not split serves nothing: it hands
+// its page, with the records it took over or that joined it, back to the miss
+// queue as a waiting page, since such writes need a frame and the merge
+// context must never wait for one.
 module rme_walk_ctx
   import rme_pkg::*;
 #(
@@ -60,6 +64,9 @@ module rme_walk_ctx
   input  logic                 bank_retired,
   input  logic                 starved,
 
+  // hand-back of an unsplit page to the miss queue (MERGE only)
+  input  logic                 back_done,
+
   // action pipeline
   input  logic                 grant,
   input  logic                 done,
@@ -114,9 +121,11 @@ module rme_walk_ctx
   output logic                 frame_held,
   output logic                 keep,
   output logic                 merging,
-  output logic                 merge_phase,
   output logic                 retired,
   output logic                 write_failed,
+  output logic                 entry,
+  output logic                 back_pending,
+  output logic                 back_ask,
 
   // mapping and update fields, read through the action pipeline
   output logic [1:0]           step,
@@ -182,6 +191,7 @@ module rme_walk_ctx
   logic                 served;
   logic [5:0]           batch_end;
   logic                 merge_req;
+  logic                 undecided;
   logic [2:0]           mphase;
   logic [AGE_W-1:0]     age;
 
@@ -192,7 +202,13 @@ module rme_walk_ctx
   assign hard_wait = up_wait | write_wait | read_wait | open_retry;
   assign aged      = age >= AGE_W'(ECHO_TO_EXIT);
   assign merging     = MERGE & (merge_req | (mphase != M_IDLE));
-  assign merge_phase = MERGE & (mphase != M_IDLE);
+
+  // A merge is undecided from its start until its page entry is read. A page
+  // found mapped and not split is handed back once nothing is being read, and
+  // a context with no record then closes as a quiet one.
+  assign entry        = has_entry;
+  assign back_pending = MERGE & undecided;
+  assign back_ask     = MERGE & undecided & valid & ~reading & listed;
 
   // After two failed commits or retires in a row the next one waits behind
   // a drain, and the context keeps serving its records until the drain's
@@ -222,6 +238,8 @@ module rme_walk_ctx
     if (valid && !busy) begin
       if (reading)
         req_read = ~read_wait;
+      else if (MERGE && undecided)
+        ;
       else if (hard_wait)
         ;
       else if (error) begin
@@ -366,6 +384,7 @@ module rme_walk_ctx
       exposed      <= 1'b0;
       frame_held   <= 1'b0;
       merge_req    <= 1'b0;
+      undecided    <= 1'b0;
       mphase       <= M_IDLE;
       retired      <= 1'b0;
       write_failed <= 1'b0;
@@ -395,6 +414,7 @@ module rme_walk_ctx
       exposed      <= start_exposed;
       frame_held   <= 1'b0;
       merge_req    <= MERGE & start_merge;
+      undecided    <= MERGE & start_merge;
       mphase       <= M_IDLE;
       retired      <= 1'b0;
       write_failed <= 1'b0;
@@ -403,8 +423,10 @@ module rme_walk_ctx
       retired      <= 1'b0;
       write_failed <= 1'b0;
 
-      if (close)
-        valid <= 1'b0;
+      if (close || (MERGE && back_done)) begin
+        valid     <= 1'b0;
+        undecided <= 1'b0;
+      end
 
       if (grant)
         busy <= 1'b1;
@@ -424,19 +446,27 @@ module rme_walk_ctx
       // table reads
       if (read_done) begin
         read_wait <= 1'b0;
+        // Only a page entry that reads mapped and not split keeps the merge
+        // undecided, for the hand-back. A failed read or an unmapped page
+        // completes its records without a frame.
         if (read_error) begin
           error     <= 1'b1;
           reading   <= 1'b0;
           merge_req <= 1'b0;
+          undecided <= 1'b0;
         end
         else if (step == STEP_L1 && !read_l1[L1_PRESENT]) begin
           reading   <= 1'b0;
           merge_req <= 1'b0;
+          undecided <= 1'b0;
         end
         else if (step == STEP_PE && !(read_pe[PE_MAPPED] && read_pe[PE_SPLIT])) begin
           reading   <= 1'b0;
           merge_req <= 1'b0;
+          undecided <= undecided & read_pe[PE_MAPPED];
         end
+        else if (step == STEP_PE)
+          undecided <= 1'b0;
         else if (step == STEP_LM)
           reading <= 1'b0;
       end

@@ -24,8 +24,7 @@ module rme_walk_frames
   output logic                 return_room,
 
   output logic [5:0]           count,
-  output logic                 one_left,
-  output logic                 two_left
+  output logic                 one_left
 );
 
   localparam int DEPTH_W = 5;
@@ -40,7 +39,6 @@ module rme_walk_frames
   logic [FRAME_W-1:0] write_frame;
   logic [45:0]        read_data;
   logic               one_next;
-  logic               two_next;
 
   // A push is taken only if every frame outside the list could still come
   // back to it. A merge also brings back a frame that was never counted
@@ -66,9 +64,9 @@ module rme_walk_frames
   // The flags come from the old count, since the write enable arrives late.
   always_comb
     case ({write, pop})
-      2'b10:   {two_next, one_next} = {count != '0, 1'b1};
-      2'b01:   {two_next, one_next} = {count > 6'd2, count > 6'd1};
-      default: {two_next, one_next} = {count > 6'd1, count != '0};
+      2'b10:   one_next = 1'b1;
+      2'b01:   one_next = count > 6'd1;
+      default: one_next = count != '0;
     endcase
 
   always_ff @(posedge clk)
@@ -81,7 +79,6 @@ module rme_walk_frames
       push_ok     <= 1'b0;
       return_room <= 1'b0;
       one_left    <= 1'b0;
-      two_left    <= 1'b0;
     end
     else begin
       if (pop)
@@ -90,7 +87,6 @@ module rme_walk_frames
         next <= next + DEPTH_W'(1);
       count    <= count + 6'(write) - 6'(pop);
       one_left <= one_next;
-      two_left <= two_next;
 
       // Registered off the grant path. While the merge context holds its
       // frame the sum grows only by a push, which leaves room for it.

@@ -3,7 +3,10 @@
 // and a record of an unowned page opens a new waiting page. Waiting pages take
 // free walk contexts in the order they arrived, each with its whole list, so
 // records of owned pages never stand in front of other pages. A merge takes
-// the last context with the list of its page if that page is waiting.
+// the last context with the list of its page if that page is waiting, and
+// that page's place is held until the merge has read the page entry. A merge
+// that finds its page not split hands the page back, into the held place or
+// else as a new waiting page, which room keeps free for it.
 module rme_walk_queue
   import rme_pkg::*;
 #(
@@ -47,6 +50,16 @@ module rme_walk_queue
   input  logic                        merge_valid,
   input  logic [PAGE_W-1:0]           merge_page,
   output logic                        merge_refused,
+
+  // hand-back of the merge context's page
+  input  logic                        back_pending,
+  input  logic                        back_ask,
+  input  logic [5:0]                  back_head,
+  input  logic                        back_fill,
+  input  logic                        back_fill_way,
+  input  logic                        back_entry,
+  input  logic                        back_exposed,
+  output logic                        back_done,
 
   // record reads and frees from the action pipeline
   input  logic                        read_en,
@@ -100,6 +113,15 @@ module rme_walk_queue
   logic                     merge_takes;
   logic                     merge_hit;
   logic [WAITING-1:0]       first_moves;
+
+  // place of the waiting page that the merge took
+  logic                     held_valid;
+  logic [WAIT_W-1:0]        held_index;
+  logic                     held_first;
+  logic                     back_new;
+  logic                     back_held;
+  logic                     held_drop;
+  logic [WAIT_W-1:0]        back_index;
 
   assign compare_page = in_valid ? in_page : merge_page;
 
@@ -262,12 +284,36 @@ module rme_walk_queue
   // the front page is not kept for a merge when it moves in the same cycle
   assign first_moves = promote ? (WAITING'(1) << wait_first) : '0;
 
+  // The held place stays valid, so it is neither promoted nor passed over,
+  // and records of its page join the merge context, which matches first. A
+  // hand-back takes a cycle without an arrival, so no record joins the page
+  // as it moves. It goes into the held place, or else to the next place,
+  // which room has kept free.
+  assign held_first = held_valid & (held_index == wait_first);
+  assign back_held  = back_ask & ~in_valid & held_valid;
+  assign back_new   = back_ask & ~in_valid & ~held_valid;
+  assign back_done  = back_held | back_new;
+  assign held_drop  = held_valid & ~back_pending & ~back_held;
+  assign back_index = held_valid ? held_index : wait_next;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else if (merge_go && merge_takes)
+      held_valid <= 1'b1;
+    else if (back_held || held_drop)
+      held_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (merge_go && merge_takes)
+      held_index <= probe_index;
+
   // A waiting page that a merge took leaves a gap, passed over at the front.
   // A record that joins the page as it starts is handed on with it.
   logic joining;
   logic from_wait;
 
-  assign promote = wait_valid[wait_first] & (|free_ctx) & ~merge_go;
+  assign promote = wait_valid[wait_first] & ~held_first & (|free_ctx) & ~merge_go;
   assign skip    = ~wait_valid[wait_first] & (wait_used != '0);
   assign source  = merge_go ? probe_index : wait_first;
 
@@ -304,17 +350,17 @@ module rme_walk_queue
       wait_used  <= '0;
     end
     else begin
-      if (new_page) begin
+      if (new_page || back_new) begin
         wait_valid[wait_next] <= 1'b1;
         wait_next             <= wait_next + WAIT_W'(1);
       end
       if (promote)
         wait_valid[wait_first] <= 1'b0;
-      if (merge_go && merge_takes)
-        wait_valid[probe_index] <= 1'b0;
+      if (held_drop)
+        wait_valid[held_index] <= 1'b0;
       if (promote || skip)
         wait_first <= wait_first + WAIT_W'(1);
-      wait_used <= wait_used + (WAIT_W+1)'(new_page) - (WAIT_W+1)'(promote | skip);
+      wait_used <= wait_used + (WAIT_W+1)'(new_page | back_new) - (WAIT_W+1)'(promote | skip);
     end
 
   // The next free waiting page takes every arriving record's page, whether or
@@ -325,7 +371,17 @@ module rme_walk_queue
     assign take = in_valid & ~wait_valid[w] & (wait_next == WAIT_W'(w));
 
     always_ff @(posedge clk)
-      if (take) begin
+      if (back_done && back_index == WAIT_W'(w)) begin
+        wait_page[w]     <= ctx_page[MERGE_CTX*PAGE_W +: PAGE_W];
+        wait_bank[w]     <= bank_of(ctx_page[MERGE_CTX*PAGE_W +: PAGE_W]);
+        wait_head[w]     <= back_head;
+        wait_tail[w]     <= ctx_tail[MERGE_CTX*6 +: 6];
+        wait_fill[w]     <= back_fill;
+        wait_fill_way[w] <= back_fill_way;
+        wait_entry[w]    <= back_entry;
+        wait_exposed[w]  <= back_exposed;
+      end
+      else if (take) begin
         wait_page[w]     <= in_page;
         wait_bank[w]     <= in_bank;
         wait_head[w]     <= slot_take;
@@ -349,10 +405,14 @@ module rme_walk_queue
   end
 
   // Room counts a record only where both a slot and a waiting page are free,
-  // because any record may be the first of a new page.
+  // because any record may be the first of a new page. A merge that did not
+  // take a waiting page keeps one place free from its first record on, for
+  // a hand-back: that record was counted as a new page when it was let in.
   logic [WAIT_W:0] wait_free;
+  logic            back_keep;
 
-  assign wait_free = (WAIT_W+1)'(WAITING) - wait_used;
+  assign back_keep = back_pending & ctx_listed[MERGE_CTX] & ~held_valid;
+  assign wait_free = (WAIT_W+1)'(WAITING) - wait_used - (WAIT_W+1)'(back_keep);
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -47,6 +47,14 @@ files = ["tb/rme_tb_pkg.sv", "tb/rme_tb_score.sv", "tb/rme_tb_host.sv", "tb/rme_
 defines = ["RME_PT_DEPTH=8"]
 plusargs = ["+test=cases +cases=tests/cases/fence_lift.txt"]
 
+# The merges of an unsplit page with no free frame, at the smallest accepted pending-table depth
+[[extra_bench]]
+top = "rme_tb"
+files = ["tb/rme_tb_pkg.sv", "tb/rme_tb_score.sv", "tb/rme_tb_host.sv", "tb/rme_tb_dram.sv", "tb/rme_tb_media.sv",
+         "tb/rme_tb_lite.sv", "tb/rme_tb.sv"]
+defines = ["RME_PT_DEPTH=8"]
+plusargs = ["+test=cases +cases=tests/cases/merge_unsplit.txt"]
+
 # Partitions, hardened at their own level
 [[macro]]
 name = "rme_bank"

@@ -2419,7 +2419,11 @@ module rme_tb;
           send(case_pages[word[1]], case_line(word[1], word[2]), 1'b1, word[3].atoi(), 0, be);
         end
         "merge":
-          if (word[2] == "once")
+          if (word[2] == "once" && word[3] == "nowait")
+            fork
+              merge_once(case_pages[word[1]], word[1]);
+            join_none
+          else if (word[2] == "once")
             merge_once(case_pages[word[1]], word[1]);
           else
             fork

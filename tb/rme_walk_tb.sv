@@ -2152,42 +2152,94 @@ module rme_walk_tb;
     require(write_fail_pulses == 0, "a table write that failed once marked its page failed");
   endtask
 
-  // Walk contexts leave the last frame in the list to the merge context
-  // while a merge request is decided or the merge context works outside a
-  // merge. With one frame in the list, the merge of page m waits in the
-  // merge context for its page entry, and a write that splits page w must
-  // wait for a frame meanwhile. Once the merge is under way, w's walk takes
-  // the frame, and the merge's frame comes back to the list at its close.
-  task automatic test_reserve();
-    logic [PAGE_W-1:0] m = page_in(0, 8'd180, 0);
-    logic [PAGE_W-1:0] w = page_in(2, 8'd181, 0);
-    logic [TAG_W-1:0]  w_tag;
-    int                waited = 0;
+  // A merge that finds its page mapped but not split hands the page back to
+  // the miss queue, because the page's writes need a frame and the merge
+  // context never waits for one. With the list empty, writes of eleven cold
+  // pages hold walk contexts 0 to 10, each waiting for a frame. Then (a) a
+  // write of u waits in the miss queue and the merge of u takes it over, and
+  // (b) the merge of v is taken while its page entry read is held and a
+  // write of v arrives meanwhile. Reads of v follow in every cycle from the
+  // read's release on, so the hand-back meets records of its page as they
+  // arrive. After each, the merge of a split page (m1,
+  // then m2) must be taken at its first request and send its release, and a
+  // waiting walk must take the frame that it returns. Pushed frames then let
+  // every write complete, and the tables must read as the model says.
+  task automatic test_handback();
+    logic [PAGE_W-1:0] hold [11];
+    logic [PAGE_W-1:0] u  = page_in(0, 8'd190, 0);
+    logic [PAGE_W-1:0] v  = page_in(1, 8'd191, 0);
+    logic [PAGE_W-1:0] m1 = page_in(2, 8'd192, 0);
+    logic [PAGE_W-1:0] m2 = page_in(3, 8'd193, 0);
+    bit                ok;
+    bit                found;
+    int                waited;
 
-    set_page(m, 1, 29'h0007_000, 64'h0000_0000_0000_F000, 28'h000_1100);
-    set_page(w, 0, 29'h0007_001, '0, '0);
-    cache_page(m, 0);
-    cache_page(w, 0);
-    push_frames(1, 28'h000_1200);
+    set_page(u, 0, 29'h0007_200, '0, '0);
+    set_page(v, 0, 29'h0007_201, '0, '0);
+    set_page(m1, 1, 29'h0007_202, 64'h0000_0000_0000_0F00, 28'h000_1400);
+    set_page(m2, 1, 29'h0007_203, 64'h0000_0000_00F0_0000, 28'h000_1401);
+    cache_page(u, 0);
+    cache_page(v, 0);
+    cache_page(m1, 0);
+    cache_page(m2, 0);
+    for (int c = 0; c < 11; c++) begin
+      hold[c] = page_in(BANK_W'(c % 4), 8'(200 + c), 0);
+      set_page(hold[c], 0, FPAGE_W'(29'h0007_300 + c), '0, '0);
+      lookup(hold[c], 0, 1'b1);
+    end
+    cycles(1500);
+    require(stat_frames == 6'd0, $sformatf("the list holds %0d frames, not 0", stat_frames));
 
-    read_held[pe_addr(m)] = 1'b1;
-    request_merge(m);
-    cycles(10);
-    w_tag = next_tag;
-    lookup(w, 3, 1);
-    cycles(200);
-    require(records.exists(w_tag), "a walk took the last frame while the merge context was open outside a merge");
-    require(stat_frames == 6'd1, $sformatf("the list holds %0d frames, not 1", stat_frames));
-
-    read_held.delete(pe_addr(m));
-    while (!releases_seen.exists(m) && waited < 3000) begin
+    // (a) the merge takes over a waiting write
+    lookup(u, 7, 1'b1);
+    cycles(300);
+    try_merge(u, ok);
+    require(ok, "the merge of u was refused with context 11 free");
+    cycles(500);
+    try_merge(m1, ok);
+    require(ok, "the merge of m1 was refused after the merge of u, which took over a write of the unsplit page");
+    waited = 0;
+    while (!releases_seen.exists(m1) && waited < 3000) begin
       @(posedge clk);
       waited++;
     end
-    require(releases_seen.exists(m), "the merge of m sent no release");
-    settle(3000);
-    require(!records.exists(w_tag), "w never took a frame");
-    require(stat_frames == 6'd1, $sformatf("the list holds %0d frames after the merge, not 1", stat_frames));
+    require(releases_seen.exists(m1), "the merge of m1 sent no release");
+    cycles(200);
+    require(stat_frames == 6'd0, "no waiting walk took the frame that the merge of m1 returned");
+
+    // (b) a write joins the merge while it reads the page entry
+    read_held[pe_addr(v)] = 1'b1;
+    try_merge(v, ok);
+    require(ok, "the merge of v was refused with context 11 free");
+    waited = 0;
+    found  = 1'b0;
+    while (!found && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      foreach (dram_reads[i])
+        if (dram_reads[i].addr == pe_addr(v))
+          found = 1'b1;
+    end
+    require(found, "the merge of v is not waiting for its page entry");
+    lookup(v, 7, 1'b1);
+    cycles(50);
+    read_held.delete(pe_addr(v));
+    for (int line = 8; line < 32; line++)
+      lookup(v, line, 1'b0);
+    cycles(500);
+    try_merge(m2, ok);
+    require(ok, "the merge of m2 was refused after the merge of v, which a write of the unsplit page joined");
+    waited = 0;
+    while (!releases_seen.exists(m2) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    require(releases_seen.exists(m2), "the merge of m2 sent no release");
+    cycles(200);
+    require(stat_frames == 6'd0, "no waiting walk took the frame that the merge of m2 returned");
+
+    push_frames(16, 28'h000_1500);
+    settle(6000);
   endtask
 
   // The three answers to a merge request. A walk context waits for the page
@@ -2965,8 +3017,8 @@ module rme_walk_tb;
       "fence":   test_fence();
       "errors":  test_errors();
       "contexts": test_contexts();
-      "reserve": begin
-        test_reserve();
+      "merges": begin
+        test_handback();
         test_answers();
       end
       "fill":    test_fill();
