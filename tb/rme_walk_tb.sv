@@ -2158,14 +2158,15 @@ module rme_walk_tb;
   // pages hold walk contexts 0 to 10, each waiting for a frame. Then (a) a
   // write of u waits in the miss queue and the merge of u takes it over, and
   // (b) the merge of v is taken while its page entry read is held and a
-  // write of v arrives meanwhile. Reads of v follow in every cycle from the
-  // read's release on, so the hand-back meets records of its page as they
-  // arrive. After each, the merge of a split page (m1,
+  // write of v arrives meanwhile. Reads of twelve other cold pages, one a
+  // cycle, start 6 cycles before the read's release, so that the hand-back
+  // meets arriving records, each the first of a new waiting page. After each, the merge of a split page (m1,
   // then m2) must be taken at its first request and send its release, and a
   // waiting walk must take the frame that it returns. Pushed frames then let
   // every write complete, and the tables must read as the model says.
   task automatic test_handback();
     logic [PAGE_W-1:0] hold [11];
+    logic [PAGE_W-1:0] others [12];
     logic [PAGE_W-1:0] u  = page_in(0, 8'd190, 0);
     logic [PAGE_W-1:0] v  = page_in(1, 8'd191, 0);
     logic [PAGE_W-1:0] m1 = page_in(2, 8'd192, 0);
@@ -2223,9 +2224,13 @@ module rme_walk_tb;
     require(found, "the merge of v is not waiting for its page entry");
     lookup(v, 7, 1'b1);
     cycles(50);
+    for (int i = 0; i < 12; i++) begin
+      others[i] = page_in(BANK_W'(i % 4), 8'(220 + i), 0);
+      set_page(others[i], 0, FPAGE_W'(29'h0007_400 + i), '0, '0);
+      lookup(others[i], 3, 1'b0);
+    end
+    cycles(6);
     read_held.delete(pe_addr(v));
-    for (int line = 8; line < 32; line++)
-      lookup(v, line, 1'b0);
     cycles(500);
     try_merge(m2, ok);
     require(ok, "the merge of m2 was refused after the merge of v, which a write of the unsplit page joined");
