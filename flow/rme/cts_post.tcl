@@ -645,6 +645,35 @@ if {$late > 10.0} {
 }
 utl::info FLW 953 "clock tree: [rme_clone_late_branches] branch buffers cloned for late leaves"
 utl::info FLW 955 "clock tree: [rme_delay_early_groups] buffers put ahead of early leaves"
+
+# Feed nets of many branch buffers
+# The split copies of a branch buffer and its late clone hang on the branch
+# buffer's own input net. On the clean build of 6e01b7e one such net fed the
+# branch buffer, its two copies and its clone, and after routing their
+# inputs saw 63.3 to 71.5 ps of slew at TT against the 60 ps bar. A net that
+# feeds more than three branch buffers, each driving buffers of its own, is
+# split like a branch net, into groups of two. A driver that the first split
+# already copied keeps its net, since the copies' names would clash.
+proc rme_feed_nets {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [rme_core_clock_nets $clock] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$block findInst [[$driver getInst] getName]_split1] ne "NULL"} continue
+    set branches 0
+    foreach inst [rme_buffer_loads $net] {
+      if {[llength [rme_buffer_loads [[$inst findITerm Y] getNet]]]} {
+        incr branches
+      }
+    }
+    if {$branches > 3} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+utl::info FLW 957 "clock tree: [rme_split_branch_nets [rme_feed_nets clk] 2] buffers added for feed nets of more than three branch buffers"
+estimate_parasitics -placement
 foreach pass {1 2} {
   utl::info FLW 946 "clock tree: [rme_hang_stragglers] leaves hung again"
 }
