@@ -437,9 +437,9 @@ Two merges
 
 A write to ``MERGE`` is answered once the walk engine has decided, a few core
 cycles later. The answer is ``OKAY`` when the merge starts in context 11. It
-is ``SLVERR`` when context 11 is still busy with another merge or with the
-writes that merge took over, or when another walk context owns the page
-because the page is being split or walked. A refused request leaves nothing
+is ``SLVERR`` when context 11 is still busy with another merge, or when
+another walk context owns the page because the page is being split or
+walked. A refused request leaves nothing
 behind, and firmware tries again later. A merge of a page whose requests
 wait for a walk context still starts and takes them over. Merges run one at
 a time, each with id 11. A second merge of one page is therefore accepted
@@ -453,8 +453,12 @@ Firmware merge of an unsplit page
 A merge of a page that is not split, not mapped, or whose level-1 entry is
 not present is accepted (``OKAY``) and ends without a merge command. When no
 request to the page arrives, it makes no table write or any change that the
-ports show. Writes to the page that it took over, or that arrive while it
-reads the tables, are served as a walk serves them.
+ports show. Requests to a page that is mapped but not split, which the merge
+took over or which arrive while it reads the tables, go back to the miss
+queue once the merge has read the page entry, and wait there for a walk
+context like any other request; context 11 is then free. Requests to a page
+that is not mapped, or whose level-1 entry is not present, are served by the
+merge as a walk serves them, which needs no frame.
 
 Fenced bank
 ~~~~~~~~~~~
@@ -483,13 +487,12 @@ pushes a frame or a merge returns one. While the list stays empty, enough
 such writes to one bank can fence it, and admission then closes for all
 banks (see "Fenced bank").
 
-Context 11 is kept for merges. A merge of a split page starts whenever that
-context is free and no walk context owns the page, so firmware with an empty
-list can always free a frame by merging a split page that no walk holds.
-Note that a merge of a page that turns out not to be split serves the writes
-it took over like any walk. With the list empty such a write waits for a
-frame and keeps context 11 busy, and further merges are refused until
-firmware pushes a frame.
+Context 11 is kept for merges, and it never waits for a frame. A merge of a
+split page starts whenever that context is free and no walk context owns the
+page, so firmware with an empty list can always free a frame by merging a
+split page that no walk holds. A merge of a page that turns out to be mapped
+but not split gives its requests back to the miss queue (see "Firmware merge
+of an unsplit page"), where its writes wait for a frame like any other.
 
 Device DRAM
 -----------

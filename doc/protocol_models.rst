@@ -306,11 +306,15 @@ Turning rules of the specification off shows what each one prevents.
 * With an unconditional ``PT_UNFENCE`` (``COUNTED_UNFENCE``) the message model
   still passes within four requests, because every walk opens before it
   fills and the race needs five requests, as in finding 3.
-* With walk contexts free to take the last frame (``LAST_FRAME_FOR_MERGE``)
-  the message model passes with one frame (6,113,841 states). The merge now
-  keeps the frame it freed, and firmware merges only split pages, whose waiting
-  writes need no new frame. The rule matters for a merge that finds its page
-  unsplit and finishes as a walk, which the models do not start.
+* Walk contexts are free to take the last frame: ``LAST_FRAME_FOR_MERGE``,
+  the rule that left it to the merge context, is off, as the specification
+  no longer has it. Both models pass so (the runs below). The merge keeps
+  the frame it freed, and firmware merges only split pages, whose waiting
+  writes need no new frame. The specification now hands a page that a merge
+  finds unsplit back to the miss queue; the models do not start such a
+  merge, so they do not check the hand-back, which the testbenches do
+  (``tests/cases/merge_unsplit.txt`` and the walk bench's
+  ``+test=merges``).
 
 Earlier findings
 ~~~~~~~~~~~~~~~~
@@ -352,8 +356,7 @@ silent.
    word.
 #. A frame is taken when a write that needs one reaches the head of the
    context's records. The merge context uses the frame its merge freed
-   first, and "the last frame" is counted over the free-frame list only. A
-   merge request is in the ``MERGE`` register until the walk engine starts
+   first. A merge request is in the ``MERGE`` register until the walk engine starts
    it or, when a context has taken its page meanwhile, refuses it. The merge
    context is open outside a merge while it serves before its
    ``PT_OPEN_MERGE`` or after its merge commit.
@@ -362,7 +365,10 @@ silent.
 #. A fenced record is protected once the echo of its page's open, split or
    merge, has come back after it.
 #. A merge whose split part finds the page unsplit sends nothing and finishes
-   as a walk: it writes the table back, retires and closes.
+   as a walk: it writes the table back, retires and closes. The RTL instead
+   hands such a page back to the miss queue when it reads the page entry;
+   with firmware merging only split pages (the next rule) the models reach
+   neither.
 #. Firmware asks only for merges of pages that the table shows split.
 
 Results
@@ -370,7 +376,9 @@ Results
 
 The runs below are those of ``make -C model model`` and ``make -C model
 model-faults``, on two threads, and on one thread for the fault runs, which
-then report the shortest counterexample. Times are wall-clock times on the
+then report the shortest counterexample. The four runs that must pass were
+made again on four threads (``make model THREADS=4``) with
+``LAST_FRAME_FOR_MERGE`` off; the fault runs were not made again. Times are wall-clock times on the
 build machine.
 
 .. list-table:: Runs that must pass
@@ -382,19 +390,19 @@ build machine.
      - time
    * - ``messages``
      - 4 requests, safety and stuck states
-     - 13,729,516
-     - 210 s
+     - 15,253,716
+     - 117 s
    * - ``messages-progress``
      - 3 requests, with the progress check
-     - 367,304
-     - 13 s
+     - 401,373
+     - 12 s
    * - ``pipeline``
      - 3 requests, safety
-     - 6,370,153
-     - 86 s
+     - 7,008,205
+     - 52 s
    * - ``pipeline-progress``
      - 2 requests, with the progress check
-     - 67,990
+     - 73,494
      - 2 s
 
 .. list-table:: Runs that must fail
@@ -440,12 +448,12 @@ when its target is the idle block, because its paths are hundreds of cycles
 long. Its progress target is therefore the nearest event that finishes a
 request or a walk, or the idle block. Such events are finite on every path,
 so reaching one from every state means that the block can always drain. With
-that target the cycle model passed its progress check at three requests once
-(6,370,153 states in 225 s), which is too close to the limit for ``make``, so
+that target the cycle model passed its progress check at three requests once,
+with ``LAST_FRAME_FOR_MERGE`` on (6,370,153 states in 225 s), which is too close to the limit for ``make``, so
 ``make`` runs it at two.
 
-Other runs at four requests in the message model, with the rule named turned
-off: ``HOLD_LEAVES_TWO`` at three entries (9,422,827 states), and, before the
+Other runs at four requests in the message model, all with
+``LAST_FRAME_FOR_MERGE`` still on, and with the rule named turned off: ``HOLD_LEAVES_TWO`` at three entries (9,422,827 states), and, before the
 last revision of the text, ``FENCE_HOLDS_FOR_HITS`` (10,595,915 states) and
 ``COUNTED_UNFENCE`` (10,668,575 states). All passed. In the cycle model
 ``ECHO_TO_EXIT`` at 1 passes at three requests (6,196,004 states).

@@ -22,8 +22,11 @@ const
 
   -- rules of the specification that the checks depend on; false shows what each one prevents
   COUNTED_UNFENCE      : true;
-  LAST_FRAME_FOR_MERGE : true;
   WALK_BEFORE_OPEN     : true;
+
+  -- a rule that the specification no longer has: true makes walk contexts leave the last frame
+  -- while a merge waits to start or the merge context is open outside a merge
+  LAST_FRAME_FOR_MERGE : false;
 
   -- proposed changes; false gives the specification as written
   HOLD_LEAVES_TWO         : true;

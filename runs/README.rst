@@ -678,6 +678,9 @@ Records
 - ``merge_path_1.2.rst``: a ``MERGE`` request started or refused at once,
   a merge's frame counted once against a push, ``scan_en`` free in the shift
   constraints, and the reset check from a running state.
+- ``merge_unsplit_1.2.rst``: a merge that finds its page mapped but not
+  split hands the page back to the miss queue, so context 11 never waits
+  for a frame; the cases of both forms on the old and new RTL.
 
 Pictures
 --------

@@ -198,11 +198,20 @@ an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that adds this section. A later RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit. One change has been made since, for the failing case
-`fence_lift_bank0`: admission closes while any bank is fenced (commit
-5c61bd4, `runs/fence_lift.rst`).
+The RTL is frozen at the commit that adds this section (973eea3). A later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit. Five changes have been made since:
+
+| commit | change | reason |
+|---|---|---|
+| 5c61bd4 | admission closes while any bank is fenced | the failing case `fence_lift_bank0` (`runs/fence_lift.rst`) |
+| 1f0fac2 | eight scan chains at the top, each with its own `scan_in` and `scan_out`, and `scan_out` 0 in function mode (release 1.1, the top alone) | the longest chain's shift time and DR-29 (`runs/release_1.1.rst`) |
+| 7b040b5 | a free pending-table entry holds its fields, loading them only when it is taken and on its updates | power (release 1.2); the bank's outputs are proved equal to release 1.1's (`make bank-equiv`) |
+| 9d41999 | a `MERGE` request is answered as it is decided, and a merge's frame counts once against a `FRAME_PUSH` | failing cases `merge_no_frames` and `push_after_done` (`runs/merge_path_1.2.rst`) |
+| 2fcd057 | a merge that finds its page mapped but not split hands the page back to the miss queue, and walk contexts no longer leave the last frame to the merge context | the failing cases of `tests/cases/merge_unsplit.txt` (`runs/merge_unsplit_1.2.rst`) |
+
+Release 1.2's clock gating changes no RTL: synthesis inserts the kit's
+clock gates (the specification's "Clock gating").
 
 | outline | size (um) | origin in the top (um), orientation | utilization |
 |---|---|---|---|
@@ -304,12 +313,6 @@ is still to come, and the open points of its trials are listed in
 `runs/top_trial_1.2.rst` and under "Release 1.2 in progress" above. The
 top's clock tree has four pins over the 60 ps slew bar at TT
 (`make clock-slew`, 71.5 ps at worst, `runs/clock_slew_1.2.rst`).
-
-With the free-frame list empty, a merge of a page that turns out not to be
-split serves the writes it took over like any walk, and such a write keeps
-context 11 until firmware pushes a frame; meanwhile further merges are
-refused. The interface states this ("Waiting for a frame"). It was found by
-reading the RTL, and no test shows it.
 
 Seen in the builds and left for a later release:
 
