@@ -652,8 +652,10 @@ utl::info FLW 955 "clock tree: [rme_delay_early_groups] buffers put ahead of ear
 # branch buffer, its two copies and its clone, and after routing their
 # inputs saw 63.3 to 71.5 ps of slew at TT against the 60 ps bar. A net that
 # feeds more than three branch buffers, each driving buffers of its own, is
-# split like a branch net, into groups of two. A driver that the first split
-# already copied keeps its net, since the copies' names would clash.
+# split like a branch net, into groups of at most three. The copies load the
+# net above, so the step repeats, up to four times, until no such net is
+# left. A driver that a split already copied keeps its net, since the
+# copies' names would clash.
 proc rme_feed_nets {clock} {
   set block [ord::get_db_block]
   set found {}
@@ -672,7 +674,11 @@ proc rme_feed_nets {clock} {
   }
   return $found
 }
-utl::info FLW 957 "clock tree: [rme_split_branch_nets [rme_feed_nets clk] 2] buffers added for feed nets of more than three branch buffers"
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set feeds [rme_feed_nets clk]
+  if {![llength $feeds]} break
+  utl::info FLW 957 "clock tree: [rme_split_branch_nets $feeds 3] buffers added for [llength $feeds] feed nets of more than three branch buffers"
+}
 estimate_parasitics -placement
 foreach pass {1 2} {
   utl::info FLW 946 "clock tree: [rme_hang_stragglers] leaves hung again"
