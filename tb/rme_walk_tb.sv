@@ -2163,14 +2163,16 @@ module rme_walk_tb;
   // meets arriving records, each the first of a new waiting page. After each, the merge of a split page (m1,
   // then m2) must be taken at its first request and send its release, and a
   // waiting walk must take the frame that it returns. Pushed frames then let
-  // every write complete, and the tables must read as the model says.
+  // every write complete, and the tables must read as the model says. Pages
+  // u and v lie in banks 2 and 3, so that a handed-back page's bank has
+  // both bits set.
   task automatic test_handback();
     logic [PAGE_W-1:0] hold [11];
     logic [PAGE_W-1:0] others [12];
-    logic [PAGE_W-1:0] u  = page_in(0, 8'd190, 0);
-    logic [PAGE_W-1:0] v  = page_in(1, 8'd191, 0);
-    logic [PAGE_W-1:0] m1 = page_in(2, 8'd192, 0);
-    logic [PAGE_W-1:0] m2 = page_in(3, 8'd193, 0);
+    logic [PAGE_W-1:0] u  = page_in(2, 8'd190, 0);
+    logic [PAGE_W-1:0] v  = page_in(3, 8'd191, 0);
+    logic [PAGE_W-1:0] m1 = page_in(0, 8'd192, 0);
+    logic [PAGE_W-1:0] m2 = page_in(1, 8'd193, 0);
     bit                ok;
     bit                found;
     int                waited;
@@ -2245,6 +2247,42 @@ module rme_walk_tb;
 
     push_frames(16, 28'h000_1500);
     settle(6000);
+  endtask
+
+  // Every place of the miss queue's waiting pages takes a hand-back. Sixteen
+  // merges in a row, each of a cached unsplit page of bank 2 or 3 that no
+  // walk holds, are taken while their page entry read is held, and a write
+  // of the page joins each. Each merge hands its page back as a new waiting
+  // page, which takes the next place, and a free walk context then serves
+  // the write with a pushed frame; the tables must read as the model says.
+  task automatic test_handback_places();
+    bit   ok;
+    bit   found;
+    int   waited;
+
+    push_frames(16, 28'h000_1600);
+    for (int k = 0; k < 16; k++) begin
+      logic [PAGE_W-1:0] page = page_in(BANK_W'(2 + k % 2), 8'(230 + k), 0);
+      set_page(page, 0, FPAGE_W'(29'h0007_500 + k), '0, '0);
+      cache_page(page, 0);
+      read_held[pe_addr(page)] = 1'b1;
+      try_merge(page, ok);
+      require(ok, $sformatf("merge %0d of the unsplit page %h was refused with context 11 free", k, page));
+      waited = 0;
+      found  = 1'b0;
+      while (!found && waited < 200) begin
+        @(posedge clk);
+        waited++;
+        foreach (dram_reads[i])
+          if (dram_reads[i].addr == pe_addr(page))
+            found = 1'b1;
+      end
+      require(found, $sformatf("merge %0d is not waiting for its page entry", k));
+      lookup(page, 5, 1'b1);
+      cycles(30);
+      read_held.delete(pe_addr(page));
+      settle(3000);
+    end
   endtask
 
   // The three answers to a merge request. A walk context waits for the page
@@ -3024,6 +3062,7 @@ module rme_walk_tb;
       "contexts": test_contexts();
       "merges": begin
         test_handback();
+        test_handback_places();
         test_answers();
       end
       "fill":    test_fill();
