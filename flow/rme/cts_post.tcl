@@ -721,6 +721,33 @@ rme_hang_partitions
 
 utl::info FLW 954 "clock tree: [rme_move_far_leaves clk_lite] clk_lite leaf buffers out of reach of their feed moved"
 
+# clk_lite root feed
+# The gate's ICGx1 drives the clk_lite tree's root buffer, a BUFx24 that the
+# tree builder puts at the middle of the tree. On the build of 99b731c it
+# stood 40 um from the gate, and its input read 74.2 ps of slew at TT on the
+# tree's estimate, against the 60 ps bar. A BUFx4 beside the gate now drives
+# everything the gate drove, which on that estimate brought the root's input
+# to 24.8 ps and the gate's output to 8.4 ps. Moving the root to the gate
+# instead left its loads at 62 to 76 ps.
+set lite_gate [rme_lite_gate]
+set gclk [[$lite_gate findITerm GCLK] getNet]
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] lite_root_feed]
+set feed_net [odb::dbNet_create $block lite_root_feed_out]
+$feed_net setSigType CLOCK
+foreach iterm [$gclk getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+}
+[$feed findITerm A] connect $gclk
+[$feed findITerm Y] connect $feed_net
+lassign [$lite_gate getLocation] x y
+$feed setLocation [expr {$x + [$block getDbUnitsPerMicron]}] $y
+$feed setPlacementStatus PLACED
+estimate_parasitics -placement
+utl::info FLW 958 "clock tree: lite_root_feed drives [expr {[llength [$feed_net getITerms]] - 1}] loads of the clk_lite gate"
+
 # clk_lite gate
 # The tree builder gives the gate a branch of its own from the root, which
 # leaves the clk_lite registers off the clk registers' mean by the gate's
