@@ -75,8 +75,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9 +heavy",
       "+test=cases",
-      "+test=cases +cases=tests/cases/push_after_done.txt",
-      "+test=cases +cases=tests/cases/merge_unsplit.txt"
+      "+test=cases +cases=tests/cases/long_cases.txt"
     ],
     "data": [
       "tests/cases/mapping_vectors.txt",
@@ -98,7 +97,8 @@
       "tests/cases/model_write_miss_fill.txt",
       "tests/cases/merge_no_frames.txt",
       "tests/cases/push_after_done.txt",
-      "tests/cases/merge_unsplit.txt"
+      "tests/cases/merge_unsplit.txt",
+      "tests/cases/long_cases.txt"
     ]
   },
   "spec": "doc/spec.rst",

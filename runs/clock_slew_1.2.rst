@@ -161,3 +161,35 @@ input net (63.3 to 71.5 ps). The split loads that net with three more
 BUFx24 inputs, and the clone a fourth. The bank and the walk engine passed
 sign-off on this build (SIGNOFF PASS, 29 checks each). The top's tree still
 misses the bar.
+
+Release build on 29c47b2
+------------------------
+
+The clean build of release 1.2 (``release_1.2.rst``) added two steps to the
+top's tree, both found on its own tree stage with the estimate that the
+trials used (placement parasitics, TT, every input pin on a clock net):
+
+- Feed nets of more than three branch buffers are split in groups of at
+  most three, repeated up the tree (FLW 957): 22 buffers for 15 nets in
+  three passes. The branch that failed on 6e01b7e, ``clkbuf_5_2_0_clk_regs``
+  with its two copies and its late clone, read 16.8 to 24.0 ps.
+- The ``clk_lite`` gate's ICGx1 drove the tree's root buffer 40 um away,
+  whose input read 74.2 ps, the only pin over the bar. A BUFx4 beside the
+  gate now drives it (FLW 958): 24.8 ps at the root's input, with the
+  root's loads at 19 to 28 ps. Moving the root to the gate left those
+  loads at 62 to 76 ps.
+
+With both, the top's tree stage read no pin over 60 ps, the worst
+``clkbuf_leaf_9_clk_lite/A`` at 59.7 ps, and the same after global route.
+
+The walk engine was built on this commit with its own flow unchanged, and
+``make clock-slew-rme_walk`` on its routed layout fails: 2 of 7,913 tree
+pins over the bar, ``clkbuf_3_0_0_clk/A`` at 65.0 ps and
+``clkbuf_3_0_0_clk_split1/A`` at 64.0 ps. Both hang on
+``clknet_1_0_0_clk``, which one BUFx24 drives into nine BUFx24 inputs: four
+branch buffers and five copies from the branch split. This is the top's
+fault of 6e01b7e, in the walk engine's new placement; the top's feed-net
+split is not in the walk engine's flow. The same estimate had read 40.1 ps
+at worst on the walk engine's tree stage, with the top's wire settings,
+which do not fit a partition routed on M2 to M5. Sign-off's clock slew,
+which judges the register pins, passes at the walk engine.

@@ -25,8 +25,9 @@ command of s must leave within 4,000 cycles, and a waiting walk must take its
 frame. Sixteen pushed frames then let every write complete.
 
 Each form runs with the DRAM model at its usual 2 to 6 cycles and at 16
-cycles. The file runs as the top bench's 13th run
-(``+test=cases +cases=tests/cases/merge_unsplit.txt``), again at
+cycles. The file runs in the top bench's 12th run, with
+``push_after_done.txt`` (``+test=cases +cases=tests/cases/long_cases.txt``,
+since sign-off's design rules allow 12 runs), again at
 pending-table depth 8 as an extra bench of the top, and in the walk
 engine's extra bench.
 
