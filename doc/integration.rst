@@ -318,9 +318,9 @@ specification's "Scan chains" section describes them.
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - the chain of ``u_walk``, 6,330 flip-flops
-     - 6,332
-     - 63.32 us
+     - the chain of ``u_walk``, 6,336 flip-flops
+     - 6,338
+     - 63.38 us
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
@@ -349,8 +349,8 @@ their expected counts from the top's stitching report. In the first clean
 run of release 1.1 (run ``own-10``, as in the first, ``own-9``) every chain measured its expected count,
 as the table gives.
 
-All chains shift together, and the longest, the walk engine's with 6,332
-stages, sets the load time at 63.3 us. In release 1.0 one chain of 33,172
+All chains shift together, and the longest, the walk engine's with 6,338
+stages, sets the load time at 63.4 us. In release 1.0 one chain of 33,172
 stages ran through all the partitions and the top's ``clk`` flip-flops, and
 a load took 331.7 us.
 

@@ -28,12 +28,26 @@ for file in "${files[@]}"; do
   sources+=("$root/$file")
 done
 
+# Icarus builds a copy of the RTL with one port expression rewritten to an
+# equal form that it accepts (reset_x_icarus.sed), which must change exactly
+# one line
+icarus_patch=$checks/reset_x_icarus.sed
+[ -f "$icarus_patch" ] || fail "no $icarus_patch"
+changed=0
+for index in "${!sources[@]}"; do
+  copy=$build/rtl/$(basename "${sources[$index]}")
+  sed -f "$icarus_patch" "${sources[$index]}" > "$copy" || fail "$icarus_patch does not apply"
+  changed=$((changed + $(diff "$copy" "${sources[$index]}" | grep -c '^<')))
+  sources[index]=$copy
+done
+[ $changed -eq 1 ] || fail "$icarus_patch changes $changed lines, not 1"
+
 # The self-test runs on a copy with a patch applied
 if [ -n "${RESET_PATCH:-}" ]; then
   [ -f "$RESET_PATCH" ] || fail "no patch $RESET_PATCH"
   changed=0
   for index in "${!sources[@]}"; do
-    copy=$build/rtl/$(basename "${sources[$index]}")
+    copy=$build/rtl/patched_$(basename "${sources[$index]}")
     sed -f "$RESET_PATCH" "${sources[$index]}" > "$copy" || fail "patch $RESET_PATCH does not apply"
     cmp -s "$copy" "${sources[$index]}" || changed=$((changed + 1))
     sources[index]=$copy

@@ -9,8 +9,11 @@ import sys
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)")
 
-# Chain lengths of the partitions as released (release 1.0)
-RELEASED = {"rme_bank": 4809, "rme_walk": 6330}
+# Chain lengths of the partitions as released: release 1.0 and 1.1 had 6,330
+# flip-flops in the walk engine, and release 1.2 has 6,336 (the MERGE
+# answer's probe_owned, and the merge hand-back's undecided, held_valid and
+# held_index, less the frame list's two_left)
+RELEASED = {"rme_bank": 4809, "rme_walk": 6336}
 
 # Chains of the top through a partition's own chain
 PARTITION_CHAINS = {0: "u_bank0", 1: "u_bank1", 2: "u_bank2", 3: "u_bank3", 4: "u_walk"}
