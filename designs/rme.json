@@ -98,7 +98,8 @@
       "tests/cases/merge_no_frames.txt",
       "tests/cases/push_after_done.txt",
       "tests/cases/merge_unsplit.txt",
-      "tests/cases/long_cases.txt"
+      "tests/cases/long_cases.txt",
+      "tests/cases/handback_places.txt"
     ]
   },
   "spec": "doc/spec.rst",
