@@ -201,6 +201,11 @@ dict for {name sides} $uncertainty {
   lappend clocks "$name [dict get $sides setup]/[dict get $sides hold] ps"
 }
 puts $out "uncertainty (setup/hold)   [join $clocks {, }]"
+set budgets {}
+dict for {name found} $::rme_budget_pins {
+  lappend budgets "$name at [lindex $found 0] (of [lindex $found 1] own registers)"
+}
+puts $out "port budgets counted from  [expr {[llength $budgets] ? [join $budgets {, }] : {no clock arrival}}]"
 puts $out "derates                    0.95 early, 1.05 late; macros [join $rme_macro_cells {, }] 0.90, 1.10"
 puts $out "unconstrained endpoints    [llength $unconstrained], besides [llength $cut] behind a cut pin of the SDC[expr {[llength $cut] ? " ([join $cut {, }])" : ""}]"
 puts $out "unclocked register pins    [llength $unclocked] of [llength $register_pins]"
