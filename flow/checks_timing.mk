@@ -136,12 +136,15 @@ endef
 
 # A missing netlist, a partition without its netlist, the bank's SPEF for the
 # walk engine, the walk engine's SPEF without its first 100 nets, a core
-# clock of 500 ps, and in shift a bank register behind a clock gate whose
+# clock of 500 ps, port budgets counted from the clock's edge at the port
+# instead of the top's registers, and in shift a bank register behind a clock gate whose
 # test pin is tied high, which OpenSTA leaves without a clock
 flat-timing-selftest: $(CHECKS_TIMING_STAMPS)
 	@mkdir -p $(CHECKS_TIMING_SELFTEST)
 	sed 's/-period 1000 /-period 500 /' $(CHECKS_TIMING_FUNC_SDC) > $(CHECKS_TIMING_SELFTEST)/rme_func_500ps.sdc
 	grep -q -- '-period 500 ' $(CHECKS_TIMING_SELFTEST)/rme_func_500ps.sdc
+	sed 's/\[at_mean_arrival \(clk[a-z_]*\)\]/[list -clock \1]/' $(CHECKS_TIMING_FUNC_SDC) > $(CHECKS_TIMING_SELFTEST)/rme_func_edge_budgets.sdc
+	! grep -q at_mean_arrival $(CHECKS_TIMING_SELFTEST)/rme_func_edge_budgets.sdc
 	awk '/^\*D_NET/ { nets++ } nets == 0 || nets > 100' $(CHECKS_TIMING_WALK_SPEF) > $(CHECKS_TIMING_SELFTEST)/rme_walk_short.spef
 	python3 $(CHECKS_TIMING_ROOT)/tests/cases/flat_timing/gate_test_high.py rme_bank \
 	  $(CHECKS_TIMING_BANK_NETLIST) $(CHECKS_TIMING_BANK_SPEF) \
@@ -151,6 +154,7 @@ flat-timing-selftest: $(CHECKS_TIMING_STAMPS)
 	$(call checks_timing_expect_failure,flat_other_spef,does not match the netlist,flat-timing-func-ss CHECKS_TIMING_WALK_SPEF=$(CHECKS_TIMING_BANK_SPEF))
 	$(call checks_timing_expect_failure,flat_short_spef,nets without parasitics,flat-timing-func-ss CHECKS_TIMING_WALK_SPEF=$(CHECKS_TIMING_SELFTEST)/rme_walk_short.spef)
 	$(call checks_timing_expect_failure,flat_500ps,FAIL: setup slack,flat-timing-func-ss CHECKS_TIMING_FUNC_SDC=$(CHECKS_TIMING_SELFTEST)/rme_func_500ps.sdc)
+	$(call checks_timing_expect_failure,flat_edge_budgets,port budgets are not counted,flat-timing-func-ss CHECKS_TIMING_FUNC_SDC=$(CHECKS_TIMING_SELFTEST)/rme_func_edge_budgets.sdc)
 	$(call checks_timing_expect_failure,flat_gate_test_high,without a clock arrival,flat-timing-shift-ss \
 	  CHECKS_TIMING_BANK_NETLIST=$(CHECKS_TIMING_SELFTEST)/rme_bank_gate_test_high.v \
 	  CHECKS_TIMING_BANK_SPEF=$(CHECKS_TIMING_SELFTEST)/rme_bank_gate_test_high.spef)

@@ -8,12 +8,73 @@ rme_inputs
 set table_file [file join $::env(RME_REPORTS) flat_timing_${mode}_$corner.txt]
 set paths_file [file join $::env(RME_REPORTS) flat_timing_${mode}_${corner}_paths.rpt]
 set sdc_file [file join $::env(RME_REPORTS) flat_timing_${mode}_$corner.sdc]
-file delete -force $table_file $paths_file $sdc_file
+set sdc_read [file join $::env(RME_REPORTS) flat_timing_${mode}_${corner}_read.sdc]
+file delete -force $table_file $paths_file $sdc_file $sdc_read
+
+# Port budgets count from the mean clock arrival at the level's own
+# registers (the SDCs' "Port budgets"). At the level's own sign-off its
+# partitions and macros are blocks, which the SDC helper leaves out of that
+# mean. Here the partitions' registers are plain cells of the flat netlist,
+# so the SDC is read with its at_mean_arrival taken as rme_own_mean_arrival,
+# which takes the mean over the level's own registers only and, as the
+# helper does, the register pin nearest to it at every corner.
+proc rme_own_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    rme_fail "clock $name reaches no register, so no port budget can be counted from it"
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    if {[rme_owner [get_full_name [$pin instance]]] eq "top"} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    rme_fail "clock $name reaches none of $::env(RME_LEVEL)'s own registers"
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    rme_fail "clock $name reaches every register of $::env(RME_LEVEL) inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict set ::rme_budget_pins $name [list $label [dict size $own]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set sdc_name [file tail $::env(RME_SDC)]
+set channel [open $::env(RME_SDC)]
+set text [read $channel]
+close $channel
+regsub -all {\mat_mean_arrival\M} $text rme_own_mean_arrival text
+set channel [open $sdc_read w]
+puts -nonewline $channel $text
+close $channel
+set ::env(RME_SDC) $sdc_read
+set ::rme_budget_pins {}
 
 rme_load
 rme_read_parasitics
 rme_constrain
 set failures {}
+if {![dict size $::rme_budget_pins]} {
+  lappend failures "port budgets are not counted from $::env(RME_LEVEL)'s own registers: $sdc_name calls no at_mean_arrival"
+}
 
 # Nets without parasitics
 set unannotated [rme_unannotated]
@@ -178,7 +239,7 @@ dict set labels inside_top "own logic of $::env(RME_LEVEL)"
 
 set out [open $table_file w]
 puts $out "Flat timing of $::env(RME_LEVEL), $mode mode, $corner corner"
-puts $out "SDC [file tail $::env(RME_SDC)], parasitics [join $::env(RME_PARASITICS) {, }]"
+puts $out "SDC $sdc_name, parasitics [join $::env(RME_PARASITICS) {, }]"
 puts $out ""
 puts $out [format "%-8s %10s %12s %10s" check "WNS (ps)" "TNS (ps)" failing]
 puts $out [format "%-8s %10.1f %12.1f %10d" setup $setup_wns $setup_tns $setup_failing]

@@ -139,61 +139,10 @@ proc rme_unannotated {} {
 
 # The SDC as signoff reads it: propagated clocks, on-chip variation, and
 # recovery, removal and clock gating checks
-# Port budgets count from the mean clock arrival at the level's own
-# registers (the SDCs' "Port budgets"). At the level's own sign-off its
-# partitions and macros are blocks, which the SDC helper leaves out of that
-# mean. Here the partitions' registers are plain cells of the flat netlist,
-# so the SDC's at_mean_arrival is read as rme_own_mean_arrival, which takes
-# the mean over the level's own registers only and, as the helper does, the
-# register pin nearest to it at every corner.
-proc rme_own_mean_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    rme_fail "clock $name reaches no register, so no port budget can be counted from it"
-  }
-  set own {}
-  dict for {pin corners} $pins {
-    if {[rme_owner [get_full_name [$pin instance]]] eq "top"} {
-      dict set own $pin $corners
-    }
-  }
-  if {![dict size $own]} {
-    rme_fail "clock $name reaches none of $::env(RME_LEVEL)'s own registers"
-  }
-  set times {}
-  dict for {pin corners} $own {
-    dict for {corner time} $corners {
-      dict lappend times $corner $time
-    }
-  }
-  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set ranked {}
-  dict for {pin corners} $own {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} continue
-    set off 0
-    dict for {corner time} [dict get $rising $name] {
-      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
-    }
-    lappend ranked [list $off [get_full_name $pin] $pin]
-  }
-  if {![llength $ranked]} {
-    rme_fail "clock $name reaches every register of $::env(RME_LEVEL) inverted"
-  }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-  dict set ::rme_budget_pins $name [list $label [dict size $own]]
-  return [list -clock $name -reference_pin $pin]
-}
-
 proc rme_constrain {} {
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
-  set ::rme_budget_pins {}
-  set channel [open $::env(RME_SDC)]
-  set text [read $channel]
-  close $channel
-  regsub -all {\mat_mean_arrival\M} $text rme_own_mean_arrival text
-  uplevel #0 $text
+  uplevel #0 [list source $::env(RME_SDC)]
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock
