@@ -579,6 +579,24 @@ therefore estimates.
      - pin order files equal to the committed ones, no overflow, setup
        +15.9 ps and hold +11.9 ps at global route; 200 leaf-balancing
        chain buffers, the tree's halves 15 to 25 ps apart
+   * - ``bank-signoff-14``, ``walk-signoff-13``
+     - release 1.2's partitions, built from an empty folder
+       (``release_1.2.rst``)
+     - SIGNOFF PASS, 29 checks each
+     - bank 20.86 mW, setup +42.1 ps, hold +4.4 ps, 53.8%; walk engine
+       21.88 mW, +15.2 ps, +11.3 ps, 55.9%
+   * - ``top-signoff-15``
+     - release 1.2's top on them
+     - SIGNOFF PASS, 30 checks, ``levels`` included
+     - 129.46 mW, setup +15.7 ps, hold +12.4 ps, 1,683 hold cells, mutants 26 of 30 after the resolved reads of ``handback_places.txt`` (25 before)
+   * - ``bank-release-8``, ``walk-release-7``, ``top-release-6``
+     - ``signoff run --release`` on the same databases
+     - PASS at every level (30, 30 and 31 checks)
+     - with the record compared
+   * - ``own-12``
+     - our own checks on release 1.2
+     - FAIL (clock report, clock slew)
+     - scan shift, reset, layout figures pass; flat timing func SS setup +15.6 ps, FF hold +2.6 ps; boundary into ``u_bank0`` 67.0 ps at SS; eight partition tree pins at 61.5 to 66.0 ps at TT
 
 The console lines of ``bank-signoff-7``, ``walk-signoff-6`` and
 ``top-signoff-4`` are in ``signoff_rme_bank.txt``, ``signoff_rme_walk.txt`` and
@@ -681,6 +699,9 @@ Records
 - ``merge_unsplit_1.2.rst``: a merge that finds its page mapped but not
   split hands the page back to the miss queue, so context 11 never waits
   for a frame; the cases of both forms on the old and new RTL.
+- ``release_1.2.rst``: the record of release 1.2, its build, sign-off and
+  release runs, figures against release 1.1, our own checks and what they
+  leave open.
 
 Pictures
 --------
@@ -691,6 +712,9 @@ Pictures
   first clean run of release 1.1.
 - ``img/release_1.1/``: the routed top and its clock routes from the release
   run of release 1.1 (the partitions' pictures are those of release 1.0).
+- ``img/release_1.2/``: the routed top, bank and walk engine of release
+  1.2 (``rme_routed.png``, ``rme_bank_routed.png``, ``rme_walk_routed.png``),
+  beside the trials' pictures.
 - ``img/rme_final.png``: the top after routing, clean run.
 - ``img/rme_floorplan.png``: the top's partitions and their straps, clean run.
 - ``img/rme_bank_routed.png``, ``img/rme_walk_routed.png``: the partitions
