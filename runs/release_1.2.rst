@@ -150,9 +150,9 @@ Figures
    * - cell area
      - 4,089, 5,752, 5,524 um2
      - 3,401, 4,914, 5,008 um2
-   * - cells at synthesis (sign-off ``size``, buffers and ties aside)
+   * - cells at synthesis (sign-off figure ``synth_cells``)
      - 24,412, 33,936, 21,032
-     - 17,780, 25,865, 20,062
+     - 19,278, 29,238, 21,032
    * - utilization
      - bank 55.1%, walk engine 55.7%
      - 53.8%, 55.9%
